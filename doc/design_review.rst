@@ -1,0 +1,182 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began.
+Each finding below comes with a concrete case that fails under the plan as
+it then stood. Every finding was fixed in the plan, and each has the test or
+run that covers it. Runs are the testbench's ``test=NAME`` runs, and vectors
+are the reference model's cases in ``tests/cases``.
+
+.. list-table:: Review of the plan
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - An AV1 8 x 8 DCT unit whose only coefficient is 71 at row 0, column 3
+       gives a different residual column 2 when each pass is one rounded sum
+       of products, and AV1's 8-point ADST with only input 0 set to 1
+       differs at output 2 after one pass.
+     - serious
+     - VP9 and AV1 kernels run stage by stage, every rotation rounded as the
+       standard does. H.264 and HEVC keep one rounding per pass.
+     - ``r1_av1_dct8``, ``r1_av1_adst8`` in ``test=review``
+   * - R2
+     - A 16 x 16 ADST unit as a matrix costs 4,096 products a pass, 410
+       cycles at 10 multipliers against 364 (16 x 8 and 16 x 4 take 205 and
+       103 against 182 and 91).
+     - serious
+     - The VP9 and AV1 ADSTs run by their rotation stages, about 80 products
+       for 16 points.
+     - ``test=workload``, back-to-back 16 x 16, 16 x 8 and 16 x 4 ADST units
+       held by ``cycles_per_kilosample``
+   * - R3
+     - A 10-bit H.264 4 x 4 unit with a DC of 40,000 must give 625 at every
+       position, and a VP9 10-bit 32 x 32 flat residual of 400 needs a
+       first-pass DC of about 36,200. A 16-bit intermediate cannot hold
+       either.
+     - serious
+     - H.264 and VP9 store three 21-bit lanes a transpose word. HEVC and AV1
+       keep 16-bit lanes. Both engines take 18-bit inputs.
+     - ``r3_h264_dc``, ``r3_vp9_flat`` in ``test=review``
+   * - R4
+     - With ``res_ready`` feeding only a flop the stream moves one beat in two
+       cycles, and a 64 x 64 unit takes about 6,400 cycles against 5,830.
+       An ``ahb_hreadyout`` flop that never saw the address phase ends a read
+       without data or stalls IDLE.
+     - serious
+     - ``res_ready`` drives the output skid buffer's load enables through one
+       2:1 mux. The AHB address-phase decode sits in front of its flops.
+     - ``test=workload`` (64 x 64 drain in 1,024 cycles),
+       ``test=backpressure``, ``test=ahb`` (zero-wait IDLE, back-to-back
+       transfers)
+   * - R5
+     - The H.264 Intra_16x16 luma DC Hadamard works on unscaled DC levels and
+       produces the DCs of sixteen 4 x 4 blocks, so this block has neither
+       its input nor its output.
+     - serious
+     - It belongs to dequantization, as does the 2 x 2 chroma DC. The block's
+       WHT is the VP9 and AV1 lossless WHT.
+     - WHT units in ``test=vp9`` and ``test=av1``, scope stated in the plan
+   * - R6
+     - At power-up the output formatter's busy flop resets, its clock gate
+       closes, and ``res_valid`` behind the gate keeps its unknown start
+       value through reset.
+     - serious
+     - Every clock gate's enable is ORed with its domain's reset.
+     - four-state reset simulation, netlist runs from a random start state
+   * - R7
+     - A NONSEQ write in the first cycle after ``hresetn`` rises is lost
+       while a reset synchronizer still holds the slave, which then ends the
+       data phase with OKAY.
+     - serious
+     - ``hresetn`` is used directly as a synchronous reset and timed as an
+       ``hclk`` input. ``ahb_hreadyout`` is high during reset.
+     - ``test=resets``, a write in the first cycle after ``hresetn`` rises,
+       read back
+   * - R8
+     - A write of START is pending in the bridge when ``rst_n`` pulses for
+       0.3 ns. The core leaves reset before the next ``hclk`` edge, sees the
+       request still high and performs the write, a second time if it had
+       already acknowledged it.
+     - moderate
+     - ``rst_n`` enters the ``hclk`` domain through its own synchronizer. The
+       front half returns ERROR and drops the request. The core half acts
+       only on a request that it has seen low since its reset ended.
+     - ``test=resets``, a core reset pulse shorter than an ``hclk`` period
+       during a pending write
+   * - R9
+     - An AV1 32 x 32 unit whose last beat is beat 11 leaves row 1, columns
+       12 to 31 unwritten, and pass 1 reads the previous unit's data there,
+       or after MBIST a checkerboard word that reads as two coefficients of
+       -87,382.
+     - serious
+     - The unpacker writes zeros to the rest of the row that holds the last
+       beat. No pass reads a word that its own unit did not write.
+     - ``r9_early_end`` after a full nonzero unit in the same half
+       (``test=review``) and after an MBIST run (``test=mbist``)
+   * - R10
+     - A core reset at beat 100 of a 256-beat unit, after which the source
+       resumes with beat 100, or a unit cut at beat 50 with no last beat,
+       which swallows the next unit.
+     - serious
+     - A unit starts only on a first beat. A beat outside a unit is dropped,
+       and a first beat inside a unit ends it as truncated. Both set a
+       sticky error bit.
+     - ``r10_cut``, ``r10_stray`` in ``test=illegal``, a core reset in
+       mid-unit in ``test=resets``
+   * - R11
+     - A VP9 4 x 4 ADST pass as a matrix is 64 products, 7 issue cycles at 10
+       multipliers, and the shortest 4 x 4 schedule is then 31 cycles, or 33
+       to 34 with any added stage, against 32.
+     - serious
+     - The factored 4-point ADST and DST-VII, about 8 products a vector and
+       4 issue cycles a pass, about 27 cycles in all.
+     - ``test=unit4``, ``unit4_latency_cycles`` for every 4 x 4 kernel pair
+   * - R12
+     - An AV1 64 x 64 DCT as even-odd sums of products costs about 43,800
+       products in pass 2, which with the drain in series is about 5,890
+       cycles at 9 multipliers against 5,830.
+     - moderate
+     - AV1's 64-point DCT runs by its own stages.
+     - ``test=workload``, back-to-back 64 x 64 units
+   * - R13
+     - The AHB inputs count 1 + 12 + 2 + 1 + 3 + 32 + 1 = 52 pins, not 51.
+     - minor
+     - The port table was corrected.
+     - none beyond the port table of the interface
+
+A later change of architecture, the allocation of the transpose buffer in
+four regions, was reviewed the same way, together with four rules that the
+first review had left open.
+
+.. list-table:: Review of the transpose regions and open rules
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With two transpose halves, the repeated HEVC 4:2:0 sequence (Y
+       32 x 32, Cb 16 x 16, Cr 16 x 16) serializes the passes and takes about
+       1,706 cycles per 1,000 samples against 1,423.
+     - serious
+     - The transpose buffer is allocated in four regions of 256 words, so
+       pass 1 can run ahead by several small units.
+     - ``test=review``, the ``mixed420`` figure
+   * - S2
+     - The narrowing of a residual to the 12-bit port was undefined, so a
+       legal HEVC unit whose residual exceeds 12 bits had no specified
+       result.
+     - serious
+     - Every codec saturates its residual to 12 bits after its last
+       rounding shift.
+     - ``sat12_hevc`` in ``test=review``
+   * - S3
+     - The core reset's asynchronous assertion reached the running AHB slave
+       between clock edges, so a transfer in flight could see part of its
+       flops reset and hang the bus.
+     - serious
+     - A pulse-catching reset synchronizer followed by a two-flop
+       synchronizer in each domain before any logic uses the reset.
+     - ``test=resets``, the four-state reset simulation
+   * - S4
+     - A fabric reset during a register write changed the bridge's address
+       and data while the core half was still performing the write.
+     - serious
+     - The bridge's handshake, address and data flops are not reset by
+       ``hresetn``. The handshake drains and new transfers wait for it.
+     - ``test=resets``
+   * - S5
+     - The output of a truncated unit was undefined.
+     - moderate
+     - A truncated unit sends a full unit of its declared size, with its
+       missing coefficients taken as zero.
+     - ``trunc_out`` in ``test=illegal``
