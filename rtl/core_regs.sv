@@ -1,0 +1,114 @@
+module core_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        register_write,
+  input  logic [9:0]  register_address,
+  input  logic [31:0] register_write_data,
+  output logic [31:0] register_read_data,
+  input  logic        datapath_busy,
+  input  logic        event_stray,
+  input  logic        event_truncated,
+  input  logic        event_illegal,
+  input  logic        event_unit_in,
+  input  logic        event_unit_out,
+  output logic        ctrl_enable,
+  output logic        ctrl_bist_sel,
+  output logic        mbist_start,
+  input  logic        mbist_busy,
+  input  logic        mbist_done,
+  input  logic [15:0] mbist_fail,
+  input  logic [31:0] mbist_cycles
+);
+
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_CTRL = 10'h001;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
+  localparam logic [9:0] ADDRESS_ERROR = 10'h003;
+  localparam logic [9:0] ADDRESS_UNITS_IN = 10'h004;
+  localparam logic [9:0] ADDRESS_UNITS_OUT = 10'h005;
+  localparam logic [9:0] ADDRESS_MBIST_CTRL = 10'h008;
+  localparam logic [9:0] ADDRESS_MBIST_FAIL = 10'h009;
+  localparam logic [9:0] ADDRESS_MBIST_CYCLES = 10'h00A;
+  localparam logic [31:0] IDENTIFIER = 32'h4954_5801;
+
+  logic        write_ctrl;
+  logic        write_error;
+  logic        write_mbist_ctrl;
+  logic [2:0]  error_flags;
+  logic [2:0]  error_events;
+  logic [31:0] units_in;
+  logic [31:0] units_out;
+
+  assign write_ctrl = register_write & (register_address == ADDRESS_CTRL);
+  assign write_error = register_write & (register_address == ADDRESS_ERROR);
+  assign write_mbist_ctrl = register_write & (register_address == ADDRESS_MBIST_CTRL);
+
+  // control
+  // collar select only opens with the datapath idle and disabled, and holds through a run
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctrl_enable <= 1'b1;
+      ctrl_bist_sel <= 1'b0;
+    end else if (write_ctrl) begin
+      ctrl_enable <= register_write_data[0];
+      if (!mbist_busy) begin
+        ctrl_bist_sel <= register_write_data[1] & ~register_write_data[0] & ~datapath_busy;
+      end
+    end
+  end
+
+  // mbist start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mbist_start <= 1'b0;
+    end else begin
+      mbist_start <= write_mbist_ctrl & register_write_data[0] & ctrl_bist_sel & ~mbist_busy;
+    end
+  end
+
+  // sticky errors, a new event wins over a clear
+  assign error_events = {event_illegal, event_truncated, event_stray};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_flags <= '0;
+    end else if (write_error) begin
+      error_flags <= (error_flags & ~register_write_data[2:0]) | error_events;
+    end else begin
+      error_flags <= error_flags | error_events;
+    end
+  end
+
+  // unit counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      units_in <= '0;
+    end else if (event_unit_in) begin
+      units_in <= units_in + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      units_out <= '0;
+    end else if (event_unit_out) begin
+      units_out <= units_out + 32'd1;
+    end
+  end
+
+  // read mux
+  always_comb begin
+    case (register_address)
+      ADDRESS_ID: register_read_data = IDENTIFIER;
+      ADDRESS_CTRL: register_read_data = {30'd0, ctrl_bist_sel, ctrl_enable};
+      ADDRESS_STATUS: register_read_data = {29'd0, mbist_done, mbist_busy, datapath_busy};
+      ADDRESS_ERROR: register_read_data = {29'd0, error_flags};
+      ADDRESS_UNITS_IN: register_read_data = units_in;
+      ADDRESS_UNITS_OUT: register_read_data = units_out;
+      ADDRESS_MBIST_FAIL: register_read_data = {16'd0, mbist_fail};
+      ADDRESS_MBIST_CYCLES: register_read_data = mbist_cycles;
+      default: register_read_data = '0;
+    endcase
+  end
+
+endmodule
