@@ -1,0 +1,91 @@
+module sram_1r1w_128x64 (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data,
+  input  logic [63:0] write_mask,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        bist_sel,
+  input  logic        bist_clear,
+  input  logic        bist_write,
+  input  logic        bist_read,
+  input  logic [7:0]  bist_addr,
+  input  logic [1:0]  bist_pattern,
+  input  logic        bist_inv,
+  input  logic        bist_mask_sel,
+  input  logic        bist_compare,
+  input  logic [1:0]  bist_exp_pattern,
+  input  logic        bist_exp_inv,
+  input  logic        bist_exp_addr0,
+  input  logic        bist_exp_addr7,
+  output logic        bist_fail
+);
+
+  localparam logic [63:0] LANE_MASK = 64'h0000_FFFF_0000_FFFF;
+
+  logic [63:0] bist_word;
+  logic [63:0] bist_mask;
+  logic [63:0] expected_word;
+  logic        mismatch;
+  logic        macro_write_enable;
+  logic [6:0]  macro_write_address;
+  logic [63:0] macro_write_data;
+  logic [63:0] macro_write_mask;
+  logic        macro_read_enable;
+  logic [6:0]  macro_read_address;
+
+  // test words
+  function automatic logic [63:0] pattern_word(logic [1:0] pattern, logic inverted, logic odd_address);
+    logic [63:0] word;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      case (pattern)
+        2'd1: word[bit_index] = (bit_index % 2 == 1) ^ odd_address;
+        2'd2: word[bit_index] = ((bit_index / 16) % 2 == 0);
+        default: word[bit_index] = 1'b0;
+      endcase
+    end
+    return word ^ {64{inverted}};
+  endfunction
+
+  assign bist_word = pattern_word(bist_pattern, bist_inv, bist_addr[0]);
+  assign bist_mask = bist_mask_sel ? LANE_MASK : {64{1'b1}};
+
+  // collar mux
+  // the upper 128 addresses of the march do not exist here and are skipped
+  assign macro_write_enable = bist_sel ? (bist_write & ~bist_addr[7]) : write_enable;
+  assign macro_write_address = bist_sel ? bist_addr[6:0] : write_address;
+  assign macro_write_data = bist_sel ? bist_word : write_data;
+  assign macro_write_mask = bist_sel ? bist_mask : write_mask;
+  assign macro_read_enable = bist_sel ? (bist_read & ~bist_addr[7]) : read_enable;
+  assign macro_read_address = bist_sel ? bist_addr[6:0] : read_address;
+
+  fakeregfile_128x64 u_macro (
+    .rclk     (clk),
+    .wclk     (clk),
+    .ren_in   (macro_read_enable),
+    .wen_in   (macro_write_enable),
+    .raddr_in (macro_read_address),
+    .waddr_in (macro_write_address),
+    .wdata_in (macro_write_data),
+    .wmask_in (macro_write_mask),
+    .rdata_out(read_data)
+  );
+
+  // comparator
+  assign expected_word = pattern_word(bist_exp_pattern, bist_exp_inv, bist_exp_addr0);
+  assign mismatch = |(read_data ^ expected_word);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_fail <= 1'b0;
+    end else if (bist_clear) begin
+      bist_fail <= 1'b0;
+    end else if (bist_compare & ~bist_exp_addr7 & mismatch) begin
+      bist_fail <= 1'b1;
+    end
+  end
+
+endmodule
