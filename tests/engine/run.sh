@@ -1,0 +1,33 @@
+#!/bin/sh
+# Engine testbench: vectors from the reference model, the testbench built with
+# Verilator for each multiplier count, every case run without and with stalls.
+#
+#   tests/engine/run.sh [BUILD_DIRECTORY]
+#
+# MULTIPLIER_COUNTS overrides the counts (default "9 10 12 16").  The script
+# exits non-zero if any step fails.
+set -eu
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${1:-$root/build/engine/tests}
+counts=${MULTIPLIER_COUNTS:-"9 10 12 16"}
+mkdir -p "$build"
+
+python3 "$here/make_vectors.py" --output "$build/vectors.txt"
+
+status=0
+for count in $counts; do
+    verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
+        -GMULTIPLIERS="$count" --top-module txfm_engine -Mdir "$build/obj$count" \
+        "$root/rtl/txfm_program_pkg.sv" "$root/rtl/txfm_regfile.sv" \
+        "$root/rtl/txfm_compressor.sv" "$root/rtl/txfm_d2u.sv" "$root/rtl/txfm_lane.sv" \
+        "$root/rtl/txfm_engine.sv" "$here/tb_engine.cpp" -o tb_engine > "$build/build$count.log" 2>&1 ||
+        { echo "MULTIPLIERS=$count: build failed, see $build/build$count.log"; exit 1; }
+    for stall in 0 30; do
+        echo "MULTIPLIERS=$count stall=$stall%"
+        "$build/obj$count/tb_engine" "$build/vectors.txt" --quiet --stall "$stall" --seed "$count" ||
+            status=1
+    done
+done
+exit $status
