@@ -43,6 +43,7 @@ module mbist_ctrl (
   logic [2:0]  element;
   logic [1:0]  step;
   logic        finish_compare;
+  logic        finish_settle;
   logic        finish_capture;
   logic [15:0] cycle_count;
   logic [15:0] cycles_result;
@@ -236,6 +237,7 @@ module mbist_ctrl (
     if (!rst_n) begin
       bist_clear <= 1'b0;
       finish_compare <= 1'b0;
+      finish_settle <= 1'b0;
       finish_capture <= 1'b0;
       mbist_busy <= 1'b0;
       mbist_done <= 1'b0;
@@ -244,7 +246,9 @@ module mbist_ctrl (
     end else begin
       bist_clear <= start;
       finish_compare <= sequencing & run_done;
-      finish_capture <= finish_compare;
+      // the collars stage the bus, so the last compare lands a cycle later
+      finish_settle <= finish_compare;
+      finish_capture <= finish_settle;
       if (start) begin
         mbist_busy <= 1'b1;
         mbist_done <= 1'b0;

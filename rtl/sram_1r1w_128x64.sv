@@ -26,8 +26,19 @@ module sram_1r1w_128x64 (
 
   localparam logic [63:0] LANE_MASK = 64'h0000_FFFF_0000_FFFF;
 
+  logic        bist_write_stage;
+  logic        bist_read_stage;
+  logic [6:0]  bist_address_stage;
+  logic [3:0]  bist_word_stage;
+  logic        bist_mask_stage;
+  logic [63:0] bist_word_next;
   logic [63:0] bist_word;
   logic [63:0] bist_mask;
+  logic        compare_stage;
+  logic [1:0]  expected_pattern_stage;
+  logic        expected_inv_stage;
+  logic        expected_addr0_stage;
+  logic        expected_addr7_stage;
   logic [63:0] expected_word;
   logic        mismatch;
   logic        macro_write_enable;
@@ -50,17 +61,43 @@ module sram_1r1w_128x64 (
     return word ^ {64{inverted}};
   endfunction
 
-  assign bist_word = pattern_word(bist_pattern, bist_inv, bist_addr[0]);
-  assign bist_mask = bist_mask_sel ? LANE_MASK : {64{1'b1}};
+  assign bist_word_next = pattern_word(bist_pattern, bist_inv, bist_addr[0]);
+
+  // bist stage
+  // the bus is registered here so that every macro input comes from a flop through the collar mux alone.
+  // A test word has four distinct bit classes (bit parity and lane parity), one flop each.
+  // the upper 128 addresses of the march do not exist here and are skipped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_write_stage <= 1'b0;
+      bist_read_stage <= 1'b0;
+    end else begin
+      bist_write_stage <= bist_write & ~bist_addr[7];
+      bist_read_stage <= bist_read & ~bist_addr[7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_address_stage <= bist_addr[6:0];
+    bist_word_stage[0] <= bist_word_next[0];
+    bist_word_stage[1] <= bist_word_next[1];
+    bist_word_stage[2] <= bist_word_next[16];
+    bist_word_stage[3] <= bist_word_next[17];
+    bist_mask_stage <= ~bist_mask_sel;
+  end
+
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_word
+    assign bist_word[bit_index] = bist_word_stage[2 * ((bit_index / 16) % 2) + bit_index % 2];
+    assign bist_mask[bit_index] = LANE_MASK[bit_index] | bist_mask_stage;
+  end
 
   // collar mux
-  // the upper 128 addresses of the march do not exist here and are skipped
-  assign macro_write_enable = bist_sel ? (bist_write & ~bist_addr[7]) : write_enable;
-  assign macro_write_address = bist_sel ? bist_addr[6:0] : write_address;
+  assign macro_write_enable = bist_sel ? bist_write_stage : write_enable;
+  assign macro_write_address = bist_sel ? bist_address_stage : write_address;
   assign macro_write_data = bist_sel ? bist_word : write_data;
   assign macro_write_mask = bist_sel ? bist_mask : write_mask;
-  assign macro_read_enable = bist_sel ? (bist_read & ~bist_addr[7]) : read_enable;
-  assign macro_read_address = bist_sel ? bist_addr[6:0] : read_address;
+  assign macro_read_enable = bist_sel ? bist_read_stage : read_enable;
+  assign macro_read_address = bist_sel ? bist_address_stage : read_address;
 
   fakeregfile_128x64 u_macro (
     .rclk     (clk),
@@ -74,8 +111,23 @@ module sram_1r1w_128x64 (
     .rdata_out(read_data)
   );
 
-  // comparator
-  assign expected_word = pattern_word(bist_exp_pattern, bist_exp_inv, bist_exp_addr0);
+  // comparator, staged like the commands
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_stage <= 1'b0;
+    end else begin
+      compare_stage <= bist_compare;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    expected_pattern_stage <= bist_exp_pattern;
+    expected_inv_stage <= bist_exp_inv;
+    expected_addr0_stage <= bist_exp_addr0;
+    expected_addr7_stage <= bist_exp_addr7;
+  end
+
+  assign expected_word = pattern_word(expected_pattern_stage, expected_inv_stage, expected_addr0_stage);
   assign mismatch = |(read_data ^ expected_word);
 
   always_ff @(posedge clk) begin
@@ -83,7 +135,7 @@ module sram_1r1w_128x64 (
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_compare & ~bist_exp_addr7 & mismatch) begin
+    end else if (compare_stage & ~expected_addr7_stage & mismatch) begin
       bist_fail <= 1'b1;
     end
   end

@@ -21,8 +21,17 @@ module sram_sp_256x64 (
   output logic        bist_fail
 );
 
-  logic        bist_command;
+  logic        bist_enable_stage;
+  logic        bist_write_stage;
+  logic [7:0]  bist_address_stage;
+  logic [3:0]  bist_word_stage;
+  logic [63:0] bist_word_next;
   logic [63:0] bist_word;
+  logic        compare_stage;
+  logic [1:0]  expected_pattern_stage;
+  logic        expected_inv_stage;
+  logic        expected_addr0_stage;
+  logic        lane_stage;
   logic [63:0] expected_word;
   logic        lane_element;
   logic        mismatch;
@@ -44,14 +53,38 @@ module sram_sp_256x64 (
     return word ^ {64{inverted}};
   endfunction
 
+  assign bist_word_next = pattern_word(bist_pattern, bist_inv, bist_addr[0]);
+
+  // bist stage
+  // the bus is registered here so that every macro input comes from a flop through the collar mux alone.
+  // A test word has four distinct bit classes (bit parity and lane parity), one flop each.
   // the lane element is for the masked banks only
-  assign bist_command = (bist_write | bist_read) & ~bist_mask_sel;
-  assign bist_word = pattern_word(bist_pattern, bist_inv, bist_addr[0]);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_enable_stage <= 1'b0;
+      bist_write_stage <= 1'b0;
+    end else begin
+      bist_enable_stage <= (bist_write | bist_read) & ~bist_mask_sel;
+      bist_write_stage <= bist_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bist_address_stage <= bist_addr;
+    bist_word_stage[0] <= bist_word_next[0];
+    bist_word_stage[1] <= bist_word_next[1];
+    bist_word_stage[2] <= bist_word_next[16];
+    bist_word_stage[3] <= bist_word_next[17];
+  end
+
+  for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_word
+    assign bist_word[bit_index] = bist_word_stage[2 * ((bit_index / 16) % 2) + bit_index % 2];
+  end
 
   // collar mux
-  assign macro_enable = bist_sel ? bist_command : enable;
-  assign macro_write = bist_sel ? bist_write : write;
-  assign macro_address = bist_sel ? bist_addr : address;
+  assign macro_enable = bist_sel ? bist_enable_stage : enable;
+  assign macro_write = bist_sel ? bist_write_stage : write;
+  assign macro_address = bist_sel ? bist_address_stage : address;
   assign macro_write_data = bist_sel ? bist_word : write_data;
 
   fakeram_256x64 u_macro (
@@ -64,16 +97,26 @@ module sram_sp_256x64 (
   );
 
   // comparator
-  // the compare follows its read by a cycle, so the lane element is masked with a delayed copy
+  // the compare is staged like the commands, and the lane element is masked with a copy two cycles late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      compare_stage <= 1'b0;
+      lane_stage <= 1'b0;
       lane_element <= 1'b0;
     end else begin
-      lane_element <= bist_mask_sel;
+      compare_stage <= bist_compare;
+      lane_stage <= bist_mask_sel;
+      lane_element <= lane_stage;
     end
   end
 
-  assign expected_word = pattern_word(bist_exp_pattern, bist_exp_inv, bist_exp_addr0);
+  always_ff @(posedge clk) begin
+    expected_pattern_stage <= bist_exp_pattern;
+    expected_inv_stage <= bist_exp_inv;
+    expected_addr0_stage <= bist_exp_addr0;
+  end
+
+  assign expected_word = pattern_word(expected_pattern_stage, expected_inv_stage, expected_addr0_stage);
   assign mismatch = |(read_data ^ expected_word);
 
   always_ff @(posedge clk) begin
@@ -81,7 +124,7 @@ module sram_sp_256x64 (
       bist_fail <= 1'b0;
     end else if (bist_clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_compare & ~lane_element & mismatch) begin
+    end else if (compare_stage & ~lane_element & mismatch) begin
       bist_fail <= 1'b1;
     end
   end
