@@ -9,7 +9,7 @@ comes from ``cmd_pass2``. The ports, the pass geometry and the arithmetic are
 specified in `Interface <interface.rst>`_.
 
 The engine is a four-lane butterfly machine. Every operation reads four
-values from a small register file, forms the pre values of its template,
+values from a register file, forms the pre values of its template,
 multiplies them in a row of dual-product units (D2U, ``a * c + b * d``),
 combines the products of each lane with those of its partner lane, rounds,
 optionally adds the post pairs of a butterfly, clamps, applies the pass's
@@ -30,28 +30,34 @@ Datapath
      - Contents
    * - register file
      - ``txfm_regfile``
-     - 8 banks of 8 entries of 21 bits, one read and one write port a bank
+     - 16 banks of 8 entries of 21 bits, one read and one write port a bank,
+       in two sets of eight banks
    * - D2U row
      - ``txfm_d2u``
-     - ``MULTIPLIERS / 2`` units of two 19 x 16 products, at least five; at
-       ``MULTIPLIERS`` = 9 the fifth unit has one multiplier
-   * - lane sums
+     - ``MULTIPLIERS / 2`` units of a 23 x 16 and a 21 x 16 product, at least
+       five; at ``MULTIPLIERS`` = 9 the fifth unit has one multiplier
+   * - carry-save trees
      - ``txfm_compressor``
-     - one carry-save tree a lane for up to three products and the rounding
-       offset, then one carry-propagate adder and the rounding shift
+     - the Booth rows of each D2U; the lane sums of up to three products and
+       the rounding offset; the post pair of each lane
    * - lanes
      - ``txfm_lane``
      - post pair, negation, stage clamp, final rounding and saturation
    * - sequencers
      - ``txfm_engine``
-     - pass plan, load, compute, HEVC sums of products, drain, output
-       register
+     - pass plan, load with the rectangular scale, compute, HEVC sums of
+       products, drain, output register
 
-A D2U splits each 16-bit coefficient into a signed high byte and an unsigned
-low byte and registers the two partial sums, so every product spans two
-pipeline stages. Multiplier operands are saturated to 19 bits, which the
-pre-added ADST4 and DST-VII inputs need. The operand saturation is decided in
-the stage before the multiplier and applied there as a two-way select.
+The coefficients are recoded into radix-4 Booth digits in the stage before
+the multipliers and registered as digits, three copies of each so that no
+register drives more than a third of a row. A D2U picks its two operands from
+the five registered pre values, forms its 16 Booth rows and reduces them with
+a sign-weight constant to a sum and a carry word of 39 bits, which it
+registers. The lane sums add these carry-save pairs directly. A D2U in bypass
+multiplies its first operand by 256. Operands are not saturated: every value
+that reaches a multiplier fits its width (23 bits for the first operand,
+which also carries the pre-added sums of the bypass templates, 21 bits for the
+second).
 
 An operation of the general template drives two units. Each unit is a
 rotation (two D2Us, rounded by ``Round2(., 12)`` for AV1 and
@@ -62,10 +68,15 @@ cover ADST4 and DST-VII (nine products), the HEVC 4-point DCT, the AV1
 identity scales and the rectangular scale 2896, the H.264 8-point even and
 odd parts and the WHT.
 
-Stage clamps and final rounding are computed side by side in the lane. When
-the clamp acts on an output that is also rounded, the lane gives the rounded
-value of the bound, which only takes the values listed below because the
-clamp acts only in AV1.
+Stage clamps and final rounding are computed side by side in the lane. The
+final shift and the saturation limit are fixed for a pass, so each lane holds
+them decoded in its own registers: the shift as a one-hot select with the
+rounding offset beside it, the limit as a mask of the bits that must be equal
+to the sign. The AV1 identity scales of 2 and 4 are applied in the lane sums
+of the stage before, which shift one or two places less and clear the bits
+below. When the clamp acts on an output that is also rounded, the lane gives
+the rounded value of the bound, which only takes the values listed below
+because the clamp acts only in AV1.
 
 .. list-table::
    :header-rows: 1
@@ -112,26 +123,27 @@ Pipeline
      - Work
      - Register at its end
    * - S
-     - program word or HEVC job, register locations of the four lanes
-     - ``i_operation``, bank entries
+     - program word or HEVC job, register locations of the four lanes;
+       cosine and sine of the rotation angles
+     - ``i_operation``, bank entries, ``i_cosine``
    * - I
-     - register-file read; cosine and sine of the rotation angles
+     - register-file read
      - ``f1_operand``, ``f1_cosine``
    * - F2
-     - input beat of a stream pass enters here; pre values, coefficients,
-       operand selection and saturation limits
-     - ``x_operand``, ``x_coefficient``
+     - input beat of a stream pass enters here; pre values, coefficients
+       and their Booth digits, the operand picks of each D2U
+     - ``x_pre``, ``x_digits``
    * - M1
-     - high and low partial sums of every D2U
-     - ``high``, ``low``
+     - operand picks, Booth rows and carry-save sum of every D2U
+     - ``sum``, ``carry``
    * - M2
-     - lane sums, rounding offset and shift; HEVC accumulators
+     - lane sums, rounding offset and one-hot shift; HEVC accumulators
      - ``d_value``
    * - P
      - post pair, negation, clamp, final rounding and saturation
      - ``w_result``, or the output register in a stream pass
    * - W
-     - register-file write
+     - register-file write, with the bank ports decoded in stage P
      -
 
 A result can be read by an operation issued six cycles after the one that
@@ -167,13 +179,16 @@ in flight or waiting.
 A program pass keeps a group of vectors in the register file (8 vectors of
 4, 4 of 8, 2 of 16, 1 of 32 or 64) and runs each program word once for every
 vector of the group in consecutive cycles. Two groups alternate between the
-two halves of the entries, so one group is loaded and drained while the
-other is computed. A 64-point vector takes the whole file. The load engine
-writes an input beat into free bank write ports from a hold register. The
-rows of a rectangular AV1 unit enter the datapath instead and are scaled by
-2896 on their way into the file, in cycles when stage F1 is empty. The drain
-engine reads each lane of an output beat in a cycle when the datapath leaves
-its bank's read port free.
+two sets of banks, so one group is loaded and drained while the other is
+computed, and neither competes with the computation for a port. A group
+whose inputs are in starts in the cycle after the last word of the group
+before. The load engine writes an input beat into free bank write ports from
+a hold register. A row of a rectangular AV1 unit passes a stage of its own
+on the way, where each lane is scaled by 2896, rounded and clamped to the
+range of the row transform. The drain engine reads each lane of an output
+beat in a cycle when the datapath leaves its bank's read port free. In a
+group of several vectors the first vector lands a cycle before the last one,
+and its drain starts then.
 
 HEVC passes run as sums of products. Each D2U takes one job a round of N/4
 cycles, unit j starting j cycles into the round: an O job sums an odd
@@ -181,14 +196,17 @@ output over the N/4 pairs of odd inputs, an E job sums E[k] and
 E[N/2-1-k] over the even pairs and then combines them with the stored odd
 sums O[k] and O[N/2-1-k] into four outputs, rounded once. The outputs of the
 last jobs of a vector are written over the inputs that no later job reads.
+Vectors take turns between the two sets of banks. A 32-point pass has four
+vector slots, so the inputs of the next vector load while two others are
+computed and drained.
 
 
 Programs and products
 ---------------------
 
 Products are counted as D2U multiplications a vector. The rectangular AV1
-scale adds one product an element. The operation count sets the cycles of an
-issue-bound program, one operation a cycle and vector.
+scale is applied on loading and takes no D2U. The operation count sets the
+cycles of an issue-bound program, one operation a cycle and vector.
 
 .. list-table::
    :header-rows: 1
@@ -341,45 +359,47 @@ and the output always ready, at ``MULTIPLIERS`` = 10:
      - 11
      - 11
    * - AV1 8 x 8 ADST
-     - 76
-     - 76
+     - 73
+     - 73
    * - HEVC 8 x 8
      - 64
      - 64
    * - H.264 8 x 8
-     - 72
-     - 72
+     - 69
+     - 69
    * - AV1 16 x 4 ADST
-     - 88
+     - 85
      - 23
    * - AV1 16 x 8 ADST
-     - 174
-     - 140
+     - 146
+     - 121
    * - AV1 and VP9 16 x 16 ADST
-     - 310
-     - 310
+     - 265
+     - 265
    * - HEVC 16 x 16
      - 214
      - 214
    * - AV1 and VP9 32 x 32 DCT
-     - 1,266
-     - 1,266
+     - 1,114
+     - 1,114
    * - HEVC 32 x 32
      - 1,310
      - 1,310
    * - AV1 64 x 64 DCT
-     - 3,299
-     - 6,595
+     - 2,306
+     - 4,578
 
-HEVC 32 x 32 takes 1,566 cycles a pass at 9 multipliers, 1,386 at 12 and
-1,282 at 16. At 12 and 16 multipliers the vector rate is set by loading and
-draining, which share the bank ports with the jobs, rather than by the
-products. The other passes do not depend on ``MULTIPLIERS``.
+With an input beat every second cycle, as the coefficient buffer delivers
+HEVC columns, HEVC 32 x 32 takes 1,318 cycles: the inputs of a vector load
+while the one before is computed. HEVC 32 x 32 takes 1,566 cycles a pass at 9
+multipliers, 1,056 at 12 and 802 at 16. At 10 multipliers its vector rate is
+set by the job rounds (five rounds of eight cycles for 24 jobs), so a pass
+takes about 1,310 cycles whatever the input rate. The other passes do not
+depend on ``MULTIPLIERS``.
 
-A 64-point vector costs about 103 cycles: it fills the register file, so its
-load (8 beats), its 71 operations and its drain (16 beats) follow one
-another. AV1 64 x 64 pass 2 therefore takes 6,595 cycles, above the 5,830
-cycles a 64 x 64 unit may take.
+A 64-point vector takes its own set of banks, so its load and drain overlap
+the 71 operations of the vector before, and AV1 64 x 64 pass 2 runs at one
+vector every 71 cycles.
 
 
 Numeric range
@@ -387,44 +407,63 @@ Numeric range
 
 Every input is saturated to 18 bits, and to 16 bits in HEVC pass 1 and in
 AV1 pass 1 at 8 bits without the rectangular scale. The register file holds
-21 bits and every multiplier operand is saturated to 19 bits. The results
-equal the reference model for all inputs of H.264, HEVC and AV1. VP9
-intermediate values can outgrow 19 bits for inputs that no conformant stream
-produces, and the results are then not those of the unbounded VP9 process.
+21 bits, and every register value reaches a multiplier whole. The HEVC
+accumulators and odd-sum store hold 28 bits: an HEVC sum of products has at
+most 16 terms whose coefficients add up to 922 in magnitude, so even 18-bit
+inputs give less than 2^27. The results equal the reference model for all
+inputs of H.264, HEVC and AV1. VP9 intermediate values can outgrow 21 bits
+for inputs that no conformant stream produces, and the results are then not
+those of the unbounded VP9 process.
 
 
 Size and timing
 ---------------
 
 Synthesis of the engine alone for the slow corner (SS, 0.63 V, 100 C) at a
-941 ps clock:
+941 ps clock, with 30 ps of uncertainty and a late derate of 5%:
 
 .. list-table::
    :header-rows: 1
 
    * - ``MULTIPLIERS``
      - Cells
+     - Registers
      - Worst slack, ideal clocks
    * - 9
-     - 41,924
-     - -211 ps
+     - 50,585
+     - 7,637
+     - -81 ps
    * - 10
-     - 41,491
-     - -142 ps
+     - 51,381
+     - 7,714
+     - -55 ps
    * - 12
-     - 43,273
-     - -190 ps
+     - 53,667
+     - 8,034
+     - -135 ps
    * - 16
-     - 48,599
-     - -177 ps
+     - 59,505
+     - 8,675
+     - -90 ps
 
-Kept as a hierarchy at 10 multipliers (43,600 cells), the register file
-takes about 5,000 cells, the five D2Us 7,400, the four lanes 3,900, the
-carry-save trees 2,900, and the sequencers, pipeline registers, HEVC
-accumulators and odd-sum store 24,300. Of the 4,700 registers, 3,100 are in
-the last group. The paths
-that miss are the lane into the output register, the lane sums of stage M2,
-the D2U partial sums and the operand selection of stage F2.
+Synthesis stops improving a path once its own estimate of the layout meets
+the clock, and it leaves the buffering of wide nets to the layout, so the
+ideal-clock slack at a met clock mostly reflects nets it did not buffer and
+moves by some 40 ps between near-identical builds. The estimate meets 941 ps
+at every ``MULTIPLIERS``. Built for an 800 ps clock with a fan-out limit of
+16, the engine at 10 multipliers (54,600 cells) meets 829 ps by the estimate
+and has 28 ps of slack at 941 ps with ideal clocks. The paths nearest the
+limit are the lane sums of stage M2, the lane into the output register, the
+drain's location tables and the D2U trees.
+
+Kept as a hierarchy at 10 multipliers (55,000 cells), the register file
+takes about 10,000 cells, the five D2Us with their trees 7,100, the four
+lanes 4,600, the lane sums 1,500, and the sequencers, pipeline registers,
+HEVC accumulators and odd-sum store 31,400. Of the 7,700 registers, 2,700
+are in the register file. Control registers that drive many cells (the lane
+settings of a pass, the sign controls of the lane sums, the Booth digits, the
+accumulator job flags) are kept in several copies, each driving a part of
+the word.
 
 
 Verification
@@ -434,8 +473,10 @@ Verification
 from the reference model, builds ``tests/engine/tb_engine.cpp`` against the
 engine for ``MULTIPLIERS`` of 9, 10, 12 and 16, and runs every legal codec,
 size, kernel pair, bit depth and pass plus three illegal units, once with
-the input and output always ready and once with 30% random stalls on both.
+the input and output always ready, once with 30% random stalls on both and
+once with an input beat offered every second cycle (``--interval 2``).
 The testbench compares every output beat with its vector, index and last
 flag, checks that the engine is idle after each unit, and in runs without
-stalls checks the four-cycle latency of every streamed 4-point pass. It exits
-non-zero on any failure.
+stalls at one input beat a cycle checks the four-cycle latency of every
+streamed 4-point pass. It prints the cycles of every case and exits non-zero
+on any failure.

@@ -1,55 +1,79 @@
 module txfm_d2u #(
-  parameter int DATA_BITS = 23,
-  parameter int OPERAND_BITS = 19
+  parameter int A_BITS = 23,
+  parameter int B_BITS = 21,
+  parameter int WIDTH = 39
 ) (
-  input  logic                           clk,
-  input  logic signed [DATA_BITS-1:0]    operand_a,
-  input  logic [1:0]                     limit_a,
-  input  logic signed [OPERAND_BITS-1:0] operand_b,
-  input  logic [1:0]                     limit_b,
-  input  logic signed [15:0]             coefficient_a,
-  input  logic signed [15:0]             coefficient_b,
-  input  logic                           bypass,
-  output logic signed [OPERAND_BITS+8:0] high,
-  output logic signed [OPERAND_BITS+9:0] low
+  input  logic                     clk,
+  input  logic signed [A_BITS-1:0] operand_a,
+  input  logic signed [B_BITS-1:0] operand_b,
+  input  logic [2:0][7:0][2:0]     digits_a,
+  input  logic [2:0][7:0][2:0]     digits_b,
+  output logic [WIDTH-1:0]         sum,
+  output logic [WIDTH-1:0]         carry
 );
 
-  localparam logic signed [OPERAND_BITS-1:0] OPERAND_MAX = {1'b0, {(OPERAND_BITS - 1){1'b1}}};
-  localparam logic signed [OPERAND_BITS-1:0] OPERAND_MIN = {1'b1, {(OPERAND_BITS - 1){1'b0}}};
+  // each Booth row keeps its own width: its sign bit is inverted and the
+  // rows' sign weights are taken off once, in a constant
+  function automatic logic [WIDTH-1:0] sign_weights();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int d = 0; d < 8; d++) begin
+      total = total - (WIDTH'(1) << (A_BITS + 2 * d)) - (WIDTH'(1) << (B_BITS + 2 * d));
+    end
+    return total;
+  endfunction
 
-  logic signed [OPERAND_BITS-1:0] a;
-  logic signed [OPERAND_BITS-1:0] b;
-  logic signed [OPERAND_BITS+8:0] high_next;
-  logic signed [OPERAND_BITS+9:0] low_next;
+  localparam logic [WIDTH-1:0] SIGN_WEIGHTS = sign_weights();
 
-  // operands saturated to the multiplier width; the limits were found a stage earlier
+  // a digit comes recoded as {negative, two, one}, in three copies that
+  // each drive a third of the row
+  function automatic logic [A_BITS:0] booth_digit(input logic [A_BITS:0] multiplicand,
+                                                  input logic [2:0][2:0] digit);
+    logic [A_BITS:0] twice;
+    logic [A_BITS:0] row;
+    int copy;
+    twice = multiplicand << 1;
+    for (int i = 0; i <= A_BITS; i++) begin
+      copy = i * 3 / (A_BITS + 1);
+      row[i] = ((digit[copy][0] & multiplicand[i]) | (digit[copy][1] & twice[i])) ^ digit[copy][2];
+    end
+    row[A_BITS] = !row[A_BITS];
+    return row;
+  endfunction
+
+  logic [17:0][WIDTH-1:0] rows;
+  logic [WIDTH-1:0]       sum_next;
+  logic [WIDTH-1:0]       carry_next;
+
   always_comb begin
-    case (limit_a)
-      2'b10: a = OPERAND_MAX;
-      2'b01: a = OPERAND_MIN;
-      default: a = operand_a[OPERAND_BITS-1:0];
-    endcase
-    case (limit_b)
-      2'b10: b = OPERAND_MAX;
-      2'b01: b = OPERAND_MIN;
-      default: b = operand_b;
-    endcase
-  end
-
-  // coefficient high bytes signed, low bytes unsigned; the sum is high * 256 + low
-  always_comb begin
-    if (bypass) begin
-      high_next = (OPERAND_BITS + 9)'(operand_a);
-      low_next = '0;
-    end else begin
-      high_next = a * $signed(coefficient_a[15:8]) + b * $signed(coefficient_b[15:8]);
-      low_next = a * $signed({1'b0, coefficient_a[7:0]}) + b * $signed({1'b0, coefficient_b[7:0]});
+    logic [A_BITS:0] a_wide;
+    logic [A_BITS:0] b_wide;
+    logic [A_BITS:0] row;
+    a_wide = (A_BITS + 1)'(operand_a);
+    b_wide = (A_BITS + 1)'(operand_b);
+    rows[16] = SIGN_WEIGHTS;
+    rows[17] = '0;
+    for (int d = 0; d < 8; d++) begin
+      rows[d] = WIDTH'(booth_digit(a_wide, {digits_a[2][d], digits_a[1][d], digits_a[0][d]})) << (2 * d);
+      row = booth_digit(b_wide, {digits_b[2][d], digits_b[1][d], digits_b[0][d]});
+      rows[8+d] = WIDTH'({row[A_BITS], row[B_BITS-1:0]}) << (2 * d);
+      rows[16][2*d] = digits_a[0][d][2];
+      rows[17][2*d] = digits_b[0][d][2];
     end
   end
 
+  txfm_compressor #(
+    .TERMS(18),
+    .WIDTH(WIDTH)
+  ) u_tree (
+    .terms(rows),
+    .sum  (sum_next),
+    .carry(carry_next)
+  );
+
   always_ff @(posedge clk) begin
-    high <= high_next;
-    low <= low_next;
+    sum <= sum_next;
+    carry <= carry_next;
   end
 
 endmodule

@@ -31,13 +31,11 @@ module txfm_engine #(
   localparam int INSTANCES = (UNITS < 5) ? 5 : UNITS;
   localparam int LANE_UNIT = 4;
   localparam int DATA_BITS = 23;
-  localparam int OPERAND_BITS = 19;
+  localparam int OPERAND_BITS = 21;
   localparam int REG_BITS = 21;
-  localparam int HIGH_BITS = OPERAND_BITS + 9;
-  localparam int LOW_BITS = OPERAND_BITS + 10;
   localparam int SUM_BITS = 39;
   localparam int VALUE_BITS = 33;
-  localparam int ACCUMULATOR_BITS = 32;
+  localparam int ACCUMULATOR_BITS = 28;
   localparam int LATENCY = ISSUE_LATENCY;
   localparam int UNIT_BITS = $clog2(INSTANCES + 1);
 
@@ -60,8 +58,6 @@ module txfm_engine #(
 
   typedef logic signed [DATA_BITS-1:0] data_t;
   typedef logic signed [REG_BITS-1:0] reg_t;
-  typedef logic signed [HIGH_BITS-1:0] high_t;
-  typedef logic signed [LOW_BITS-1:0] low_t;
   typedef logic signed [SUM_BITS-1:0] sum_t;
   typedef logic signed [VALUE_BITS-1:0] value_t;
   typedef logic signed [ACCUMULATOR_BITS-1:0] accumulator_t;
@@ -267,13 +263,11 @@ module txfm_engine #(
 
     // operation of an input beat that enters the datapath directly
     next_entry_fields = word_fields(stream_word(next_stream_kind));
-    if (next_mode == M_PROGRAM) begin
-      next_entry_fields = '0;
-      next_entry_fields.kind = T_RECT;
-      next_entry_fields.clamp_all = 1'b1;
-      next_entry_fields.write = 4'b1111;
-    end
   end
+
+  logic [7:0] next_lanes_in;
+
+  assign next_lanes_in = (next_mode == M_STREAM) ? stream_lanes_in(next_stream_kind) : 8'he4;
 
   function automatic logic [7:0] reverse_lanes(input logic [7:0] lanes);
     return {lanes[1:0], lanes[3:2], lanes[5:4], lanes[7:6]};
@@ -285,7 +279,6 @@ module txfm_engine #(
   logic [3:0]  program_id;
   logic [7:0]  program_start;
   logic [7:0]  program_length;
-  logic [7:0]  lanes_in;
   logic [7:0]  lanes_out;
   fields_t     entry_fields;
   logic [3:0]  product_shift;
@@ -293,11 +286,9 @@ module txfm_engine #(
   logic        clamp_wide;
   logic        input_narrow;
   logic [1:0]  final_left;
-  logic [3:0]  final_right;
-  logic [1:0]  final_saturation;
   logic        rect;
   logic        flip;
-  logic        wht_shift;
+  logic [3:0]  wht_shift;
   logic        scale_16;
   logic [1:0]  sine_codec;
   logic        vp9_table;
@@ -313,7 +304,6 @@ module txfm_engine #(
       program_id <= next_program;
       program_start <= program_base(next_program);
       program_length <= program_count(next_program);
-      lanes_in <= (next_mode == M_STREAM) ? stream_lanes_in(next_stream_kind) : 8'he4;
       lanes_out <= (kernel == K_FLIPADST) ? reverse_lanes(stream_lanes_out(next_stream_kind))
                                           : stream_lanes_out(next_stream_kind);
       entry_fields <= next_entry_fields;
@@ -322,11 +312,9 @@ module txfm_engine #(
       clamp_wide <= next_clamp_wide;
       input_narrow <= next_input_narrow;
       final_left <= next_final_left;
-      final_right <= next_final_right;
-      final_saturation <= next_final_saturation;
       rect <= next_rect;
       flip <= kernel == K_FLIPADST;
-      wht_shift <= !cmd_pass2;
+      wht_shift <= {4{!cmd_pass2}};
       scale_16 <= next_length_log2 == 3'd4;
       sine_codec <= cmd_codec;
       vp9_table <= cmd_codec == VP9;
@@ -386,7 +374,7 @@ module txfm_engine #(
       if (next_mode == M_MAC) begin
         two_slots <= 1'b0;
       end else begin
-        two_slots <= next_length_log2 != 3'd6;
+        two_slots <= 1'b1;
       end
       mac_size <= size;
       mac_unit_count <= mac_units(UNITS, size);
@@ -404,39 +392,79 @@ module txfm_engine #(
 
   // clamp edges after the final rounding: the stage clamp only acts in AV1,
   // where every rounding of a bound ends at these values
-  reg_t edge_high;
-  reg_t edge_low;
-  reg_t edge_low_negated;
+  reg_t next_edge_high;
+  reg_t next_edge_low;
+  reg_t next_edge_low_negated;
+  reg_t next_limit_high;
+  logic [VALUE_BITS-1:0] next_limit_mask;
 
   always_comb begin
-    if (final_saturation == 2'd0) begin
-      edge_high = REG_BITS'(2047);
-      edge_low = -REG_BITS'(2048);
-      edge_low_negated = -REG_BITS'(2048);
-    end else if (clamp_wide || final_left != 2'd0 || final_right == 4'd0) begin
-      edge_high = REG_BITS'(32767);
-      edge_low = -REG_BITS'(32768);
-      edge_low_negated = (clamp_wide || final_left != 2'd0) ? -REG_BITS'(32768) : -REG_BITS'(32767);
-    end else if (final_right == 4'd1) begin
-      edge_high = REG_BITS'(16384);
-      edge_low = -REG_BITS'(16384);
-      edge_low_negated = -REG_BITS'(16383);
+    if (next_final_saturation == 2'd0) begin
+      next_edge_high = REG_BITS'(2047);
+      next_edge_low = -REG_BITS'(2048);
+      next_edge_low_negated = -REG_BITS'(2048);
+    end else if (next_clamp_wide || next_final_left != 2'd0 || next_final_right == 4'd0) begin
+      next_edge_high = REG_BITS'(32767);
+      next_edge_low = -REG_BITS'(32768);
+      next_edge_low_negated = (next_clamp_wide || next_final_left != 2'd0) ? -REG_BITS'(32768)
+                                                                           : -REG_BITS'(32767);
+    end else if (next_final_right == 4'd1) begin
+      next_edge_high = REG_BITS'(16384);
+      next_edge_low = -REG_BITS'(16384);
+      next_edge_low_negated = -REG_BITS'(16383);
     end else begin
-      edge_high = REG_BITS'(8192);
-      edge_low = -REG_BITS'(8192);
-      edge_low_negated = -REG_BITS'(8192);
+      next_edge_high = REG_BITS'(8192);
+      next_edge_low = -REG_BITS'(8192);
+      next_edge_low_negated = -REG_BITS'(8192);
+    end
+    case (next_final_saturation)
+      2'd0: next_limit_high = REG_BITS'(2047);
+      2'd1: next_limit_high = REG_BITS'(32767);
+      default: next_limit_high = REG_BITS'(1048575);
+    endcase
+    case (next_final_saturation)
+      2'd0: next_limit_mask = {VALUE_BITS{1'b1}} << (11 + next_final_right);
+      2'd1: next_limit_mask = {VALUE_BITS{1'b1}} << (15 + next_final_right);
+      default: next_limit_mask = {VALUE_BITS{1'b1}} << (20 + next_final_right);
+    endcase
+  end
+
+  // lane settings of the unit, one copy a lane
+  reg_t                      lane_edge_high;
+  reg_t                      lane_edge_low;
+  reg_t                      lane_edge_low_negated;
+  reg_t                      lane_limit_high;
+  logic [3:0][VALUE_BITS-1:11] lane_limit_mask;
+  logic [3:0][15:0]          lane_shift_select;
+  logic [3:0][14:0]          lane_offset;
+  logic [3:0]                lane_clamp_enable;
+  logic [3:0]                lane_clamp_wide;
+
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      lane_edge_high <= next_edge_high;
+      lane_edge_low <= next_edge_low;
+      lane_edge_low_negated <= next_edge_low_negated;
+      lane_limit_high <= next_limit_high;
+      for (int k = 0; k < 4; k++) begin
+        lane_limit_mask[k] <= next_limit_mask[VALUE_BITS-1:11];
+        lane_shift_select[k] <= 16'd1 << next_final_right;
+        lane_offset[k] <= 15'(16'd1 << next_final_right >> 1);
+        lane_clamp_enable[k] <= next_clamp;
+        lane_clamp_wide[k] <= next_clamp_wide;
+      end
     end
   end
 
   // register file
-  logic [7:0][2:0]          bank_read_entry;
-  logic [7:0][REG_BITS-1:0] bank_read_data;
-  logic [7:0]               bank_write_enable;
-  logic [7:0][2:0]          bank_write_entry;
-  logic [7:0][REG_BITS-1:0] bank_write_data;
+  logic [15:0][2:0]          bank_read_entry;
+  logic [15:0][REG_BITS-1:0] bank_read_data;
+  logic [15:0]               bank_write_enable;
+  logic [15:0][2:0]          bank_write_entry;
+  logic [15:0][REG_BITS-1:0] bank_write_data;
 
   txfm_regfile #(
-    .BANKS(8),
+    .BANKS(16),
     .ENTRIES(8),
     .WIDTH(REG_BITS)
   ) u_regfile (
@@ -461,36 +489,41 @@ module txfm_engine #(
   endfunction
 
   // location of a lane of vector g of a group in a slot
-  function automatic logic [5:0] place(input logic [5:0] location, input logic [2:0] vector,
+  function automatic logic [6:0] place(input logic [5:0] location, input logic [2:0] vector,
                                        input logic slot, input logic [2:0] size_log2);
     logic [2:0] bank;
-    logic [2:0] entry;
+    logic [3:0] entry;
     bank = location[5:3];
-    entry = location[2:0];
     case (size_log2)
       3'd2: begin
         bank = {vector[0], bank[1:0]};
-        entry = {slot, vector[2:1]};
+        entry = {slot, 1'b0, vector[2:1]};
       end
-      3'd3: entry = {slot, vector[1:0]};
-      3'd4: entry = {slot, vector[0], entry[0]};
-      3'd5: entry = {slot, entry[1:0]};
-      default: entry = entry;
+      3'd3: entry = {slot, 1'b0, vector[1:0]};
+      3'd4: entry = {slot, 1'b0, vector[0], location[0]};
+      3'd5: entry = {slot, 1'b0, location[1:0]};
+      default: entry = {slot, location[2:0]};
     endcase
     return {bank, entry};
   endfunction
 
+  // the top entry bit of a location picks one of two sets of eight banks, so
+  // the two slots of a program never share a port
+  function automatic logic [6:0] physical(input logic [6:0] location);
+    return {location[3], location[6:4], location[2:0]};
+  endfunction
+
   // HEVC register of a vector slot: N/8 entries a slot in every bank
-  function automatic logic [2:0] mac_entry(input logic [2:0] slot, input logic [1:0] sub,
+  function automatic logic [3:0] mac_entry(input logic [2:0] slot, input logic [1:0] sub,
                                            input logic [2:0] size_log2);
     case (size_log2)
-      3'd5: return {slot[0], sub};
-      3'd4: return {slot[1:0], sub[0]};
-      default: return slot;
+      3'd5: return {slot[0], slot[1], sub};
+      3'd4: return {slot[0], 1'b0, slot[1], sub[0]};
+      default: return {slot[0], 1'b0, slot[2:1]};
     endcase
   endfunction
 
-  function automatic logic [5:0] mac_load_location(input int lane, input logic [3:0] beat,
+  function automatic logic [6:0] mac_load_location(input int lane, input logic [3:0] beat,
                                                    input logic [2:0] slot, input logic [2:0] size_log2);
     logic [2:0] bank;
     case (lane)
@@ -519,7 +552,7 @@ module txfm_engine #(
     logic            mac;
     fields_t         fields;
     logic [3:0]      read;
-    logic [3:0][2:0] bank;
+    logic [3:0][3:0] bank;
     logic [3:0][2:0] entry;
     logic [5:0]      cycle;
   } operation_t;
@@ -540,14 +573,13 @@ module txfm_engine #(
     logic            valid;
     logic            stream;
     logic            mac;
-    logic            load_last;
     logic [1:0]      pair;
     logic [3:0]      own_invert;
     logic [3:0]      write;
     logic [3:0]      final_step;
     logic [3:0]      negate;
     logic            clamp_all;
-    logic [3:0][2:0] bank;
+    logic [3:0][3:0] bank;
     logic [3:0][2:0] entry;
   } back_t;
 
@@ -555,13 +587,14 @@ module txfm_engine #(
     logic [3:0][1:0] sign_own;
     logic [3:0][1:0] sign_partner;
     logic [3:0][1:0] sign_single;
-    logic [3:0][3:0] shift;
-    logic [3:0]      round;
+    logic [3:0][6:0] shift;
+    logic [3:0][3:0] offset;
+    logic [3:0][1:0] inverted;
+    logic [3:0][1:0] clear;
   } sum_control_t;
 
   // engines: load, compute, drain
   logic [6:0] loaded_groups;
-  logic [6:0] computed_groups;
 
   // drain engine
   logic [6:0]               drain_group;
@@ -569,13 +602,17 @@ module txfm_engine #(
   logic [4:0]               drain_beat;
   logic [3:0]               drain_fetched;
   logic [3:0][REG_BITS-1:0] drain_data;
-  logic [3:0][2:0]          drain_bank;
+  logic [3:0][3:0]          drain_bank;
   logic [3:0]               drain_reads;
   logic                     drain_active;
+  logic                     drain_ready;
+  logic                     drain_waiting;
+  logic [2:0]               drain_count;
+  logic                     group_computed;
   logic                     drain_move;
 
   // bank write ports used by the datapath this cycle
-  logic [7:0] datapath_write_banks;
+  logic [15:0] datapath_write_banks;
 
   // load engine
   logic [6:0]               load_group;
@@ -583,7 +620,7 @@ module txfm_engine #(
   logic [3:0]               load_beat;
   logic [3:0]               hold_pending;
   logic [3:0][REG_BITS-1:0] hold_data;
-  logic [3:0][2:0]          hold_bank;
+  logic [3:0][15:0]         hold_select;
   logic [3:0][2:0]          hold_entry;
   logic                     hold_last;
   logic [3:0]               hold_writes;
@@ -591,11 +628,14 @@ module txfm_engine #(
   logic                     load_allowed;
   logic                     load_accept;
   logic                     load_group_end;
-  logic                     rect_accept;
   logic [23:0]              load_row;
-  logic [3:0][5:0]          load_place;
-  logic                     f1_busy;
-  logic                     w_load_last;
+  logic [3:0][6:0]          load_place;
+  logic                     rect_move;
+  logic                     rect_pending;
+  logic                     rect_last;
+  logic [3:0][17:0]         rect_data;
+  logic [3:0][15:0]         rect_select;
+  logic [3:0][2:0]          rect_entry;
 
   // free vector slots of the register file and groups still to load, as flags
   logic [3:0] load_credit;
@@ -617,9 +657,9 @@ module txfm_engine #(
       load_left_any <= 1'b0;
     end else if (cmd_valid && cmd_ready) begin
       if (next_mode == M_MAC) begin
-        load_credit <= 4'd8 >> (next_length_log2 - 3'd3);
+        load_credit <= (next_length_log2 == 3'd5) ? 4'd4 : 4'd8 >> (next_length_log2 - 3'd3);
       end else begin
-        load_credit <= (next_length_log2 == 3'd6) ? 4'd1 : 4'd2;
+        load_credit <= 4'd2;
       end
       load_left <= (7'd1 << next_vectors_log2) >> next_group_log2;
       load_credit_any <= 1'b1;
@@ -633,11 +673,14 @@ module txfm_engine #(
       load_left_any <= left != 7'd0;
     end
   end
-  assign hold_writes = hold_pending & ~{datapath_write_banks[hold_bank[3]], datapath_write_banks[hold_bank[2]],
-                                        datapath_write_banks[hold_bank[1]], datapath_write_banks[hold_bank[0]]};
+  always_comb begin
+    for (int l = 0; l < 4; l++) begin
+      hold_writes[l] = hold_pending[l] && !(|(datapath_write_banks & hold_select[l]));
+    end
+  end
   assign hold_empties = (hold_pending & ~hold_writes) == 4'd0;
   assign load_accept = in_valid && in_ready && (mode == M_PROGRAM || mode == M_MAC);
-  assign rect_accept = load_accept && rect;
+  assign rect_move = rect_pending && (hold_pending == 4'd0 || hold_empties);
   assign load_group_end = (load_beat == beats_in_last) && (load_vector == group_last);
   assign load_row = load_locations(program_id, load_beat);
 
@@ -653,8 +696,8 @@ module txfm_engine #(
   end
 
   // an input beat waits in the hold register until each of its lanes finds
-  // its bank's write port free of the datapath; rectangular AV1 rows go
-  // through the multipliers instead and land with the datapath's writes
+  // its bank's write port free of the datapath; a row of a rectangular AV1
+  // unit is scaled by 2896 in a stage of its own on the way
   always_ff @(posedge clk) begin
     if (!rst_n || (cmd_valid && cmd_ready)) begin
       load_group <= '0;
@@ -662,18 +705,26 @@ module txfm_engine #(
       load_beat <= '0;
       hold_pending <= '0;
       hold_last <= 1'b0;
+      rect_pending <= 1'b0;
       loaded_groups <= '0;
     end else begin
       hold_pending <= hold_pending & ~hold_writes;
-      if ((hold_pending != 4'd0 && hold_empties && hold_last) || w_load_last) begin
-        loaded_groups <= loaded_groups + 7'd1;
-      end
       if (hold_pending != 4'd0 && hold_empties && hold_last) begin
+        loaded_groups <= loaded_groups + 7'd1;
         hold_last <= 1'b0;
       end
       if (load_accept && !rect) begin
         hold_pending <= 4'b1111;
         hold_last <= load_group_end;
+      end
+      if (rect_move) begin
+        hold_pending <= 4'b1111;
+        hold_last <= rect_last;
+        rect_pending <= 1'b0;
+      end
+      if (load_accept && rect) begin
+        rect_pending <= 1'b1;
+        rect_last <= load_group_end;
       end
       if (load_accept) begin
         if (load_beat == beats_in_last) begin
@@ -691,11 +742,40 @@ module txfm_engine #(
     end
   end
 
+  // Round2(x * 2896, 12) and the AV1 input clamp of the row transform
+  function automatic reg_t rect_scale(input logic [17:0] value, input logic wide);
+    logic signed [31:0] product;
+    logic signed [31:0] scaled;
+    logic signed [31:0] bound;
+    product = 32'($signed(value)) * 32'sd2896 + 32'sd2048;
+    scaled = product >>> 12;
+    bound = wide ? 32'sd131071 : 32'sd32767;
+    if (scaled > bound) begin
+      return REG_BITS'(bound);
+    end else if (scaled < -bound - 32'sd1) begin
+      return REG_BITS'(-bound - 32'sd1);
+    end
+    return REG_BITS'(scaled);
+  endfunction
+
   always_ff @(posedge clk) begin
-    if (load_accept && !rect) begin
+    if (load_accept && rect) begin
+      for (int l = 0; l < 4; l++) begin
+        rect_data[l] <= in_data[18*l +: 18];
+        rect_select[l] <= 16'd1 << physical(load_place[l])[6:3];
+        rect_entry[l] <= load_place[l][2:0];
+      end
+    end
+    if (rect_move) begin
+      for (int l = 0; l < 4; l++) begin
+        hold_data[l] <= rect_scale(rect_data[l], clamp_wide);
+        hold_select[l] <= rect_select[l];
+        hold_entry[l] <= rect_entry[l];
+      end
+    end else if (load_accept && !rect) begin
       for (int l = 0; l < 4; l++) begin
         hold_data[l] <= REG_BITS'(saturate_input(in_data[18*l +: 18], input_narrow));
-        hold_bank[l] <= load_place[l][5:3];
+        hold_select[l] <= 16'd1 << physical(load_place[l])[6:3];
         hold_entry[l] <= load_place[l][2:0];
       end
     end
@@ -715,10 +795,22 @@ module txfm_engine #(
   logic                 compute_start;
   logic [WORD_BITS-1:0] rom_word;
   logic                 mac_vector_done;
+  logic                 compute_final;
+  logic                 compute_chain;
+  logic                 group_loading;
 
+  // the next group starts straight after the last word of a group when its inputs are in
+  // a group counts as loaded in the cycle its last input is written, because
+  // its first operation reads the file two cycles after it starts
+  assign group_loading = hold_pending != 4'd0 && hold_empties && hold_last;
   assign compute_start = busy && mode == M_PROGRAM && compute_group < groups
-                         && loaded_groups > compute_group;
-  assign rom_word = program_word((compute_state == C_IDLE) ? program_start : compute_next);
+                         && (loaded_groups > compute_group || (group_loading && loaded_groups == compute_group));
+  assign compute_chain = compute_group + 7'd1 < groups
+                         && (loaded_groups > compute_group + 7'd1
+                             || (group_loading && loaded_groups == compute_group + 7'd1));
+  assign rom_word = program_word((compute_state == C_IDLE || compute_final) ? program_start : compute_next);
+
+  assign group_computed = landing[LATENCY-1] || (mode == M_MAC && mac_vector_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n || (cmd_valid && cmd_ready)) begin
@@ -727,12 +819,8 @@ module txfm_engine #(
       compute_vector <= '0;
       compute_delay <= '0;
       landing <= '0;
-      computed_groups <= '0;
     end else begin
       landing <= {landing[LATENCY-2:0], 1'b0};
-      if (landing[LATENCY-1] || (mode == M_MAC && mac_vector_done)) begin
-        computed_groups <= computed_groups + 7'd1;
-      end
       if (compute_state == C_IDLE) begin
         if (compute_start) begin
           compute_vector <= '0;
@@ -743,9 +831,10 @@ module txfm_engine #(
         compute_delay <= compute_delay - 3'd1;
       end else if (compute_vector == group_last) begin
         compute_vector <= '0;
-        if (compute_remaining == 8'd1) begin
-          compute_state <= C_IDLE;
+        if (compute_final) begin
+          compute_state <= compute_chain ? C_RUN : C_IDLE;
           compute_group <= compute_group + 7'd1;
+          compute_delay <= '0;
           landing[0] <= 1'b1;
         end else begin
           compute_delay <= rom_word[F_DELAY_LOW +: F_DELAY_BITS];
@@ -757,14 +846,16 @@ module txfm_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (compute_state == C_IDLE) begin
+    if (compute_state == C_IDLE || (compute_final && compute_delay == 3'd0 && compute_vector == group_last)) begin
       compute_word <= rom_word;
       compute_next <= program_start + 8'd1;
       compute_remaining <= program_length;
+      compute_final <= program_length == 8'd1;
     end else if (compute_delay == 3'd0 && compute_vector == group_last) begin
       compute_word <= rom_word;
       compute_next <= compute_next + 8'd1;
       compute_remaining <= compute_remaining - 8'd1;
+      compute_final <= compute_remaining == 8'd2;
     end
   end
 
@@ -835,7 +926,11 @@ module txfm_engine #(
   operation_t issue;
 
   always_comb begin
-    logic [5:0] where;
+    logic [6:0] where;
+    logic [3:0] odd_entry;
+    logic [3:0] even_entry;
+    odd_entry = '0;
+    even_entry = '0;
     issue = '0;
     issue.cycle = mac_cycle;
     where = '0;
@@ -844,20 +939,19 @@ module txfm_engine #(
       issue.mac = 1'b1;
       issue.read = {{2{mac_issue && |(mac_active & mac_even)}}, {2{mac_issue && |(mac_active & ~mac_even)}}};
       mac_sub = 2'(mac_pair);
-      issue.bank[0] = {1'b0, mac_pair[0], 1'b0};
-      issue.bank[1] = {1'b0, mac_pair[0], 1'b1};
-      issue.entry[0] = mac_entry(mac_vector[2:0], 2'(mac_pair >> 1), length_log2);
-      issue.entry[1] = issue.entry[0];
-      if (mac_pair < quarter_half) begin
-        issue.bank[2] = 3'd4;
-        issue.bank[3] = 3'd5;
-      end else begin
-        issue.bank[2] = 3'd6;
-        issue.bank[3] = 3'd7;
+      odd_entry = mac_entry(mac_vector[2:0], 2'(mac_pair >> 1), length_log2);
+      issue.bank[0] = {odd_entry[3], 1'b0, mac_pair[0], 1'b0};
+      issue.bank[1] = {odd_entry[3], 1'b0, mac_pair[0], 1'b1};
+      issue.entry[0] = odd_entry[2:0];
+      issue.entry[1] = odd_entry[2:0];
+      if (mac_pair >= quarter_half) begin
         mac_sub = 2'(mac_pair - quarter_half);
       end
-      issue.entry[2] = mac_entry(mac_vector[2:0] - 3'(mac_cycle < 6'(quarter)), mac_sub, length_log2);
-      issue.entry[3] = issue.entry[2];
+      even_entry = mac_entry(mac_vector[2:0] - 3'(mac_cycle < 6'(quarter)), mac_sub, length_log2);
+      issue.bank[2] = {even_entry[3], 1'b1, mac_pair >= quarter_half, 1'b0};
+      issue.bank[3] = {even_entry[3], 1'b1, mac_pair >= quarter_half, 1'b1};
+      issue.entry[2] = even_entry[2:0];
+      issue.entry[3] = even_entry[2:0];
     end else begin
       mac_sub = '0;
       issue.valid = mode == M_PROGRAM && busy && compute_issue;
@@ -866,7 +960,7 @@ module txfm_engine #(
       for (int l = 0; l < 4; l++) begin
         where = place({compute_word[F_BANK0_LOW + 6*l +: 3], compute_word[F_ENTRY0_LOW + 6*l +: 3]},
                       compute_vector, compute_group[0] && two_slots, length_log2);
-        issue.bank[l] = where[5:3];
+        issue.bank[l] = physical(where)[6:3];
         issue.entry[l] = where[2:0];
       end
     end
@@ -875,10 +969,10 @@ module txfm_engine #(
   // stage I: register-file read, with the entry of every bank decoded at issue
   operation_t           i_operation;
   job_t [INSTANCES-1:0] i_jobs;
-  logic [7:0]           i_bank_read;
-  logic [7:0][2:0]      i_bank_entry;
-  logic [7:0]           issue_bank_read;
-  logic [7:0][2:0]      issue_bank_entry;
+  logic [15:0]          i_bank_read;
+  logic [15:0][2:0]     i_bank_entry;
+  logic [15:0]          issue_bank_read;
+  logic [15:0][2:0]     issue_bank_entry;
 
   always_comb begin
     issue_bank_read = '0;
@@ -932,13 +1026,13 @@ module txfm_engine #(
   logic       stream_unspill;
 
   // bank read ports: the datapath first, the drain engine takes the others
-  logic [7:0][2:0] drain_bank_entry;
+  logic [15:0][2:0] drain_bank_entry;
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
       drain_reads[l] = drain_active && !drain_fetched[l] && !i_bank_read[drain_bank[l]];
     end
-    for (int b = 0; b < 8; b++) begin
+    for (int b = 0; b < 16; b++) begin
       if (mode == M_STREAM && b < 4) begin
         bank_read_entry[b] = stream_spill_read;
       end else if (i_bank_read[b]) begin
@@ -958,22 +1052,39 @@ module txfm_engine #(
 
   // with stage I empty the angles of an entering input beat are held; they
   // are ready one cycle after the command, so no beat enters in that cycle
+  logic [1:0][16:0] i_cosine;
+  logic [1:0][16:0] i_sine;
+  logic [1:0][16:0] entry_cosine;
+  logic [1:0][16:0] entry_sine;
+
   always_ff @(posedge clk) begin
-    logic [7:0] angle;
     for (int r = 0; r < 2; r++) begin
-      angle = i_operation.valid ? i_operation.fields.unit_angle[r] : entry_fields.unit_angle[r];
-      f1_cosine[r] <= cosine(vp9_table, angle);
-      f1_sine[r] <= cosine(vp9_table, angle - 8'd64);
+      i_cosine[r] <= cosine(vp9_table, compute_word[F_UNIT0_ANGLE_LOW + 12*r +: 8]);
+      i_sine[r] <= cosine(vp9_table, compute_word[F_UNIT0_ANGLE_LOW + 12*r +: 8] - 8'd64);
+      f1_cosine[r] <= i_operation.valid ? i_cosine[r] : entry_cosine[r];
+      f1_sine[r] <= i_operation.valid ? i_sine[r] : entry_sine[r];
     end
   end
 
-  assign f1_busy = f1_operation.valid;
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      for (int r = 0; r < 2; r++) begin
+        entry_cosine[r] <= cosine(cmd_codec == VP9, next_entry_fields.unit_angle[r]);
+        entry_sine[r] <= cosine(cmd_codec == VP9, next_entry_fields.unit_angle[r] - 8'd64);
+      end
+    end
+  end
+
+  logic [5:0] f1_valid_copy;
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       f1_operation.valid <= 1'b0;
+      f1_valid_copy <= '0;
     end else begin
       f1_operation.valid <= i_operation.valid;
+      f1_valid_copy <= {6{i_operation.valid}};
     end
   end
 
@@ -997,27 +1108,54 @@ module txfm_engine #(
   data_t [3:0]     operand;
   data_t [4:0]     pre;
   logic [3:0][1:0] entry_lane;
+  logic [3:0][17:0] entry_value;
+  logic [3:0][1:0][1:0] entry_lane_copy;
+  logic [3:0]      entry_narrow_copy;
+
+  // input lane picks and saturation of an entering beat, a copy a lane
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      for (int l = 0; l < 4; l++) begin
+        entry_lane_copy[l] <= {2{next_lanes_in[2*l +: 2]}};
+        entry_narrow_copy[l] <= next_input_narrow;
+      end
+    end
+  end
 
   // the entry decision repeats the handshake without the hold register's terms
-  assign enter = in_valid && busy && ((mode == M_STREAM && stream_ready)
-                                      || (mode == M_PROGRAM && rect && load_allowed && !f1_busy));
+  assign enter = in_valid && busy && mode == M_STREAM && stream_ready;
 
   always_comb begin
     // an input beat enters only while F1 is empty, so F1's valid bit selects
     current = f1_operation;
     current.valid = f1_operation.valid || enter;
-    if (!f1_operation.valid) begin
-      current.mac = 1'b0;
+    if (!f1_valid_copy[4]) begin
       current.fields = entry_fields;
+    end
+    if (!f1_valid_copy[5]) begin
+      current.mac = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        current.bank[l] = load_place[l][5:3];
+        current.bank[l] = physical(load_place[l])[6:3];
         current.entry[l] = load_place[l][2:0];
       end
     end
+    entry_lane = '0;
+    entry_value = '0;
+    // the input orders of the stream passes only ever move lanes 1 to 3
     for (int l = 0; l < 4; l++) begin
-      entry_lane[l] = lanes_in[2*l +: 2];
-      if (!f1_operation.valid) begin
-        operand[l] = saturate_input(in_data[18*entry_lane[l] +: 18], input_narrow);
+      if (!f1_valid_copy[l]) begin
+        for (int h = 0; h < 2; h++) begin
+          entry_lane[l] = entry_lane_copy[l][h];
+          case (l)
+            0: entry_value[l][9*h +: 9] = in_data[9*h +: 9];
+            1: entry_value[l][9*h +: 9] = entry_lane[l][1] ? in_data[36 + 9*h +: 9] : in_data[18 + 9*h +: 9];
+            2: entry_value[l][9*h +: 9] = !entry_lane[l][0] ? in_data[36 + 9*h +: 9]
+                                          : (entry_lane[l][1] ? in_data[54 + 9*h +: 9] : in_data[18 + 9*h +: 9]);
+            default: entry_value[l][9*h +: 9] = entry_lane[l][1] ? in_data[54 + 9*h +: 9]
+                                                                 : in_data[18 + 9*h +: 9];
+          endcase
+        end
+        operand[l] = saturate_input(entry_value[l], entry_narrow_copy[l]);
       end else begin
         operand[l] = DATA_BITS'($signed(f1_operand[l]));
       end
@@ -1079,10 +1217,10 @@ module txfm_engine #(
         pre[3] = (operand[2] >>> 2) - operand[3];
       end
       T_WHT: begin
-        a = wht_shift ? operand[0] >>> 2 : operand[0];
-        c = wht_shift ? operand[1] >>> 2 : operand[1];
-        d = wht_shift ? operand[2] >>> 2 : operand[2];
-        b = wht_shift ? operand[3] >>> 2 : operand[3];
+        a = wht_shift[0] ? operand[0] >>> 2 : operand[0];
+        c = wht_shift[1] ? operand[1] >>> 2 : operand[1];
+        d = wht_shift[2] ? operand[2] >>> 2 : operand[2];
+        b = wht_shift[3] ? operand[3] >>> 2 : operand[3];
         pre[0] = a + c;
         pre[1] = c;
         pre[2] = b;
@@ -1106,6 +1244,28 @@ module txfm_engine #(
       end
     endcase
   end
+
+  // shifts of the lane sums, one-hot: 6, 7, 8, 10, 11, 12 and 14; offsets at bits 6, 9, 11 and 13
+  localparam int SHIFT_OPTIONS = 7;
+  localparam int SHIFT_AMOUNT [SHIFT_OPTIONS] = '{6, 7, 8, 10, 11, 12, 14};
+  localparam int OFFSET_BIT [4] = '{6, 9, 11, 13};
+
+  function automatic logic [6:0] shift_code(input logic [3:0] amount);
+    logic [6:0] code;
+    code = '0;
+    for (int i = 0; i < SHIFT_OPTIONS; i++) begin
+      code[i] = amount == 4'(SHIFT_AMOUNT[i]);
+    end
+    return code;
+  endfunction
+
+  function automatic logic [3:0] offset_select(input logic [3:0] amount);
+    logic [3:0] code;
+    for (int i = 0; i < 4; i++) begin
+      code[i] = amount == 4'(OFFSET_BIT[i] + 1);
+    end
+    return code;
+  endfunction
 
   // coefficients of every D2U, bypass of the D2Us and the signs and shifts of the lanes
   logic [INSTANCES-1:0][15:0] coefficient_a;
@@ -1239,60 +1399,79 @@ module txfm_engine #(
       end
     end
     for (int k = 0; k < 4; k++) begin
+      logic [3:0] amount;
+      logic [1:0] count;
       case (shift_kind[k])
-        SHIFT_PRODUCT: sum_control.shift[k] = product_shift;
-        SHIFT_RECT: sum_control.shift[k] = 4'd12;
-        default: sum_control.shift[k] = 4'd8;
+        SHIFT_PRODUCT: amount = product_shift;
+        SHIFT_RECT: amount = 4'd12;
+        default: amount = 4'd8;
       endcase
-      sum_control.round[k] = shift_kind[k] != SHIFT_BYPASS;
+      sum_control.offset[k] = (shift_kind[k] == SHIFT_BYPASS) ? 4'd0 : offset_select(amount);
+      sum_control.shift[k] = shift_code(amount - {2'd0, final_left});
+      sum_control.clear[k] = final_left;
+      count = 2'd0;
+      for (int t = 0; t < 3; t++) begin
+        logic [1:0] sign;
+        sign = (t == 0) ? sum_control.sign_own[k] : ((t == 1) ? sum_control.sign_partner[k]
+                                                                : sum_control.sign_single[k]);
+        count = count + 2'(sign == 2'b11);
+      end
+      sum_control.inverted[k] = count;
     end
   end
 
-  // multiplier operands, with their saturation found here
-  localparam data_t OPERAND_MAX = DATA_BITS'((1 << (OPERAND_BITS - 1)) - 1);
-  localparam data_t OPERAND_MIN = -DATA_BITS'(1 << (OPERAND_BITS - 1));
-
-  data_t [INSTANCES-1:0] multiplier_a;
-  data_t [INSTANCES-1:0] multiplier_b;
+  // multiplier operands, as one-hot picks of the pre values made in stage M1
+  logic [INSTANCES-1:0][4:0] select_a;
+  logic [INSTANCES-1:0][4:0] select_b;
 
   always_comb begin
     for (int j = 0; j < INSTANCES; j++) begin
+      select_a[j] = '0;
+      select_b[j] = '0;
       case (operand_select[j])
         2'd1: begin
-          multiplier_a[j] = pre[0];
-          multiplier_b[j] = pre[1];
+          select_a[j][0] = 1'b1;
+          select_b[j][1] = 1'b1;
         end
         2'd2: begin
-          multiplier_a[j] = pre[2];
-          multiplier_b[j] = pre[3];
+          select_a[j][2] = 1'b1;
+          select_b[j][3] = 1'b1;
         end
         2'd3: begin
-          multiplier_a[j] = pre[4];
-          multiplier_b[j] = '0;
+          select_a[j][4] = 1'b1;
         end
         default: begin
           if (j < 4) begin
-            multiplier_a[j] = bypass[j] ? pre[j % 4] : pre[(j % 4) / 2 * 2];
-            multiplier_b[j] = pre[(j % 4) / 2 * 2 + 1];
-          end else begin
-            multiplier_a[j] = '0;
-            multiplier_b[j] = '0;
+            select_a[j][bypass[j] ? j % 4 : (j % 4) / 2 * 2] = 1'b1;
+            select_b[j][(j % 4) / 2 * 2 + 1] = 1'b1;
           end
         end
       endcase
       if (j >= UNITS && j != LANE_UNIT) begin
-        multiplier_b[j] = '0;
+        select_b[j] = '0;
       end
     end
   end
 
-  data_t [INSTANCES-1:0]                    x_operand_a;
-  logic [INSTANCES-1:0][1:0]                x_limit_a;
-  logic [INSTANCES-1:0][OPERAND_BITS-1:0]   x_operand_b;
-  logic [INSTANCES-1:0][1:0]                x_limit_b;
-  logic [INSTANCES-1:0][15:0]               x_coefficient_a;
-  logic [INSTANCES-1:0][15:0]               x_coefficient_b;
-  logic [INSTANCES-1:0]                     x_bypass;
+  data_t [4:0]                              x_pre;
+  logic [INSTANCES-1:0][4:0]                x_select_a;
+  logic [INSTANCES-1:0][4:0]                x_select_b;
+  logic [INSTANCES-1:0][2:0][7:0][2:0]     x_digits_a;
+  logic [INSTANCES-1:0][2:0][7:0][2:0]     x_digits_b;
+
+  // radix-4 Booth recoding of a coefficient, digits as {negative, two, one}
+  function automatic logic [7:0][2:0] booth_digits(input logic [15:0] coefficient);
+    logic [16:0] bits;
+    logic [7:0][2:0] digits;
+    bits = {coefficient, 1'b0};
+    for (int d = 0; d < 8; d++) begin
+      digits[d][0] = bits[2*d] ^ bits[2*d+1];
+      digits[d][1] = (bits[2*d+2] && !bits[2*d+1] && !bits[2*d])
+                     || (!bits[2*d+2] && bits[2*d+1] && bits[2*d]);
+      digits[d][2] = bits[2*d+2];
+    end
+    return digits;
+  endfunction
   back_t                                    x_control;
   sum_control_t                             x_sum_control;
   job_t [INSTANCES-1:0]                     x_jobs;
@@ -1302,7 +1481,6 @@ module txfm_engine #(
     current_control.valid = current.valid && !current.mac;
     current_control.stream = mode == M_STREAM;
     current_control.mac = current.mac;
-    current_control.load_last = rect_accept && load_group_end;
     for (int r = 0; r < 2; r++) begin
       current_control.pair[r] = current.fields.post_mode[r] == POST_H;
     end
@@ -1328,19 +1506,17 @@ module txfm_engine #(
     end
   end
 
+  // a bypassed D2U multiplies its first operand by 256
   always_ff @(posedge clk) begin
+    x_pre <= pre;
     for (int j = 0; j < INSTANCES; j++) begin
-      x_operand_a[j] <= multiplier_a[j];
-      x_limit_a[j] <= {multiplier_a[j] > OPERAND_MAX, multiplier_a[j] < OPERAND_MIN};
-      x_operand_b[j] <= multiplier_b[j][OPERAND_BITS-1:0];
-      x_limit_b[j] <= {multiplier_b[j] > OPERAND_MAX, multiplier_b[j] < OPERAND_MIN};
-      x_coefficient_a[j] <= coefficient_a[j];
-      x_coefficient_b[j] <= (j < UNITS) ? coefficient_b[j] : 16'd0;
-      x_bypass[j] <= bypass[j];
+      x_select_a[j] <= select_a[j];
+      x_select_b[j] <= select_b[j];
+      x_digits_a[j] <= {3{booth_digits(bypass[j] ? 16'd256 : coefficient_a[j])}};
+      x_digits_b[j] <= {3{booth_digits((j < UNITS && !bypass[j]) ? coefficient_b[j] : 16'd0)}};
     end
     x_control.stream <= current_control.stream;
     x_control.mac <= current_control.mac;
-    x_control.load_last <= current_control.load_last;
     x_control.pair <= current_control.pair;
     x_control.own_invert <= current_control.own_invert;
     x_control.write <= current_control.write;
@@ -1353,28 +1529,38 @@ module txfm_engine #(
     x_jobs <= f1_jobs;
   end
 
-  // stage M1: products of every D2U, the halves of each coefficient apart
-  high_t [INSTANCES-1:0] high;
-  low_t [INSTANCES-1:0]  low;
-  back_t                 p_control;
-  sum_control_t          p_sum_control;
-  job_t [INSTANCES-1:0]  p_jobs;
+  // stage M1: operand picks and the products of every D2U in carry-save form
+  logic [INSTANCES-1:0][SUM_BITS-1:0] product_sum;
+  logic [INSTANCES-1:0][SUM_BITS-1:0] product_carry;
+  back_t                              p_control;
+  sum_control_t                       p_sum_control;
+  job_t [INSTANCES-1:0]               p_jobs;
 
   for (genvar j = 0; j < INSTANCES; j++) begin : g_unit
+    data_t                          operand_a;
+    logic [OPERAND_BITS-1:0]        operand_b;
+
+    always_comb begin
+      operand_a = '0;
+      operand_b = '0;
+      for (int i = 0; i < 5; i++) begin
+        operand_a = operand_a | ({DATA_BITS{x_select_a[j][i]}} & x_pre[i]);
+        operand_b = operand_b | ({OPERAND_BITS{x_select_b[j][i]}} & x_pre[i][OPERAND_BITS-1:0]);
+      end
+    end
+
     txfm_d2u #(
-      .DATA_BITS(DATA_BITS),
-      .OPERAND_BITS(OPERAND_BITS)
+      .A_BITS(DATA_BITS),
+      .B_BITS(OPERAND_BITS),
+      .WIDTH(SUM_BITS)
     ) u_d2u (
       .clk          (clk),
-      .operand_a    (x_operand_a[j]),
-      .limit_a      (x_limit_a[j]),
-      .operand_b    (x_operand_b[j]),
-      .limit_b      (x_limit_b[j]),
-      .coefficient_a(x_coefficient_a[j]),
-      .coefficient_b(x_coefficient_b[j]),
-      .bypass       (x_bypass[j]),
-      .high         (high[j]),
-      .low          (low[j])
+      .operand_a    (operand_a),
+      .operand_b    (operand_b),
+      .digits_a     (x_digits_a[j]),
+      .digits_b     ((j < UNITS) ? x_digits_b[j] : '0),
+      .sum          (product_sum[j]),
+      .carry        (product_carry[j])
     );
   end
 
@@ -1389,7 +1575,6 @@ module txfm_engine #(
   always_ff @(posedge clk) begin
     p_control.stream <= x_control.stream;
     p_control.mac <= x_control.mac;
-    p_control.load_last <= x_control.load_last;
     p_control.pair <= x_control.pair;
     p_control.own_invert <= x_control.own_invert;
     p_control.write <= x_control.write;
@@ -1402,6 +1587,22 @@ module txfm_engine #(
     p_jobs <= x_jobs;
   end
 
+  // sign controls of the lane sums, one copy for each quarter of the terms
+  logic [3:0][2:0][7:0] p_term_enable;
+  logic [3:0][2:0][7:0] p_term_invert;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      for (int t = 0; t < 3; t++) begin
+        logic [1:0] sign;
+        sign = (t == 0) ? x_sum_control.sign_own[k] : ((t == 1) ? x_sum_control.sign_partner[k]
+                                                                  : x_sum_control.sign_single[k]);
+        p_term_enable[k][t] <= {8{sign[0]}};
+        p_term_invert[k][t] <= {8{sign == 2'b11}};
+      end
+    end
+  end
+
   // stage M2: lane sums with the rounding offset, scaled back; the halves of
   // each product and up to three products a lane meet in one carry-save tree
   value_t [3:0] lane_value;
@@ -1411,28 +1612,23 @@ module txfm_engine #(
     logic [SUM_BITS-1:0]      sum_vector;
     logic [SUM_BITS-1:0]      carry_vector;
     sum_t                     total;
-    logic [3:0]               shift;
+    value_t                   shifted;
 
     always_comb begin
-      logic [2:0][1:0] signs;
-      logic [SUM_BITS-1:0] high_term;
-      logic [SUM_BITS-1:0] low_term;
       logic [SUM_BITS-1:0] constant;
       int source;
-      signs = {p_sum_control.sign_single[k], p_sum_control.sign_partner[k], p_sum_control.sign_own[k]};
-      shift = p_sum_control.shift[k];
-      constant = p_sum_control.round[k] ? (SUM_BITS'(1) << (shift - 4'd1)) : '0;
+      int copy;
+      constant = SUM_BITS'(p_sum_control.inverted[k]) << 1;
+      for (int i = 0; i < 4; i++) begin
+        constant[OFFSET_BIT[i]] = p_sum_control.offset[k][i];
+      end
       for (int t = 0; t < 3; t++) begin
         source = (t == 0) ? k : ((t == 1) ? (k ^ 2) : LANE_UNIT);
-        high_term = signs[t][0] ? (SUM_BITS'(high[source]) << 8) : '0;
-        low_term = signs[t][0] ? SUM_BITS'(low[source]) : '0;
-        if (signs[t] == 2'b11) begin
-          terms[2*t] = ~high_term;
-          terms[2*t+1] = ~low_term;
-          constant = constant + SUM_BITS'(2);
-        end else begin
-          terms[2*t] = high_term;
-          terms[2*t+1] = low_term;
+        for (int b = 0; b < SUM_BITS; b++) begin
+          copy = b * 4 / SUM_BITS;
+          terms[2*t][b] = (p_term_enable[k][t][copy] & product_sum[source][b]) ^ p_term_invert[k][t][copy];
+          terms[2*t+1][b] = (p_term_enable[k][t][copy+4] & product_carry[source][b])
+                            ^ p_term_invert[k][t][copy+4];
         end
       end
       terms[6] = constant;
@@ -1447,8 +1643,15 @@ module txfm_engine #(
       .carry(carry_vector)
     );
 
-    assign total = sum_t'(sum_vector + carry_vector);
-    assign lane_value[k] = VALUE_BITS'(total >>> shift);
+    // an identity scale of 2 or 4 shifts less and clears the bits below
+    always_comb begin
+      total = sum_t'(sum_vector + carry_vector);
+      shifted = '0;
+      for (int i = 0; i < SHIFT_OPTIONS; i++) begin
+        shifted = shifted | ({VALUE_BITS{p_sum_control.shift[k][i]}} & VALUE_BITS'(total >>> SHIFT_AMOUNT[i]));
+      end
+      lane_value[k] = shifted & ~((VALUE_BITS'(1) << p_sum_control.clear[k]) - VALUE_BITS'(1));
+    end
   end
 
   // HEVC accumulators, job completion and the O store
@@ -1472,18 +1675,33 @@ module txfm_engine #(
     logic [ACCUMULATOR_BITS-1:0]      minus_sum;
     logic [ACCUMULATOR_BITS-1:0]      minus_carry;
 
+    // job flags, a copy for each quarter of the accumulator bits
+    logic [7:0] first_copy;
+    logic [7:0] minus_copy;
+    logic [3:0] active_copy;
+
+    always_ff @(posedge clk) begin
+      first_copy <= {8{x_jobs[j].first}};
+      minus_copy <= {8{x_jobs[j].minus}};
+      active_copy <= {4{x_jobs[j].active}};
+    end
+
     always_comb begin
       logic [ACCUMULATOR_BITS-1:0] high_term;
       logic [ACCUMULATOR_BITS-1:0] low_term;
-      high_term = ACCUMULATOR_BITS'(high[j]) << 8;
-      low_term = ACCUMULATOR_BITS'(low[j]);
-      plus_terms[0] = p_jobs[j].first ? '0 : accumulate_plus[j];
+      int copy;
+      high_term = ACCUMULATOR_BITS'(product_sum[j]);
+      low_term = ACCUMULATOR_BITS'(product_carry[j]);
+      for (int b = 0; b < ACCUMULATOR_BITS; b++) begin
+        copy = b / (ACCUMULATOR_BITS / 4);
+        plus_terms[0][b] = !first_copy[copy] && accumulate_plus[j][b];
+        minus_terms[0][b] = !first_copy[copy + 4] && accumulate_minus[j][b];
+        minus_terms[1][b] = minus_copy[copy] ^ high_term[b];
+        minus_terms[2][b] = minus_copy[copy + 4] ^ low_term[b];
+      end
       plus_terms[1] = high_term;
       plus_terms[2] = low_term;
-      minus_terms[0] = p_jobs[j].first ? '0 : accumulate_minus[j];
-      minus_terms[1] = p_jobs[j].minus ? ~high_term : high_term;
-      minus_terms[2] = p_jobs[j].minus ? ~low_term : low_term;
-      minus_terms[3] = p_jobs[j].minus ? ACCUMULATOR_BITS'(2) : '0;
+      minus_terms[3] = minus_copy[0] ? ACCUMULATOR_BITS'(2) : '0;
     end
 
     txfm_compressor #(
@@ -1505,9 +1723,17 @@ module txfm_engine #(
     );
 
     always_ff @(posedge clk) begin
-      if (p_jobs[j].active) begin
-        accumulate_plus[j] <= plus_sum + plus_carry;
-        accumulate_minus[j] <= minus_sum + minus_carry;
+      logic [ACCUMULATOR_BITS-1:0] plus_next;
+      logic [ACCUMULATOR_BITS-1:0] minus_next;
+      plus_next = plus_sum + plus_carry;
+      minus_next = minus_sum + minus_carry;
+      for (int b = 0; b < ACCUMULATOR_BITS; b++) begin
+        if (active_copy[b / (ACCUMULATOR_BITS / 2)]) begin
+          accumulate_plus[j][b] <= plus_next[b];
+        end
+        if (active_copy[2 + b / (ACCUMULATOR_BITS / 2)]) begin
+          accumulate_minus[j][b] <= minus_next[b];
+        end
       end
     end
   end
@@ -1560,14 +1786,27 @@ module txfm_engine #(
   value_t [3:0] d_value;
   back_t        d_control;
 
+  // the pass mode picks the lane inputs, a copy for each half of a lane
+  logic [3:0][1:0] mac_pick;
+
   always_ff @(posedge clk) begin
-    if (mode == M_MAC) begin
-      d_value[0] <= VALUE_BITS'(complete_plus);
-      d_value[1] <= VALUE_BITS'(complete_minus);
-      d_value[2] <= VALUE_BITS'(o_store[complete_k]);
-      d_value[3] <= VALUE_BITS'(o_store[o_partner]);
-    end else begin
-      d_value <= lane_value;
+    if (cmd_valid && cmd_ready) begin
+      mac_pick <= {8{next_mode == M_MAC}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    value_t [3:0] combine;
+    int copy;
+    combine[0] = VALUE_BITS'(complete_plus);
+    combine[1] = VALUE_BITS'(complete_minus);
+    combine[2] = VALUE_BITS'(o_store[complete_k]);
+    combine[3] = VALUE_BITS'(o_store[o_partner]);
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < VALUE_BITS; b++) begin
+        copy = (b < VALUE_BITS / 2) ? 0 : 1;
+        d_value[k][b] <= mac_pick[k][copy] ? combine[k][b] : lane_value[k][b];
+      end
     end
   end
 
@@ -1584,28 +1823,28 @@ module txfm_engine #(
   // lanes 0..3 of a combine hold outputs k, N/2-1-k, N-1-k and N/2+k
   always_ff @(posedge clk) begin
     logic [2:0] area_slot;
+    logic [3:0] output_entry;
     if (mode == M_MAC) begin
       area_slot = mac_place(UNITS, mac_size, 3'(complete_k));
       d_control.stream <= 1'b0;
       d_control.mac <= 1'b1;
-      d_control.load_last <= 1'b0;
       d_control.pair <= 2'b11;
       d_control.own_invert <= 4'b1100;
       d_control.write <= 4'b1111;
       d_control.final_step <= 4'b1111;
       d_control.negate <= 4'b0000;
       d_control.clamp_all <= 1'b0;
-      d_control.bank[0] <= {area_slot[2], 2'(complete_k[1:0] + 2'd0)};
-      d_control.bank[1] <= {area_slot[2], 2'(complete_k[1:0] + 2'd2)};
-      d_control.bank[2] <= {area_slot[2], 2'(complete_k[1:0] + 2'd1)};
-      d_control.bank[3] <= {area_slot[2], 2'(complete_k[1:0] + 2'd3)};
+      output_entry = mac_entry(complete_slot, area_slot[1:0], length_log2);
+      d_control.bank[0] <= {output_entry[3], area_slot[2], 2'(complete_k[1:0] + 2'd0)};
+      d_control.bank[1] <= {output_entry[3], area_slot[2], 2'(complete_k[1:0] + 2'd2)};
+      d_control.bank[2] <= {output_entry[3], area_slot[2], 2'(complete_k[1:0] + 2'd1)};
+      d_control.bank[3] <= {output_entry[3], area_slot[2], 2'(complete_k[1:0] + 2'd3)};
       for (int l = 0; l < 4; l++) begin
-        d_control.entry[l] <= mac_entry(complete_slot, area_slot[1:0], length_log2);
+        d_control.entry[l] <= output_entry[2:0];
       end
     end else begin
       d_control.stream <= p_control.stream;
       d_control.mac <= p_control.mac;
-      d_control.load_last <= p_control.load_last;
       d_control.pair <= p_control.pair;
       d_control.own_invert <= p_control.own_invert;
       d_control.write <= p_control.write;
@@ -1614,6 +1853,25 @@ module txfm_engine #(
       d_control.clamp_all <= p_control.clamp_all;
       d_control.bank <= p_control.bank;
       d_control.entry <= p_control.entry;
+    end
+  end
+
+  // lane controls of stage P, two copies each
+  logic [3:0][1:0] d_pair_copy;
+  logic [3:0][1:0] d_own_invert_copy;
+  logic [3:0][1:0] d_negate_copy;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (mode == M_MAC) begin
+        d_pair_copy[k] <= 2'b11;
+        d_own_invert_copy[k] <= {2{k >= 2}};
+        d_negate_copy[k] <= 2'b00;
+      end else begin
+        d_pair_copy[k] <= {2{p_control.pair[k % 2]}};
+        d_own_invert_copy[k] <= {2{p_control.own_invert[k]}};
+        d_negate_copy[k] <= {2{p_control.negate[k]}};
+      end
     end
   end
 
@@ -1631,17 +1889,18 @@ module txfm_engine #(
     ) u_lane (
       .own        (d_value[k]),
       .partner    (d_value[k ^ 2]),
-      .pair       (pair),
-      .own_invert (d_control.own_invert[k]),
-      .negate     (d_control.negate[k]),
-      .clamp      (clamp_enable && (pair || d_control.clamp_all)),
-      .clamp_wide (clamp_wide),
+      .pair       (d_pair_copy[k]),
+      .own_invert (d_own_invert_copy[k]),
+      .negate     (d_negate_copy[k]),
+      .clamp      (lane_clamp_enable[k] && (pair || d_control.clamp_all)),
+      .clamp_wide (lane_clamp_wide[k]),
       .final_step (d_control.final_step[k]),
-      .shift_left (final_left),
-      .shift_right(final_right),
-      .saturation (final_saturation),
-      .edge_high  (edge_high),
-      .edge_low   (d_control.negate[k] ? edge_low_negated : edge_low),
+      .shift_select(lane_shift_select[k]),
+      .offset     (lane_offset[k]),
+      .limit_mask ({lane_limit_mask[k], 11'd0}),
+      .limit_high (lane_limit_high),
+      .edge_high  (lane_edge_high),
+      .edge_low   (d_control.negate[k] ? lane_edge_low_negated : lane_edge_low),
       .result     (result[k])
     );
   end
@@ -1651,19 +1910,40 @@ module txfm_engine #(
   logic            w_valid;
   logic            w_mac;
   logic [3:0]      w_write;
-  logic [3:0][2:0] w_bank;
-  logic [3:0][2:0] w_entry;
   logic            w_spill;
+  logic [3:0]      w_spill_copy;
+  logic [15:0]      w_bank_write;
+  logic [15:0][3:0] w_bank_lane;
+  logic [15:0][2:0] w_bank_entry;
+  logic [15:0]      d_bank_write;
+  logic [15:0][3:0] d_bank_lane;
+  logic [15:0][2:0] d_bank_entry;
+
+  // bank write ports of the results, decoded a stage ahead
+  always_comb begin
+    d_bank_write = '0;
+    d_bank_lane = '0;
+    d_bank_entry = '0;
+    for (int l = 0; l < 4; l++) begin
+      if (d_control.write[l] && d_control.valid && !d_control.stream) begin
+        d_bank_write[d_control.bank[l]] = 1'b1;
+        d_bank_lane[d_control.bank[l]] = 4'd1 << l;
+        d_bank_entry[d_control.bank[l]] = d_control.entry[l];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       w_valid <= 1'b0;
-      w_load_last <= 1'b0;
       w_spill <= 1'b0;
+      w_spill_copy <= '0;
+      w_bank_write <= '0;
     end else begin
       w_valid <= d_control.valid && !d_control.stream;
-      w_load_last <= d_control.valid && d_control.load_last;
+      w_bank_write <= d_bank_write;
       w_spill <= stream_spill;
+      w_spill_copy <= {4{stream_spill}};
     end
   end
 
@@ -1671,8 +1951,8 @@ module txfm_engine #(
     w_result <= result;
     w_mac <= d_control.mac;
     w_write <= d_control.write;
-    w_bank <= d_control.bank;
-    w_entry <= d_control.entry;
+    w_bank_lane <= d_bank_lane;
+    w_bank_entry <= d_bank_entry;
   end
 
   // in stream passes a result that cannot go to the output waits in banks 0..3
@@ -1682,31 +1962,28 @@ module txfm_engine #(
   assign stream_unspill = mode == M_STREAM && stream_spill_count != 4'd0 && (!out_valid || out_ready);
 
   always_comb begin
-    datapath_write_banks = '0;
-    bank_write_enable = '0;
-    bank_write_entry = '0;
-    bank_write_data = '0;
-    if (w_spill) begin
+    // spills come only in stream passes, datapath results and held inputs
+    // only in the others, and a held input waits for a bank the datapath
+    // leaves free, so the three sources are merged without priority
+    datapath_write_banks = w_bank_write;
+    bank_write_enable = w_bank_write;
+    for (int b = 0; b < 16; b++) begin
+      bank_write_entry[b] = {3{w_bank_write[b]}} & w_bank_entry[b];
+      bank_write_data[b] = '0;
       for (int l = 0; l < 4; l++) begin
-        bank_write_enable[l] = 1'b1;
-        bank_write_entry[l] = stream_spill_write;
-        bank_write_data[l] = w_result[l];
-      end
-    end else if (w_valid) begin
-      for (int l = 0; l < 4; l++) begin
-        if (w_write[l]) begin
-          datapath_write_banks[w_bank[l]] = 1'b1;
-          bank_write_enable[w_bank[l]] = 1'b1;
-          bank_write_entry[w_bank[l]] = w_entry[l];
-          bank_write_data[w_bank[l]] = w_result[l];
+        bank_write_data[b] = bank_write_data[b] | ({REG_BITS{w_bank_lane[b][l]}} & w_result[l]);
+        if (hold_writes[l] && hold_select[l][b]) begin
+          bank_write_enable[b] = 1'b1;
+          bank_write_entry[b] = bank_write_entry[b] | hold_entry[l];
+          bank_write_data[b] = bank_write_data[b] | hold_data[l];
         end
       end
     end
     for (int l = 0; l < 4; l++) begin
-      if (hold_writes[l]) begin
-        bank_write_enable[hold_bank[l]] = 1'b1;
-        bank_write_entry[hold_bank[l]] = hold_entry[l];
-        bank_write_data[hold_bank[l]] = hold_data[l];
+      if (w_spill_copy[l]) begin
+        bank_write_enable[l] = 1'b1;
+        bank_write_entry[l] = bank_write_entry[l] | stream_spill_write;
+        bank_write_data[l] = bank_write_data[l] | w_result[l];
       end
     end
   end
@@ -1740,13 +2017,32 @@ module txfm_engine #(
   logic [6:0]  where_group;
   logic [2:0]  where_vector;
   logic [4:0]  where_beat;
+  logic        next_kernel_flip;
+
+  assign next_kernel_flip = kernel == K_FLIPADST;
   logic [4:0]  drain_source_beat;
   logic [23:0] drain_row;
-  logic [3:0][2:0] next_drain_bank;
+  logic [3:0][3:0] next_drain_bank;
   logic [3:0][2:0] next_drain_entry;
 
-  assign drain_active = busy && (mode == M_PROGRAM || mode == M_MAC) && drain_group < groups
-                        && computed_groups > drain_group && drain_fetched != 4'b1111;
+  // the first vector of a group lands a cycle before the last one, so its
+  // drain may start then
+  assign drain_ready = drain_waiting || (landing[LATENCY-1] && drain_vector == 3'd0 && group_last != 3'd0);
+
+  // computed groups not yet drained
+  always_ff @(posedge clk) begin
+    logic [2:0] count;
+    if (!rst_n || (cmd_valid && cmd_ready)) begin
+      drain_count <= '0;
+      drain_waiting <= 1'b0;
+    end else begin
+      count = drain_count + 3'(group_computed) - 3'(drain_freed);
+      drain_count <= count;
+      drain_waiting <= count != 3'd0;
+    end
+  end
+
+  assign drain_active = busy && (mode == M_PROGRAM || mode == M_MAC) && drain_ready && drain_fetched != 4'b1111;
 
   always_comb begin
     ahead_group = drain_group;
@@ -1760,15 +2056,35 @@ module txfm_engine #(
         ahead_group = drain_group + 7'd1;
       end
     end
-    where_group = plan_new ? drain_group : ahead_group;
-    where_vector = plan_new ? drain_vector : ahead_vector;
-    where_beat = plan_new ? drain_beat : ahead_beat;
   end
 
-  assign drain_source_beat = flip ? beats_out_last - where_beat : where_beat;
+  // the beat whose locations are loaded next, kept in registers so that the
+  // location tables are read straight from flops
+  always_ff @(posedge clk) begin
+    if (cmd_valid && cmd_ready) begin
+      where_group <= '0;
+      where_vector <= '0;
+      where_beat <= '0;
+      drain_source_beat <= (next_kernel_flip) ? (5'd1 << (next_length_log2 - 3'd2)) - 5'd1 : 5'd0;
+    end else if (plan_new || drain_move) begin
+      if (where_beat == beats_out_last) begin
+        where_beat <= '0;
+        drain_source_beat <= flip ? beats_out_last : 5'd0;
+        if (where_vector == group_last) begin
+          where_vector <= '0;
+          where_group <= where_group + 7'd1;
+        end else begin
+          where_vector <= where_vector + 3'd1;
+        end
+      end else begin
+        where_beat <= where_beat + 5'd1;
+        drain_source_beat <= flip ? drain_source_beat - 5'd1 : drain_source_beat + 5'd1;
+      end
+    end
+  end
   assign drain_row = drain_locations(program_id, 4'(drain_source_beat));
 
-  function automatic logic [5:0] mac_drain_location(input logic [5:0] position, input logic [2:0] size_log2,
+  function automatic logic [6:0] mac_drain_location(input logic [5:0] position, input logic [2:0] size_log2,
                                                     input logic [2:0] slot);
     logic [5:0] size;
     logic [5:0] half;
@@ -1799,7 +2115,7 @@ module txfm_engine #(
   endfunction
 
   always_comb begin
-    logic [5:0] where;
+    logic [6:0] where;
     logic [1:0] lane;
     for (int l = 0; l < 4; l++) begin
       lane = flip ? 2'(3 - l) : 2'(l);
@@ -1808,7 +2124,7 @@ module txfm_engine #(
       end else begin
         where = place(drain_row[6*lane +: 6], where_vector, where_group[0] && two_slots, length_log2);
       end
-      next_drain_bank[l] = where[5:3];
+      next_drain_bank[l] = physical(where)[6:3];
       next_drain_entry[l] = where[2:0];
     end
   end
@@ -1823,8 +2139,7 @@ module txfm_engine #(
     end
   end
 
-  assign drain_move = busy && (mode == M_PROGRAM || mode == M_MAC) && drain_group < groups
-                      && computed_groups > drain_group
+  assign drain_move = busy && (mode == M_PROGRAM || mode == M_MAC) && drain_ready
                       && (drain_fetched | drain_reads) == 4'b1111 && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
@@ -1909,9 +2224,20 @@ module txfm_engine #(
   // zero engine for illegal units
   logic [10:0] zero_beats_in;
   logic [10:0] zero_beats_out;
+  logic        zero_more;
   logic        zero_move;
 
-  assign zero_move = busy && mode == M_ZERO && zero_beats_out < out_total && (!out_valid || out_ready);
+  assign zero_move = zero_more && (!out_valid || out_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      zero_more <= 1'b0;
+    end else if (cmd_valid && cmd_ready) begin
+      zero_more <= next_mode == M_ZERO;
+    end else if (zero_move && zero_beats_out == out_total - 11'd1) begin
+      zero_more <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || (cmd_valid && cmd_ready)) begin
@@ -1934,7 +2260,8 @@ module txfm_engine #(
       case (mode)
         M_ZERO: in_ready = zero_beats_in < zero_in_total;
         M_STREAM: in_ready = stream_ready;
-        default: in_ready = load_allowed && (rect ? !f1_busy : (hold_pending == 4'd0 || hold_empties));
+        default: in_ready = load_allowed && (rect ? !rect_pending || rect_move
+                                                  : (hold_pending == 4'd0 || hold_empties));
       endcase
     end
   end

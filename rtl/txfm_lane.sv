@@ -5,21 +5,22 @@ module txfm_lane #(
 ) (
   input  logic signed [VALUE_BITS-1:0]  own,
   input  logic signed [VALUE_BITS-1:0]  partner,
-  input  logic                          pair,
-  input  logic                          own_invert,
-  input  logic                          negate,
+  input  logic [1:0]                    pair,
+  input  logic [1:0]                    own_invert,
+  input  logic [1:0]                    negate,
   input  logic                          clamp,
   input  logic                          clamp_wide,
   input  logic                          final_step,
-  input  logic [1:0]                    shift_left,
-  input  logic [3:0]                    shift_right,
-  input  logic [1:0]                    saturation,
+  input  logic [15:0]                   shift_select,
+  input  logic [14:0]                   offset,
+  input  logic [VALUE_BITS-1:0]         limit_mask,
+  input  logic signed [RESULT_BITS-1:0] limit_high,
   input  logic signed [RESULT_BITS-1:0] edge_high,
   input  logic signed [RESULT_BITS-1:0] edge_low,
   output logic signed [RESULT_BITS-1:0] result
 );
 
-  localparam int WIDE_BITS = VALUE_BITS + 3;
+  localparam int WIDE_BITS = VALUE_BITS + 1;
 
   logic                          partner_invert;
   logic [VALUE_BITS-1:0]         own_term;
@@ -33,25 +34,28 @@ module txfm_lane #(
   logic [WIDE_BITS-1:0]          wide_sum;
   logic [WIDE_BITS-1:0]          wide_carry;
   logic signed [WIDE_BITS-1:0]   rounded;
-  logic signed [WIDE_BITS-1:0]   shifted;
+  logic [RESULT_BITS-1:0]        shifted;
   logic signed [NARROW_BITS-1:0] bound_high;
   logic signed [NARROW_BITS-1:0] bound_low;
   logic                          over;
   logic                          under;
   logic                          above;
   logic                          below;
-  logic signed [RESULT_BITS-1:0] limit_high;
 
-  // terms of the pair sum: a negated term is inverted here and its one added below
+  // terms of the pair sum: a negated term is inverted here and its one added
+  // below; each half of a term has its own copy of the controls
   always_comb begin
-    partner_invert = negate;
-    own_term = own_invert ? ~own : own;
-    if (!pair) begin
-      partner_term = '0;
-      correction = {1'b0, own_invert};
+    int copy;
+    partner_invert = negate[0];
+    for (int b = 0; b < VALUE_BITS; b++) begin
+      copy = (b < VALUE_BITS / 2) ? 0 : 1;
+      own_term[b] = own[b] ^ own_invert[copy];
+      partner_term[b] = pair[copy] & (partner[b] ^ negate[copy]);
+    end
+    if (!pair[0]) begin
+      correction = {1'b0, own_invert[0]};
     end else begin
-      partner_term = partner_invert ? ~partner : partner;
-      correction = 2'(own_invert) + 2'(partner_invert);
+      correction = 2'(own_invert[0]) + 2'(partner_invert);
     end
   end
 
@@ -75,7 +79,7 @@ module txfm_lane #(
     sum = $signed(narrow_sum + narrow_carry);
     bound_high = clamp_wide ? NARROW_BITS'(131071) : NARROW_BITS'(32767);
     bound_low = -bound_high - NARROW_BITS'(1);
-    if (negate) begin
+    if (negate[0]) begin
       bound_high = bound_high + NARROW_BITS'(1);
       bound_low = bound_low + NARROW_BITS'(1);
     end
@@ -83,12 +87,11 @@ module txfm_lane #(
     under = clamp && sum < bound_low;
   end
 
-  // final rounding on the full sum, with the rounding offset folded in
+  // final rounding on the full sum; the shift is one-hot, its offset is the bit below
   always_comb begin
-    wide_terms[0] = WIDE_BITS'($signed(own_term)) << shift_left;
-    wide_terms[1] = WIDE_BITS'($signed(partner_term)) << shift_left;
-    wide_terms[2] = (WIDE_BITS'(correction) << shift_left)
-                    + ((shift_right == 4'd0) ? '0 : (WIDE_BITS'(1) << (shift_right - 4'd1)));
+    wide_terms[0] = WIDE_BITS'($signed(own_term));
+    wide_terms[1] = WIDE_BITS'($signed(partner_term));
+    wide_terms[2] = {WIDE_BITS'(offset[14:3]) << 3} | WIDE_BITS'(3'(correction) + offset[2:0]);
   end
 
   txfm_compressor #(
@@ -100,48 +103,35 @@ module txfm_lane #(
     .carry(wide_carry)
   );
 
-  // saturation from the bits above the limit
+  // saturation from the bits above the limit, found beside the shift
   always_comb begin
     rounded = $signed(wide_sum + wide_carry);
-    shifted = rounded >>> shift_right;
-    case (saturation)
-      2'd0: begin
-        above = !shifted[WIDE_BITS-1] && |shifted[WIDE_BITS-2:11];
-        below = shifted[WIDE_BITS-1] && !(&shifted[WIDE_BITS-2:11]);
-        limit_high = RESULT_BITS'(2047);
-      end
-      2'd1: begin
-        above = !shifted[WIDE_BITS-1] && |shifted[WIDE_BITS-2:15];
-        below = shifted[WIDE_BITS-1] && !(&shifted[WIDE_BITS-2:15]);
-        limit_high = RESULT_BITS'(32767);
-      end
-      default: begin
-        above = !shifted[WIDE_BITS-1] && |shifted[WIDE_BITS-2:20];
-        below = shifted[WIDE_BITS-1] && !(&shifted[WIDE_BITS-2:20]);
-        limit_high = RESULT_BITS'(1048575);
-      end
-    endcase
+    shifted = '0;
+    for (int s = 0; s < 16; s++) begin
+      shifted = shifted | ({RESULT_BITS{shift_select[s]}} & RESULT_BITS'(rounded >>> s));
+    end
+    above = !rounded[WIDE_BITS-1] && |(rounded[WIDE_BITS-2:0] & limit_mask);
+    below = rounded[WIDE_BITS-1] && |(~rounded[WIDE_BITS-2:0] & limit_mask);
   end
 
+  // the saturation selects come last, so the clamp and the shift settle first
   always_comb begin
-    if (final_step) begin
-      if (over) begin
-        result = edge_high;
-      end else if (under) begin
-        result = edge_low;
-      end else if (above) begin
-        result = limit_high;
-      end else if (below) begin
-        result = -limit_high - RESULT_BITS'(1);
-      end else begin
-        result = RESULT_BITS'(shifted);
-      end
-    end else if (over) begin
-      result = RESULT_BITS'(bound_high);
+    logic signed [RESULT_BITS-1:0] early;
+    logic                          clamped;
+    clamped = over || under;
+    if (over) begin
+      early = final_step ? edge_high : RESULT_BITS'(bound_high);
     end else if (under) begin
-      result = RESULT_BITS'(bound_low);
+      early = final_step ? edge_low : RESULT_BITS'(bound_low);
     end else begin
-      result = RESULT_BITS'(sum);
+      early = final_step ? shifted : RESULT_BITS'(sum);
+    end
+    if (final_step && !clamped && above) begin
+      result = limit_high;
+    end else if (final_step && !clamped && below) begin
+      result = -limit_high - RESULT_BITS'(1);
+    end else begin
+      result = early;
     end
   end
 

@@ -615,13 +615,13 @@ def build_operations(steps, groups, output):
 # the datapath
 #
 # Stage F2 forms the pre values of the operation's template from the four
-# lane operands; stage M1 forms the high and low halves of every product;
+# lane operands; stage M1 forms every product in carry-save form;
 # stage M2 sums each lane's own products with its partner lane (lane k xor 2)
 # and the shared single product S, adds the rounding offset and shifts the sum
 # back; stage P adds the post pairs, negates, clamps and applies the pass's
 # final rounding and saturation.
 
-MULTIPLIER_INPUT_BITS = 19
+MULTIPLIER_INPUT_BITS = 21
 REGISTER_BITS = 21
 BYPASS_SHIFT = 8
 
@@ -1241,11 +1241,12 @@ def mac_vector(n, units, x, shift, bits):
 
 # register placement
 #
-# The register file has 8 banks of 8 entries with one read and one write port
-# each.  Every array index keeps one register for the whole program, because
-# all steps are in place.  The indices of an operation, of an input beat and
-# of an output beat must lie in different banks.  A group of G vectors fills
-# entries 0 to 3 (or 4 to 7) of all banks; a 64-point vector fills all.
+# A group of vectors has a set of 8 banks of 8 entries with one read and one
+# write port each; the next group has the other set.  Every array index keeps
+# one register for the whole program, because all steps are in place.  The
+# indices of an operation, of an input beat and of an output beat must lie in
+# different banks.  A group of G vectors fills entries 0 to 3 of its banks; a
+# 64-point vector fills all eight.
 
 BANKS = 8
 ENTRIES = 8

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Engine testbench: vectors from the reference model, the testbench built with
-# Verilator for each multiplier count, every case run without and with stalls.
+# Verilator for each multiplier count, every case run without and with stalls
+# and once with an input beat every second cycle.
 #
 #   tests/engine/run.sh [BUILD_DIRECTORY]
 #
@@ -29,5 +30,7 @@ for count in $counts; do
         "$build/obj$count/tb_engine" "$build/vectors.txt" --quiet --stall "$stall" --seed "$count" ||
             status=1
     done
+    echo "MULTIPLIERS=$count input every second cycle"
+    "$build/obj$count/tb_engine" "$build/vectors.txt" --quiet --interval 2 || status=1
 done
 exit $status

@@ -1,11 +1,13 @@
 // engine testbench: drives txfm_engine with the cases of a vector file and
 // checks every output beat; prints one line a case and a summary
 //
-// usage: tb_engine VECTORS [--stall PERCENT] [--seed N] [--quiet]
+// usage: tb_engine VECTORS [--stall PERCENT] [--seed N] [--interval N] [--quiet]
 //
-// without stalls, every four-point pass that streams (all but the AV1 4x8
-// rows, which are scaled first) must give each output beat at most four
-// cycles after its input beat
+// --interval N offers an input beat only every Nth cycle, as the coefficient
+// buffer does for HEVC columns (N = 2). Without stalls and at one beat a
+// cycle, every four-point pass that streams (all but the AV1 4x8 rows, which
+// are scaled first) must give each output beat at most four cycles after its
+// input beat
 
 #include <cstdint>
 #include <cstdio>
@@ -76,15 +78,18 @@ std::vector<Case> read_cases(const char *path) {
 
 int main(int argc, char **argv) {
     if (argc < 2) {
-        std::fprintf(stderr, "usage: %s VECTORS [--stall PERCENT] [--seed N] [--quiet]\n", argv[0]);
+        std::fprintf(stderr, "usage: %s VECTORS [--stall PERCENT] [--seed N] [--interval N] [--quiet]\n",
+                     argv[0]);
         return 2;
     }
     int stall = 0;
+    int interval = 1;
     unsigned seed = 1;
     bool quiet = false;
     for (int a = 2; a < argc; ++a) {
         if (!std::strcmp(argv[a], "--stall") && a + 1 < argc) stall = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--seed") && a + 1 < argc) seed = std::atoi(argv[++a]);
+        else if (!std::strcmp(argv[a], "--interval") && a + 1 < argc) interval = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--quiet")) quiet = true;
     }
     std::vector<Case> cases = read_cases(argv[1]);
@@ -149,7 +154,7 @@ int main(int argc, char **argv) {
         bool four_point = c.beats_in == 1 && c.beats_out == 1 &&
                           !(c.codec == 3 && !c.pass2 && c.size_w == 0 && c.size_h == 1) && !c.illegal;
         while ((received < c.outputs.size() || sent < c.inputs.size()) && cycle < limit) {
-            bool offer = sent < c.inputs.size() && !chance(stall);
+            bool offer = sent < c.inputs.size() && !chance(stall) && (cycle - start) % interval == 0;
             dut->in_valid = offer;
             if (offer) {
                 uint32_t words[3];
@@ -212,7 +217,7 @@ int main(int argc, char **argv) {
             tick();
         }
         bool extra_input = sent < c.inputs.size();
-        bool slow = four_point && stall == 0 && latency > 4;
+        bool slow = four_point && stall == 0 && interval == 1 && latency > 4;
         bool fail = mismatches || hung || extra_input || !was_idle || slow;
         if (fail) {
             ++failed_cases;
