@@ -1,0 +1,17 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# pinned thread counts, so that runs repeat
+SYNTH_THREADS := 8
+PNR_THREADS := 8
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 1800
+
+export SYNTH PNR EQUIV SYNTH_THREADS PNR_THREADS EQUIV_THREADS EQUIV_BUDGET_S
+
+# commands that the Makefile calls
+synthesize = $(SYNTH) tools/synth.tcl
+place_and_route = $(PNR) -exit
+prove_equal = tools/equiv.sh
