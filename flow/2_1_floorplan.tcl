@@ -1,0 +1,155 @@
+source flow/setup.tcl
+source flow/settings/floorplan.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_cells {
+    read_lef $platform/lef/$macro.lef
+}
+read_libraries
+read_verilog $::env(NETLIST)
+link_design itx
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# cell area as it will be after the scan swap
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        continue
+    }
+    set name [$master getName]
+    if {[regexp {^DFFHQNx([0-9])(_ASAP7_75t_.*)$} $name -> drive flavor]} {
+        set master [[ord::get_db] findMaster SDFHx$drive$flavor]
+    }
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+puts "floorplan: cells after scan $cell_area um2, macros $macro_area um2, core $core_area um2"
+
+# die of 3:2, core inside it on the row and site grid
+foreach lib [[ord::get_db] getLibs] {
+    if {[$lib findSite $site_name] ne "NULL"} {
+        set site [$lib findSite $site_name]
+    }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set half_perimeter [expr {$core_margin * ($die_aspect + 1.0)}]
+set die_height [expr {($half_perimeter + sqrt($half_perimeter * $half_perimeter - $die_aspect * (4.0 * $core_margin * $core_margin - $core_area))) / $die_aspect}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+set die_width [expr {ceil($die_aspect * $die_height / $macro_step_x) * $macro_step_x}]
+set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
+set core_right [expr {$die_width - $core_left}]
+set core_top [expr {$core_bottom + floor(($die_height - 2.0 * $core_bottom) / $row_height) * $row_height}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+
+# macros by group, bank number from the instance name
+proc macro_banks {pattern} {
+    set banks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp "^$pattern\\.u_bank(\[0-9\]+)\\." [$inst getName] -> bank]} {
+            lappend banks [list $bank $inst]
+        }
+    }
+    lsort -integer -index 0 $banks
+}
+set coef_banks [macro_banks u_coef_buffer]
+set transpose_banks [macro_banks u_transpose_buffer]
+set reorder_banks [macro_banks u_reorder_buffer]
+if {[llength $coef_banks] != 4 || [llength $transpose_banks] != 8 || [llength $reorder_banks] != 4} {
+    error "floorplan: expected 4, 8 and 4 banks, found [llength $coef_banks], [llength $transpose_banks] and [llength $reorder_banks]"
+}
+
+# column offsets of a group from its west edge, and its width
+proc column_offsets {banks orients gaps} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set width [expr {double([[[lindex $banks 0 1] getMaster] getWidth]) / $dbu}]
+    set offsets {}
+    set x 0.0
+    foreach orient $orients gap [concat $gaps 0.0] {
+        lappend offsets $x
+        set x [expr {$x + $width + $gap}]
+    }
+    lappend offsets $x
+}
+
+# two rows of banks, the first row under the top edge and the second on the bottom edge
+proc place_group {banks orients gaps left top bottom} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set columns [llength $orients]
+    set offsets [column_offsets $banks $orients $gaps]
+    foreach entry $banks {
+        lassign $entry bank inst
+        set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+        set column [expr {$bank % $columns}]
+        set x [expr {$left + [lindex $offsets $column]}]
+        set y [expr {$bank < $columns ? $top - $height : $bottom}]
+        set x [expr {round($x / $::macro_step_x) * $::macro_step_x}]
+        set y [expr {round($y / $::macro_step_y) * $::macro_step_y}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $orients $column] -exact
+        $inst setPlacementStatus FIRM
+    }
+}
+
+set ram_height [expr {double([[[lindex $coef_banks 0 1] getMaster] getHeight]) / $dbu}]
+set macro_top [expr {$core_top - $top_margin}]
+set macro_bottom [expr {$macro_top - 2.0 * $ram_height - $row_gap}]
+
+set coef_left [expr {$core_left + $west_strip}]
+set coef_right [expr {$coef_left + [lindex [column_offsets $coef_banks $coef_columns $coef_gaps] end]}]
+set reorder_right [expr {$die_width - $east_strip}]
+set reorder_left [expr {$reorder_right - [lindex [column_offsets $reorder_banks $reorder_columns $reorder_gaps] end]}]
+set transpose_width [lindex [column_offsets $transpose_banks $transpose_columns $transpose_gaps] end]
+set transpose_left [expr {($coef_right + $reorder_left - $transpose_width) / 2.0}]
+if {$transpose_left - $coef_right < $min_engine_column || $reorder_left - $transpose_left - $transpose_width < $min_engine_column} {
+    error "floorplan: no room for the engines between the macro groups"
+}
+
+place_group $coef_banks $coef_columns $coef_gaps $coef_left $macro_top $macro_bottom
+place_group $transpose_banks $transpose_columns $transpose_gaps $transpose_left $macro_top $macro_bottom
+place_group $reorder_banks $reorder_columns $reorder_gaps $reorder_left $macro_top $macro_bottom
+
+# keep-out: no rows, no cells and no wires below M5
+set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
+lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x0 keepout_y0 keepout_x1 keepout_y1
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0} continue
+    set name [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set sites [expr {($keepout_x0 - [lindex $origin 0]) / [$site getWidth]}]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $sites [$site getWidth]
+}
+odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+foreach layer $keepout_layers {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins on their edges, none beside the keep-out
+set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
+set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
+set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -exclude right:[expr {$die_height - $keepout_size}]-$die_height \
+    -exclude top:*
+
+report_design_area
+save_stage 2_1_floorplan

@@ -1,0 +1,45 @@
+# outline
+set core_utilization 0.52
+set die_aspect 1.5
+set core_margin 2.16
+
+# cells and macros may fill the placed core up to this share, to leave room for the tree and repairs
+set max_placed_utilization 0.62
+
+# keep-out for the SoC's process and temperature monitor, at the north-east corner of the die
+set keepout_size 12.0
+set keepout_layers {M1 M2 M3 M4}
+
+# macro columns in microns, with the reorder banks at least 14 um short of the east edge
+set west_strip 10.8
+set east_strip 16.2
+set top_margin 4.32
+set row_gap 5.4
+set bank_channel 12.0
+set pair_gap 2.16
+set min_engine_column 10.0
+
+# orientation of each column and the gaps between columns, with the pins on the west edge in R0.
+# the coefficient and reorder banks stand back to back and face the logic on either side, and the
+# transpose banks stand in facing pairs with their pin channels between the engines
+set coef_columns {R0 MY}
+set coef_gaps [list $pair_gap]
+set transpose_columns {MY R0 MY R0}
+set transpose_gaps [list $bank_channel $pair_gap $bank_channel]
+set reorder_columns {R0 MY}
+set reorder_gaps [list $pair_gap]
+set macro_halo 1.08
+
+# macros snap to sites in x and to the common step of rows and M4 tracks in y
+set macro_step_x 0.108
+set macro_step_y 2.16
+
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_ports {coef_*}
+set east_ports {res_*}
+set south_ports {clk rst_n hclk hresetn ahb_* test_mode scan_*}

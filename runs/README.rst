@@ -1,0 +1,73 @@
+Runs
+====
+
+Each row is one run of the flow from synthesis on. Timing is at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV, 10% on the macros, the modes' uncertainty and ideal clocks, on parasitics
+estimated from the placement. WNS is given for func, mbist and shift. Overflow is the placer's
+density overflow at the end of global placement, since no run has been routed yet, and no DRC
+count exists before routing. Area is the die, with the utilization of cells and macros over the
+core in brackets. The engine was still under revision over these runs, so its version is given by
+its synthesized size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - `synthesis_leakage_price <synthesis_leakage_price.rst>`_
+     - 99,103 to 101,794 cells
+     - synthesis
+     - +1 / +1 / -87 (estimates)
+     -
+     -
+     -
+     -
+     - 20,592 to 20,896 of cells and macros
+   * - `placement_first <placement_first.rst>`_
+     - 101,794 cells, 11,861 flops
+     - detailed placement
+     - -37.7 / -37.7 / 0
+     - -481.6
+     - 26.8
+     - 0.099
+     - not routed
+     - 44,106 (52.7%)
+   * - `equivalence_job <equivalence_job.rst>`_
+     - 100,380 cells, 11,861 flops
+     - detailed placement
+     - -70.8 / -70.8 / 0
+     - -803.7
+     - 28.1
+     - 0.100
+     - not routed
+     - not kept
+   * - `placement_scan_budget <placement_scan_budget.rst>`_
+     - 123,373 cells, 17,883 flops
+     - detailed placement
+     - -35.5 / -35.5 / 0
+     - -675.0
+     - 29.9
+     - 0.100
+     - not routed
+     - 51,916 (52.9%)
+   * - `placement_scan_budget <placement_scan_budget.rst>`_
+     - 120,418 cells, 17,871 flops
+     - detailed placement
+     - -14.5 / -14.5 / 0
+     - -50.2
+     - 30.5
+     - 0.099
+     - not routed
+     - 51,780 (52.9%)
+
+The constraints were settled by sign-off's early checks (`constraints_early_checks
+<constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
+(`checks_on_bad_input <checks_on_bad_input.rst>`_). The picture ``itx_placed.png`` shows the
+placement of the last run, without the supply mesh.
