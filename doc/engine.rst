@@ -201,6 +201,54 @@ vector slots, so the inputs of the next vector load while two others are
 computed and drained.
 
 
+Consecutive units
+-----------------
+
+A pass's settings are registered with its command. In a stream, zero or
+sums-of-products pass they are held until the last output beat has been
+sent, and the next command is taken in the cycle after. A program pass
+takes the next command earlier, in the cycle in which its last operation is
+in stage P, because stage P is the last to use the settings. The drain
+engine and the output register keep a copy of what they need (mode,
+program, flip, length, group and vector counts), so the unit before drains
+unchanged while the next one loads.
+
+The two sets of banks go on alternating from one unit to the next, and the
+load of the next unit takes a set only when the unit before has drained it.
+The next unit computes, streams or sends zeros only after the unit before
+has sent its last beat, so output order is kept and no result is rounded or
+clamped with the settings of another unit. Sums of products also wait for
+that cycle before they load, because their vector slots span both sets.
+
+Cycles a unit at ``MULTIPLIERS`` = 10, AV1 ADST in both passes, with units of
+one size back to back, one input beat a cycle and the output always ready:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Pass 1
+     - Pass 2
+   * - 4 x 4
+     - 11
+     - 11
+   * - 4 x 8
+     - 24
+     - 40
+   * - 8 x 4
+     - 40
+     - 15
+   * - 4 x 16
+     - 23
+     - 76
+   * - 16 x 4
+     - 76
+     - 23
+   * - 8 x 8
+     - 64
+     - 64
+
+
 Programs and products
 ---------------------
 
@@ -430,31 +478,31 @@ Synthesis of the engine alone for the slow corner (SS, 0.63 V, 100 C) at a
      - Registers
      - Worst slack, ideal clocks
    * - 9
-     - 50,585
-     - 7,637
-     - -81 ps
+     - 50,446
+     - 7,680
+     - -122 ps
    * - 10
-     - 51,381
-     - 7,714
-     - -55 ps
+     - 51,934
+     - 7,757
+     - -52 ps
    * - 12
-     - 53,667
-     - 8,034
-     - -135 ps
+     - 54,210
+     - 8,077
+     - -93 ps
    * - 16
-     - 59,505
-     - 8,675
-     - -90 ps
+     - 59,189
+     - 8,718
+     - -66 ps
 
 Synthesis stops improving a path once its own estimate of the layout meets
 the clock, and it leaves the buffering of wide nets to the layout, so the
 ideal-clock slack at a met clock mostly reflects nets it did not buffer and
-moves by some 40 ps between near-identical builds. The estimate meets 941 ps
+moves by up to 60 ps between near-identical builds. The estimate meets 941 ps
 at every ``MULTIPLIERS``. Built for an 800 ps clock with a fan-out limit of
-16, the engine at 10 multipliers (54,600 cells) meets 829 ps by the estimate
-and has 28 ps of slack at 941 ps with ideal clocks. The paths nearest the
-limit are the lane sums of stage M2, the lane into the output register, the
-drain's location tables and the D2U trees.
+16, the engine at 10 multipliers (54,800 cells) meets 839 ps by the estimate
+and has 24 ps of slack at 941 ps with ideal clocks. The paths nearest the
+limit are the lane sums of stage M2, the pre values of stage F2, the lane
+into the output register and the rectangular scale on loading.
 
 Kept as a hierarchy at 10 multipliers (55,000 cells), the register file
 takes about 10,000 cells, the five D2Us with their trees 7,100, the four
@@ -480,3 +528,15 @@ flag, checks that the engine is idle after each unit, and in runs without
 stalls at one input beat a cycle checks the four-cycle latency of every
 streamed 4-point pass. It prints the cycles of every case and exits non-zero
 on any failure.
+
+With ``--overlap`` the testbench runs all cases of a file as one stream of
+units. It offers each command as soon as the one before has been taken and
+the inputs of a unit directly after those of the unit before, checks the
+outputs in unit order and that the engine is idle at the end, and prints the
+cycles between the last output beats of consecutive units. The script runs
+the cases back to back in their usual order, where the two passes of a unit
+and its bit depths and kernel pairs follow one another, and in a shuffled
+order (``--shuffle``), where codecs, sizes, kernels and modes follow one
+another at random, with and without stalls and with an input beat every
+second cycle. ``make_vectors.py --repeat N`` writes each case N times in a
+row, which gives the cycles a unit of the table in `Consecutive units`_.

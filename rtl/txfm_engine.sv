@@ -294,7 +294,13 @@ module txfm_engine #(
   logic        vp9_table;
   logic        unit_done;
 
-  assign cmd_ready = !busy;
+  logic        tail;
+  logic        tail_allowed;
+  logic        handoff;
+  logic        out_start;
+
+  // a program pass takes the next unit's command while it drains its last results
+  assign cmd_ready = !busy || (tail_allowed && !tail);
   assign idle = !busy;
 
   always_ff @(posedge clk) begin
@@ -331,6 +337,16 @@ module txfm_engine #(
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail <= 1'b0;
+    end else if (cmd_valid && cmd_ready && busy) begin
+      tail <= 1'b1;
+    end else if (handoff) begin
+      tail <= 1'b0;
+    end
+  end
+
   // sizes of the pass, kept in registers with the plan
   logic [6:0] vectors;
   logic [6:0] vectors_last;
@@ -339,7 +355,6 @@ module txfm_engine #(
   logic [4:0] beats_out_last;
   logic [2:0] group_last;
   logic [6:0] groups;
-  logic       two_slots;
   logic [1:0] mac_size;
   logic [3:0] mac_unit_count;
   logic [3:0] quarter;
@@ -371,11 +386,6 @@ module txfm_engine #(
       beats_out_last <= (5'd1 << (next_length_log2 - 3'd2)) - 5'd1;
       group_last <= 3'(group_count - 4'd1);
       groups <= count >> next_group_log2;
-      if (next_mode == M_MAC) begin
-        two_slots <= 1'b0;
-      end else begin
-        two_slots <= 1'b1;
-      end
       mac_size <= size;
       mac_unit_count <= mac_units(UNITS, size);
       quarter <= beats;
@@ -387,6 +397,49 @@ module txfm_engine #(
       mac_last_round <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2)) - 6'(beats);
       out_total <= 11'(count) << (next_length_log2 - 3'd2);
       zero_in_total <= 11'(count) << (next_length_log2 >= 3'd5 ? 3'd3 : next_length_log2 - 3'd2);
+    end
+  end
+
+  // settings of the unit whose results are drained and sent; they pass from
+  // the plan when the unit before has sent its last beat
+  logic [1:0]  drain_mode;
+  logic        drain_program_mode;
+  logic        drain_stream;
+  logic [3:0]  drain_program;
+  logic        drain_flip;
+  logic [2:0]  drain_length_log2;
+  logic [2:0]  drain_group_last;
+  logic [4:0]  drain_beats_last;
+  logic [6:0]  drain_vectors_last;
+  logic [10:0] drain_total;
+
+  assign out_start = (cmd_valid && cmd_ready && !busy) || handoff;
+
+  always_ff @(posedge clk) begin
+    logic [6:0] count;
+    if (cmd_valid && cmd_ready && !busy) begin
+      count = 7'd1 << next_vectors_log2;
+      drain_mode <= next_mode;
+      drain_program_mode <= next_mode == M_PROGRAM || next_mode == M_MAC;
+      drain_stream <= next_mode == M_STREAM;
+      drain_program <= next_program;
+      drain_flip <= kernel == K_FLIPADST;
+      drain_length_log2 <= next_length_log2;
+      drain_group_last <= 3'((4'd1 << next_group_log2) - 4'd1);
+      drain_beats_last <= (5'd1 << (next_length_log2 - 3'd2)) - 5'd1;
+      drain_vectors_last <= count - 7'd1;
+      drain_total <= 11'(count) << (next_length_log2 - 3'd2);
+    end else if (handoff) begin
+      drain_mode <= mode;
+      drain_program_mode <= mode == M_PROGRAM || mode == M_MAC;
+      drain_stream <= mode == M_STREAM;
+      drain_program <= program_id;
+      drain_flip <= flip;
+      drain_length_log2 <= length_log2;
+      drain_group_last <= group_last;
+      drain_beats_last <= beats_out_last;
+      drain_vectors_last <= vectors_last;
+      drain_total <= out_total;
     end
   end
 
@@ -616,6 +669,7 @@ module txfm_engine #(
 
   // load engine
   logic [6:0]               load_group;
+  logic                     load_set;
   logic [2:0]               load_vector;
   logic [3:0]               load_beat;
   logic [3:0]               hold_pending;
@@ -646,8 +700,9 @@ module txfm_engine #(
   logic       drain_freed;
 
   assign load_taken = load_accept && load_group_end;
-  assign drain_freed = drain_move && drain_beat == beats_out_last && drain_vector == group_last;
-  assign load_allowed = busy && (mode == M_PROGRAM || mode == M_MAC) && load_credit_any && load_left_any;
+  assign drain_freed = drain_move && drain_beat == drain_beats_last && drain_vector == drain_group_last;
+  assign load_allowed = busy && (mode == M_PROGRAM || (mode == M_MAC && !tail)) && load_credit_any
+                        && load_left_any;
 
   always_ff @(posedge clk) begin
     logic [3:0] credit;
@@ -657,12 +712,14 @@ module txfm_engine #(
       load_left_any <= 1'b0;
     end else if (cmd_valid && cmd_ready) begin
       if (next_mode == M_MAC) begin
-        load_credit <= (next_length_log2 == 3'd5) ? 4'd4 : 4'd8 >> (next_length_log2 - 3'd3);
+        credit = (next_length_log2 == 3'd5) ? 4'd4 : 4'd8 >> (next_length_log2 - 3'd3);
       end else begin
-        load_credit <= 4'd2;
+        credit = 4'd2;
       end
+      credit = credit - 4'(drain_count) - 4'(landing[LATENCY-1]) - 4'(landing[LATENCY-2]) + 4'(drain_freed);
+      load_credit <= credit;
       load_left <= (7'd1 << next_vectors_log2) >> next_group_log2;
-      load_credit_any <= 1'b1;
+      load_credit_any <= credit != 4'd0;
       load_left_any <= 1'b1;
     end else begin
       credit = load_credit - 4'(load_taken) + 4'(drain_freed);
@@ -689,8 +746,7 @@ module txfm_engine #(
       if (mode == M_MAC) begin
         load_place[l] = mac_load_location(l, load_beat, load_group[2:0], length_log2);
       end else begin
-        load_place[l] = place(load_row[6*l +: 6], load_vector, load_group[0] && two_slots,
-                              length_log2);
+        load_place[l] = place(load_row[6*l +: 6], load_vector, load_set, length_log2);
       end
     end
   end
@@ -742,6 +798,16 @@ module txfm_engine #(
     end
   end
 
+  // set of banks of the next group; units that follow one another without a
+  // pause go on alternating, so a unit loads while the one before drains
+  always_ff @(posedge clk) begin
+    if (!rst_n || (cmd_valid && cmd_ready && !busy)) begin
+      load_set <= 1'b0;
+    end else if (load_accept && load_group_end) begin
+      load_set <= !load_set;
+    end
+  end
+
   // Round2(x * 2896, 12) and the AV1 input clamp of the row transform
   function automatic reg_t rect_scale(input logic [17:0] value, input logic wide);
     logic signed [31:0] product;
@@ -785,6 +851,8 @@ module txfm_engine #(
   typedef enum logic {C_IDLE, C_RUN} compute_state_t;
   compute_state_t       compute_state;
   logic [6:0]           compute_group;
+  logic                 compute_set;
+  logic                 compute_group_end;
   logic [2:0]           compute_vector;
   logic [7:0]           compute_next;
   logic [7:0]           compute_remaining;
@@ -803,7 +871,7 @@ module txfm_engine #(
   // a group counts as loaded in the cycle its last input is written, because
   // its first operation reads the file two cycles after it starts
   assign group_loading = hold_pending != 4'd0 && hold_empties && hold_last;
-  assign compute_start = busy && mode == M_PROGRAM && compute_group < groups
+  assign compute_start = busy && !tail && mode == M_PROGRAM && compute_group < groups
                          && (loaded_groups > compute_group || (group_loading && loaded_groups == compute_group));
   assign compute_chain = compute_group + 7'd1 < groups
                          && (loaded_groups > compute_group + 7'd1
@@ -818,9 +886,7 @@ module txfm_engine #(
       compute_group <= '0;
       compute_vector <= '0;
       compute_delay <= '0;
-      landing <= '0;
     end else begin
-      landing <= {landing[LATENCY-2:0], 1'b0};
       if (compute_state == C_IDLE) begin
         if (compute_start) begin
           compute_vector <= '0;
@@ -835,7 +901,6 @@ module txfm_engine #(
           compute_state <= compute_chain ? C_RUN : C_IDLE;
           compute_group <= compute_group + 7'd1;
           compute_delay <= '0;
-          landing[0] <= 1'b1;
         end else begin
           compute_delay <= rom_word[F_DELAY_LOW +: F_DELAY_BITS];
         end
@@ -860,6 +925,37 @@ module txfm_engine #(
   end
 
   assign compute_issue = compute_state == C_RUN && compute_delay == 3'd0;
+  assign compute_group_end = compute_issue && compute_vector == group_last && compute_final;
+
+  // the last operation of a group marks the group computed when its result is written
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing <= '0;
+    end else begin
+      landing <= {landing[LATENCY-2:0], compute_group_end};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (cmd_valid && cmd_ready && !busy)) begin
+      compute_set <= 1'b0;
+    end else if (compute_group_end) begin
+      compute_set <= !compute_set;
+    end
+  end
+
+  // a program pass only drains once its last operation is in stage P, which
+  // uses the unit's settings for the last time, so the next unit's command
+  // is taken in that cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_allowed <= 1'b0;
+    end else begin
+      tail_allowed <= busy && !tail && mode == M_PROGRAM
+                      && compute_state == C_IDLE && compute_group == groups
+                      && landing[LATENCY-4:0] == '0;
+    end
+  end
 
   // HEVC multiply-accumulate sequencer
   logic [5:0]           mac_cycle;
@@ -959,7 +1055,7 @@ module txfm_engine #(
       issue.read = issue.valid ? ~compute_word[F_ZERO_LOW +: F_ZERO_BITS] : 4'd0;
       for (int l = 0; l < 4; l++) begin
         where = place({compute_word[F_BANK0_LOW + 6*l +: 3], compute_word[F_ENTRY0_LOW + 6*l +: 3]},
-                      compute_vector, compute_group[0] && two_slots, length_log2);
+                      compute_vector, compute_set, length_log2);
         issue.bank[l] = physical(where)[6:3];
         issue.entry[l] = where[2:0];
       end
@@ -1033,7 +1129,7 @@ module txfm_engine #(
       drain_reads[l] = drain_active && !drain_fetched[l] && !i_bank_read[drain_bank[l]];
     end
     for (int b = 0; b < 16; b++) begin
-      if (mode == M_STREAM && b < 4) begin
+      if (drain_mode == M_STREAM && b < 4) begin
         bank_read_entry[b] = stream_spill_read;
       end else if (i_bank_read[b]) begin
         bank_read_entry[b] = i_bank_entry[b];
@@ -1959,7 +2055,7 @@ module txfm_engine #(
   assign stream_direct = d_control.valid && d_control.stream && (!out_valid || out_ready)
                          && stream_spill_count == 4'd0 && !w_spill;
   assign stream_spill = d_control.valid && d_control.stream && !stream_direct;
-  assign stream_unspill = mode == M_STREAM && stream_spill_count != 4'd0 && (!out_valid || out_ready);
+  assign stream_unspill = drain_mode == M_STREAM && stream_spill_count != 4'd0 && (!out_valid || out_ready);
 
   always_comb begin
     // spills come only in stream passes, datapath results and held inputs
@@ -2018,6 +2114,8 @@ module txfm_engine #(
   logic [2:0]  where_vector;
   logic [4:0]  where_beat;
   logic        next_kernel_flip;
+  logic        where_set;
+  logic        drain_new;
 
   assign next_kernel_flip = kernel == K_FLIPADST;
   logic [4:0]  drain_source_beat;
@@ -2027,12 +2125,12 @@ module txfm_engine #(
 
   // the first vector of a group lands a cycle before the last one, so its
   // drain may start then
-  assign drain_ready = drain_waiting || (landing[LATENCY-1] && drain_vector == 3'd0 && group_last != 3'd0);
+  assign drain_ready = drain_waiting || (landing[LATENCY-1] && drain_vector == 3'd0 && drain_group_last != 3'd0);
 
   // computed groups not yet drained
   always_ff @(posedge clk) begin
     logic [2:0] count;
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || out_start) begin
       drain_count <= '0;
       drain_waiting <= 1'b0;
     end else begin
@@ -2042,16 +2140,16 @@ module txfm_engine #(
     end
   end
 
-  assign drain_active = busy && (mode == M_PROGRAM || mode == M_MAC) && drain_ready && drain_fetched != 4'b1111;
+  assign drain_active = busy && drain_program_mode && drain_ready && drain_fetched != 4'b1111;
 
   always_comb begin
     ahead_group = drain_group;
     ahead_vector = drain_vector;
     ahead_beat = drain_beat + 5'd1;
-    if (drain_beat == beats_out_last) begin
+    if (drain_beat == drain_beats_last) begin
       ahead_beat = '0;
       ahead_vector = drain_vector + 3'd1;
-      if (drain_vector == group_last) begin
+      if (drain_vector == drain_group_last) begin
         ahead_vector = '0;
         ahead_group = drain_group + 7'd1;
       end
@@ -2061,16 +2159,21 @@ module txfm_engine #(
   // the beat whose locations are loaded next, kept in registers so that the
   // location tables are read straight from flops
   always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
+    if (cmd_valid && cmd_ready && !busy) begin
       where_group <= '0;
       where_vector <= '0;
       where_beat <= '0;
       drain_source_beat <= (next_kernel_flip) ? (5'd1 << (next_length_log2 - 3'd2)) - 5'd1 : 5'd0;
-    end else if (plan_new || drain_move) begin
-      if (where_beat == beats_out_last) begin
+    end else if (handoff) begin
+      where_group <= '0;
+      where_vector <= '0;
+      where_beat <= '0;
+      drain_source_beat <= flip ? beats_out_last : 5'd0;
+    end else if (drain_new || drain_move) begin
+      if (where_beat == drain_beats_last) begin
         where_beat <= '0;
-        drain_source_beat <= flip ? beats_out_last : 5'd0;
-        if (where_vector == group_last) begin
+        drain_source_beat <= drain_flip ? drain_beats_last : 5'd0;
+        if (where_vector == drain_group_last) begin
           where_vector <= '0;
           where_group <= where_group + 7'd1;
         end else begin
@@ -2078,11 +2181,20 @@ module txfm_engine #(
         end
       end else begin
         where_beat <= where_beat + 5'd1;
-        drain_source_beat <= flip ? drain_source_beat - 5'd1 : drain_source_beat + 5'd1;
+        drain_source_beat <= drain_flip ? drain_source_beat - 5'd1 : drain_source_beat + 5'd1;
       end
     end
   end
-  assign drain_row = drain_locations(program_id, 4'(drain_source_beat));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || (cmd_valid && cmd_ready && !busy)) begin
+      where_set <= 1'b0;
+    end else if ((drain_new || drain_move) && !handoff && where_beat == drain_beats_last
+                 && where_vector == drain_group_last) begin
+      where_set <= !where_set;
+    end
+  end
+  assign drain_row = drain_locations(drain_program, 4'(drain_source_beat));
 
   function automatic logic [6:0] mac_drain_location(input logic [5:0] position, input logic [2:0] size_log2,
                                                     input logic [2:0] slot);
@@ -2118,11 +2230,16 @@ module txfm_engine #(
     logic [6:0] where;
     logic [1:0] lane;
     for (int l = 0; l < 4; l++) begin
-      lane = flip ? 2'(3 - l) : 2'(l);
-      if (mode == M_MAC) begin
-        where = mac_drain_location({where_beat[3:0], 2'(l)}, length_log2, where_group[2:0]);
+      lane = drain_flip ? 2'(3 - l) : 2'(l);
+      if (drain_mode == M_MAC) begin
+        // one table for each size, so no size arithmetic lies on this path
+        case (drain_length_log2)
+          3'd3: where = mac_drain_location({where_beat[3:0], 2'(l)}, 3'd3, where_group[2:0]);
+          3'd4: where = mac_drain_location({where_beat[3:0], 2'(l)}, 3'd4, where_group[2:0]);
+          default: where = mac_drain_location({where_beat[3:0], 2'(l)}, 3'd5, where_group[2:0]);
+        endcase
       end else begin
-        where = place(drain_row[6*lane +: 6], where_vector, where_group[0] && two_slots, length_log2);
+        where = place(drain_row[6*lane +: 6], where_vector, where_set, drain_length_log2);
       end
       next_drain_bank[l] = physical(where)[6:3];
       next_drain_entry[l] = where[2:0];
@@ -2131,7 +2248,7 @@ module txfm_engine #(
 
   // the lanes of an output beat lie in different banks
   always_ff @(posedge clk) begin
-    if (plan_new || drain_move) begin
+    if (drain_new || drain_move) begin
       drain_bank <= next_drain_bank;
       for (int l = 0; l < 4; l++) begin
         drain_bank_entry[next_drain_bank[l]] <= next_drain_entry[l];
@@ -2139,7 +2256,7 @@ module txfm_engine #(
     end
   end
 
-  assign drain_move = busy && (mode == M_PROGRAM || mode == M_MAC) && drain_ready
+  assign drain_move = busy && drain_program_mode && drain_ready
                       && (drain_fetched | drain_reads) == 4'b1111 && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
@@ -2153,13 +2270,15 @@ module txfm_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_new <= 1'b0;
+      drain_new <= 1'b0;
     end else begin
       plan_new <= cmd_valid && cmd_ready;
+      drain_new <= out_start;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || out_start) begin
       drain_group <= '0;
       drain_vector <= '0;
       drain_beat <= '0;
@@ -2182,7 +2301,7 @@ module txfm_engine #(
   logic       stream_room;
 
   assign stream_accept = in_valid && in_ready && mode == M_STREAM;
-  assign stream_ready = stream_more && stream_room && !plan_new;
+  assign stream_ready = stream_more && stream_room && !plan_new && !tail;
 
   always_ff @(posedge clk) begin
     logic [9:0] left;
@@ -2227,7 +2346,7 @@ module txfm_engine #(
   logic        zero_more;
   logic        zero_move;
 
-  assign zero_move = zero_more && (!out_valid || out_ready);
+  assign zero_move = zero_more && !tail && (!out_valid || out_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -2273,28 +2392,22 @@ module txfm_engine #(
   logic [10:0] out_sent;
   reg_t [3:0] out_beat;
 
+  // each source of an output beat belongs to one mode, so they are merged without the mode
+  assign out_load = stream_direct || stream_unspill || zero_move || drain_move;
+
   always_comb begin
-    out_load = 1'b0;
-    out_beat = '0;
-    case (mode)
-      M_STREAM: begin
-        out_load = stream_direct || stream_unspill;
-        for (int l = 0; l < 4; l++) begin
-          if (stream_spill_count != 4'd0) begin
-            out_beat[l] = bank_read_data[lanes_out[2*l +: 2]];
-          end else begin
-            out_beat[l] = result[lanes_out[2*l +: 2]];
-          end
+    for (int l = 0; l < 4; l++) begin
+      out_beat[l] = '0;
+      if (drain_stream) begin
+        if (stream_spill_count != 4'd0) begin
+          out_beat[l] = bank_read_data[lanes_out[2*l +: 2]];
+        end else begin
+          out_beat[l] = result[lanes_out[2*l +: 2]];
         end
+      end else if (drain_program_mode) begin
+        out_beat[l] = drain_reads[l] ? bank_read_data[drain_bank[l]] : drain_data[l];
       end
-      M_ZERO: out_load = zero_move;
-      default: begin
-        out_load = drain_move;
-        for (int l = 0; l < 4; l++) begin
-          out_beat[l] = drain_reads[l] ? bank_read_data[drain_bank[l]] : drain_data[l];
-        end
-      end
-    endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -2308,11 +2421,11 @@ module txfm_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || out_start) begin
       out_vector_count <= '0;
       out_beat_count <= '0;
     end else if (out_load) begin
-      if (out_beat_count == beats_out_last) begin
+      if (out_beat_count == drain_beats_last) begin
         out_beat_count <= '0;
         out_vector_count <= out_vector_count + 7'd1;
       end else begin
@@ -2326,18 +2439,20 @@ module txfm_engine #(
       out_data <= {out_beat[3], out_beat[2], out_beat[1], out_beat[0]};
       out_vector <= 6'(out_vector_count);
       out_index <= {out_beat_count[3:0], 2'b00};
-      out_last <= (out_vector_count == vectors_last) && (out_beat_count == beats_out_last);
+      out_last <= (out_vector_count == drain_vectors_last) && (out_beat_count == drain_beats_last);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || out_start) begin
       out_sent <= '0;
     end else if (out_valid && out_ready) begin
       out_sent <= out_sent + 11'd1;
     end
   end
 
-  assign unit_done = busy && out_sent == out_total && (mode != M_ZERO || zero_beats_in == zero_in_total);
+  assign unit_done = busy && !tail && out_sent == drain_total
+                     && (drain_mode != M_ZERO || zero_beats_in == zero_in_total);
+  assign handoff = tail && out_sent == drain_total;
 
 endmodule

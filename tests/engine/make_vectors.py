@@ -64,11 +64,18 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--select", nargs="*", default=[],
                         help="only cases whose name contains one of these words")
+    parser.add_argument("--repeat", type=int, default=1,
+                        help="write every case this many times in a row, with new inputs")
+    parser.add_argument("--shuffle", action="store_true",
+                        help="write the cases in random order")
     args = parser.parse_args()
     rng = random.Random(args.seed)
+    order = [case for case in cases(args.select) for _ in range(args.repeat)]
+    if args.shuffle:
+        rng.shuffle(order)
     count = 0
     with open(args.output, "w") as out:
-        for name, params, second in cases(args.select):
+        for name, params, second in order:
             length, vectors, inputs = pass_geometry(params, second + 1)
             bits = 12 if params.codec == 2 else 18
             extreme = rng.random() < 0.25 and params.codec != 2

@@ -1,7 +1,8 @@
 #!/bin/sh
 # Engine testbench: vectors from the reference model, the testbench built with
-# Verilator for each multiplier count, every case run without and with stalls
-# and once with an input beat every second cycle.
+# Verilator for each multiplier count, every case run on its own without and
+# with stalls and once with an input beat every second cycle, then all cases
+# as one stream of back-to-back units, in order and shuffled.
 #
 #   tests/engine/run.sh [BUILD_DIRECTORY]
 #
@@ -16,6 +17,7 @@ counts=${MULTIPLIER_COUNTS:-"9 10 12 16"}
 mkdir -p "$build"
 
 python3 "$here/make_vectors.py" --output "$build/vectors.txt"
+python3 "$here/make_vectors.py" --output "$build/mixed.txt" --shuffle --seed 2
 
 status=0
 for count in $counts; do
@@ -32,5 +34,14 @@ for count in $counts; do
     done
     echo "MULTIPLIERS=$count input every second cycle"
     "$build/obj$count/tb_engine" "$build/vectors.txt" --quiet --interval 2 || status=1
+    echo "MULTIPLIERS=$count back to back"
+    "$build/obj$count/tb_engine" "$build/vectors.txt" --quiet --overlap || status=1
+    for stall in 0 30; do
+        echo "MULTIPLIERS=$count back to back, mixed order, stall=$stall%"
+        "$build/obj$count/tb_engine" "$build/mixed.txt" --quiet --overlap --stall "$stall" --seed "$count" ||
+            status=1
+    done
+    echo "MULTIPLIERS=$count back to back, mixed order, input every second cycle"
+    "$build/obj$count/tb_engine" "$build/mixed.txt" --quiet --overlap --interval 2 || status=1
 done
 exit $status

@@ -1,13 +1,19 @@
 // engine testbench: drives txfm_engine with the cases of a vector file and
 // checks every output beat; prints one line a case and a summary
 //
-// usage: tb_engine VECTORS [--stall PERCENT] [--seed N] [--interval N] [--quiet]
+// usage: tb_engine VECTORS [--stall PERCENT] [--seed N] [--interval N] [--overlap] [--quiet]
 //
 // --interval N offers an input beat only every Nth cycle, as the coefficient
 // buffer does for HEVC columns (N = 2). Without stalls and at one beat a
 // cycle, every four-point pass that streams (all but the AV1 4x8 rows, which
 // are scaled first) must give each output beat at most four cycles after its
 // input beat
+//
+// --overlap runs the cases as one stream of units: the next command is
+// offered as soon as the one before is taken and its inputs follow the inputs
+// before, so the engine may start a unit while the one before still drains.
+// Each case then prints the cycles since the last output beat of the case
+// before
 
 #include <cstdint>
 #include <cstdio>
@@ -74,6 +80,104 @@ std::vector<Case> read_cases(const char *path) {
     return cases;
 }
 
+bool beat_matches(Vtxfm_engine *dut, const Case &c, size_t beat) {
+    uint32_t expect[3];
+    to_words(c.outputs[beat], expect, 3);
+    int vector = static_cast<int>(beat) / c.beats_out;
+    int index = 4 * (static_cast<int>(beat) % c.beats_out);
+    bool last = beat + 1 == c.outputs.size();
+    return (dut->out_data[0] == expect[0]) && (dut->out_data[1] == expect[1]) &&
+           ((dut->out_data[2] & 0xFFFFF) == (expect[2] & 0xFFFFF)) && dut->out_vector == vector &&
+           dut->out_index == index && dut->out_last == last;
+}
+
+// every case as one unit of a continuous stream; returns the failed cases
+int run_overlap(Vtxfm_engine *dut, const std::vector<Case> &cases, int stall, int interval, bool quiet,
+                std::mt19937 &rng, uint64_t &cycle) {
+    auto chance = [&](int percent) { return static_cast<int>(rng() % 100) < percent; };
+    uint64_t limit = cycle + 20000;
+    for (const Case &c : cases) limit += 200ull * (c.inputs.size() + c.outputs.size());
+    size_t command = 0, in_case = 0, in_beat = 0, out_case = 0, out_beat = 0;
+    std::vector<int> mismatches(cases.size(), 0);
+    std::vector<uint64_t> done(cases.size(), 0);
+    uint64_t start = cycle;
+    while (out_case < cases.size() && cycle < limit) {
+        bool offer_command = command < cases.size();
+        if (offer_command) {
+            const Case &c = cases[command];
+            dut->cmd_pass2 = c.pass2;
+            dut->cmd_codec = c.codec;
+            dut->cmd_size_w = c.size_w;
+            dut->cmd_size_h = c.size_h;
+            dut->cmd_kernel_row = c.kernel_row;
+            dut->cmd_kernel_col = c.kernel_col;
+            dut->cmd_depth10 = c.depth10;
+            dut->cmd_illegal = c.illegal;
+        }
+        dut->cmd_valid = offer_command;
+        bool offer = in_case < command && !chance(stall) && (cycle - start) % interval == 0;
+        dut->in_valid = offer;
+        if (offer) {
+            uint32_t words[3];
+            to_words(cases[in_case].inputs[in_beat], words, 3);
+            dut->in_data[0] = words[0];
+            dut->in_data[1] = words[1];
+            dut->in_data[2] = words[2];
+        }
+        dut->out_ready = !chance(stall);
+        dut->clk = 0;
+        dut->eval();
+        bool command_taken = offer_command && dut->cmd_ready;
+        bool in_taken = offer && dut->in_ready;
+        if (dut->out_valid && dut->out_ready) {
+            const Case &c = cases[out_case];
+            if (!beat_matches(dut, c, out_beat)) {
+                if (!mismatches[out_case]++ ) {
+                    std::printf("%s: beat %zu got %05x%08x%08x v%d i%d l%d want %s\n", c.name.c_str(), out_beat,
+                                dut->out_data[2] & 0xFFFFF, dut->out_data[1], dut->out_data[0], dut->out_vector,
+                                dut->out_index, dut->out_last, c.outputs[out_beat].c_str());
+                }
+            }
+            if (++out_beat == c.outputs.size()) {
+                done[out_case++] = cycle;
+                out_beat = 0;
+            }
+        }
+        dut->clk = 1;
+        dut->eval();
+        ++cycle;
+        if (command_taken) ++command;
+        if (in_taken && ++in_beat == cases[in_case].inputs.size()) {
+            ++in_case;
+            in_beat = 0;
+        }
+    }
+    dut->cmd_valid = 0;
+    dut->in_valid = 0;
+    dut->out_ready = 0;
+    dut->clk = 0;
+    dut->eval();
+    dut->clk = 1;
+    dut->eval();
+    ++cycle;
+    bool hung = out_case < cases.size();
+    bool idle = dut->idle;
+    int failed = 0;
+    for (size_t k = 0; k < cases.size(); ++k) {
+        bool fail = mismatches[k] || k >= out_case;
+        failed += fail;
+        if (!quiet || fail) {
+            std::printf("%-48s %s interval %6llu\n", cases[k].name.c_str(), fail ? "FAIL" : "pass",
+                        static_cast<unsigned long long>(k < out_case ? done[k] - (k ? done[k - 1] : start) : 0));
+        }
+    }
+    if (hung) std::printf("stopped after %zu of %zu units\n", out_case, cases.size());
+    if (!idle) std::printf("engine busy after the last unit\n");
+    if (in_case < cases.size()) std::printf("inputs left\n");
+    if (!idle || in_case < cases.size()) ++failed;
+    return failed;
+}
+
 }  // namespace
 
 int main(int argc, char **argv) {
@@ -86,11 +190,13 @@ int main(int argc, char **argv) {
     int interval = 1;
     unsigned seed = 1;
     bool quiet = false;
+    bool overlap = false;
     for (int a = 2; a < argc; ++a) {
         if (!std::strcmp(argv[a], "--stall") && a + 1 < argc) stall = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--seed") && a + 1 < argc) seed = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--interval") && a + 1 < argc) interval = std::atoi(argv[++a]);
         else if (!std::strcmp(argv[a], "--quiet")) quiet = true;
+        else if (!std::strcmp(argv[a], "--overlap")) overlap = true;
     }
     std::vector<Case> cases = read_cases(argv[1]);
     if (cases.empty()) {
@@ -122,6 +228,12 @@ int main(int argc, char **argv) {
 
     int failed_cases = 0;
     std::map<std::string, int> failures;
+    if (overlap) {
+        failed_cases = run_overlap(dut.get(), cases, stall, interval, quiet, rng, cycle);
+        std::printf("%zu cases, %d failed\n", cases.size(), failed_cases);
+        dut->final();
+        return failed_cases ? 1 : 0;
+    }
     for (const Case &c : cases) {
         dut->cmd_pass2 = c.pass2;
         dut->cmd_codec = c.codec;
