@@ -28,6 +28,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
+.PHONY: cases model-test engine-test bench early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place \
 	timing check-layout check-floorplan equiv ci-flow picture clean-flow FORCE
 
@@ -133,3 +134,28 @@ runs/itx_placed.png: $(FLOW_DIR)/3_3_detail_place.def flow/image.tcl
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# verification: the model and its vectors, the engine against the model, the bench through sign-off
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+model-test:
+	python3 -m pytest -q model/tests
+
+engine-test:
+	MULTIPLIER_COUNTS="$(MULTIPLIERS)" tests/engine/run.sh $(BUILD_DIR)/engine-test
+
+bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+
+# sign-off's constraint and tap checks on the placed design
+early: $(FLOW_DIR)/3_3_detail_place.odb
+	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_3_detail_place.def --out $(BUILD_DIR)/signoff/early
+
+# the README's test command; every part runs even when an earlier one fails
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going model-test engine-test bench ci-flow early; \
+	status=$$?; \
+	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status

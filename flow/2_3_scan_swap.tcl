@@ -7,16 +7,27 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 
 set swapped 0
+set excluded 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
     if {![regexp $scan_swap_from $name]} continue
+    set inst_name [$inst getName]
+    set outside 0
+    foreach pattern $scan_exclude {
+        if {[string match $pattern $inst_name]} {
+            set outside 1
+        }
+    }
+    if {$outside} {
+        incr excluded
+        continue
+    }
     set twin [$db findMaster [regsub $scan_swap_from $name $scan_swap_to]]
     if {$twin eq "NULL"} {
         error "scan swap: no scan twin for $name"
     }
 
     # the twin has more pins, so the flop is replaced under its own name
-    set inst_name [$inst getName]
     set nets {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
@@ -32,7 +43,7 @@ foreach inst [$block getInsts] {
     [$scan_flop findITerm SE] connect $scan_enable
     incr swapped
 }
-puts "scan swap: $swapped flops"
+puts "scan swap: $swapped flops, $excluded left off the chains"
 global_connect
 
 report_design_area

@@ -13,6 +13,10 @@ foreach port [get_ports {test_mode scan_en scan_in*}] {
 # scan_en reaches every flop, so its tree is built here
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -case_ports
 
+# setup repair on the placement estimate, so that the engines' few weak cells on long wires are sized now
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 

@@ -382,6 +382,13 @@ def check_chains(design, settings, checker):
         checker.expect(alone, "chains: the hclk chain holds flops of another clock")
     plain = [name for name, (master, _, _) in design.components.items()
              if master.startswith("DFF") and not master.startswith("DFFASR")]
+    patterns = settings.get("scan_exclude", [])
+    outside = [name for name in plain if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+    for pattern in patterns:
+        checker.expect(any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for name in outside),
+                       f"scan: the exclusion {pattern} matches no flop")
+    checker.note(f"{len(outside)} flops off the chains by scan_exclude")
+    plain = [name for name in plain if name not in outside]
     checker.expect(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:3]}")
 
 

@@ -6,4 +6,8 @@ set slew_margin 20
 set cap_margin 20
 set port_buffer BUFx2_ASAP7_75t_R
 
+# setup repair aims past zero by the share of the scan and tree effects still to come
+set setup_margin 10
+set max_utilization 70
+
 set max_displacement 40

@@ -7,6 +7,11 @@ set scan_out_port scan_out
 set scan_swap_from {^DFFHQNx([0-9])(_ASAP7_75t_.*)$}
 set scan_swap_to {SDFHx\1\2}
 
+# The engines' register files are storage arrays of 2,688 flops each, written and read only
+# through the engine's datapath. They stay plain flops, off the chains, because the full design
+# holds about 17,900 flops and 16 chains of 900 hold 14,400.
+set scan_exclude {u_pass1.u_regfile.* u_pass2.u_regfile.*}
+
 set scan_chains 16
 set scan_max_length 900
 
