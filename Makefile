@@ -28,7 +28,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
-.PHONY: cases model-test engine-test bench early ci
+.PHONY: cases model-test engine-test bench sim early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place \
 	timing check-layout check-floorplan equiv ci-flow picture clean-flow FORCE
 
@@ -147,6 +147,16 @@ engine-test:
 
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+
+# one bench run in the simulator, e.g. make sim TEST=unit4
+TEST ?= workload
+sim:
+	@mkdir -p $(BUILD_DIR)/sim
+	python3 -c "import json; d = json.load(open('design.json')); print('\\n'.join(d['files'] + d['bench']['files']))" \
+		> $(BUILD_DIR)/sim/files.f
+	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BUILD_DIR)/sim/files.f
+	$(simulate) -f $(BUILD_DIR)/sim/files.f +test=$(TEST) > $(BUILD_DIR)/sim/$(TEST).log 2>&1; \
+		status=$$?; tail -2 $(BUILD_DIR)/sim/$(TEST).log; exit $$status
 
 # sign-off's constraint and tap checks on the placed design
 early: $(FLOW_DIR)/3_3_detail_place.odb

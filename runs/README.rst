@@ -66,6 +66,27 @@ its synthesized size.
      - 0.099
      - not routed
      - 51,780 (52.9%)
+   * - `placement_final <placement_final.rst>`_
+     - 120,418 cells, 17,871 flops, register files off the chains
+     - detailed placement
+     - -171.8 / -171.8 / 0
+     - -1,002.6
+     - 29.6
+     - 0.099
+     - not routed
+     - 51,781 (51.9%)
+   * - `placement_final <placement_final.rst>`_
+     - 121,112 cells, 17,957 flops, setup repair at placement
+     - detailed placement
+     - +50.0 / +50.0 / +692.8
+     - 0
+     - 31.4
+     - 0.099
+     - not routed
+     - 52,071 (52.0%)
+
+The multiplier count and the scan plan were set by `multipliers_and_scan
+<multipliers_and_scan.rst>`_.
 
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
