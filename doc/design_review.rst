@@ -166,7 +166,8 @@ first review had left open.
      - serious
      - A pulse-catching reset synchronizer followed by a two-flop
        synchronizer in each domain before any logic uses the reset.
-     - ``test=resets``, the four-state reset simulation
+     - ``test=resets``, and the four-state reset simulation once it is
+       built at the next level
    * - S4
      - A fabric reset during a register write changed the bridge's address
        and data while the core half was still performing the write.

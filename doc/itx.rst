@@ -441,10 +441,11 @@ That leaves 5 cycles of margin against 32.
 Measured schedule
 ~~~~~~~~~~~~~~~~~
 
-This subsection is completed from the RTL. It holds the cycle table of the
-slowest 4 x 4 kernel pair as simulated, step by step in the form of the
-planned schedule, with the ``unit4_latency_cycles`` figure of every 4 x 4
-kernel pair.
+Cycle 0 is the cycle in which the last coefficient beat of a 4 x 4 unit is
+accepted, on an idle datapath with ``res_ready`` high. The table holds the
+slowest pairs (every rows-first pair, 30 cycles). HEVC pairs take 28, because
+their second-pass rows leave the reorder buffer in raster order as they are
+written.
 
 .. list-table::
    :header-rows: 1
@@ -453,9 +454,46 @@ kernel pair.
    * - Step
      - Cycles
      - Ends in cycle
-   * - (from simulation)
-     -
-     -
+   * - unpacker decodes the last beat
+     - 1
+     - 1
+   * - last coefficient-buffer write
+     - 1
+     - 2
+   * - coefficient reads of rows 0 to 3
+     - 4
+     - 6
+   * - first-pass input beats
+     - 4
+     - 8
+   * - first-pass output beats (engine latency 4)
+     - 4
+     - 12
+   * - transpose writes
+     - 4
+     - 13
+   * - transpose gather reads
+     - 4
+     - 17
+   * - second-pass input beats
+     - 4
+     - 19
+   * - second-pass output beats
+     - 4
+     - 23
+   * - reorder writes
+     - 4
+     - 24
+   * - reorder reads of the four rows
+     - 4
+     - 28
+   * - residual beats sent
+     - 4
+     - 30
+
+The bench measured 30 cycles for all 22 rows-first 4 x 4 pairs of VP9 and AV1
+and for H.264, and 28 for the four HEVC pairs (``test=unit4``). An engine
+latency of 5 would give exactly 32.
 
 
 Memories and collars
@@ -529,7 +567,11 @@ each of the 128 addresses. Over the zero background, it writes an all-ones
 word through the lane mask 0x0000_FFFF_0000_FFFF and reads back the lane
 pattern, then writes a zero word through the same mask and reads back zero.
 ``bist_mask_sel`` is held at 1 for the whole element, and the single-port
-collars ignore commands and compares while it is 1. A mask bit stuck at 0
+collars ignore commands and compares while it is 1. Each collar registers the
+bus before its mux, so that every macro input comes from a flop through the
+collar mux alone, and stages its compare to match. The test word has four
+bit classes (bit parity and lane parity), so the collar holds four flops of
+it rather than 64. A mask bit stuck at 0
 fails the March itself, because the March writes with every mask bit at 1.
 A mask bit stuck at 1 fails the first read of the lane element in the lanes
 whose mask bits are 0 (bits 31:16 and 63:48).
@@ -543,10 +585,11 @@ whose mask bits are 0 (bits 31:16 and 63:48).
      - 2 x 10 x 256 = 5,120
    * - lane-mask element, two writes and two reads over 128 addresses
      - 4 x 128 = 512
-   * - start, the last compare and the result capture
-     - 3
+   * - the gap before the lane element, the collars' own bus stage, the last
+       compare and the result capture
+     - 4
    * - total
-     - about 5,635, against the limit of 20,000
+     - 5,636, against the limit of 20,000
 
 .. list-table:: BIST bus (from flops in ``mbist_ctrl`` to all 16 collars)
    :header-rows: 1
@@ -650,12 +693,18 @@ names one pin. Crossings between ``clk`` and ``hclk`` are constrained by
 Scan and clock gating
 ---------------------
 
-Scan uses 16 chains of at most 900 flops. At about 10,000 flops that is about
-670 a chain on the 15 core chains. The ``hclk`` flops form their own chain, so
-no chain crosses a domain. The chains are stitched by placement after the
-first global placement. ASAP7's scan flops (SDFH) have only a QN output, so
-the scan data inverts at every flop of a chain. The scan ports are in the RTL with
-``scan_out`` tied low and are connected at insertion.
+Scan uses 16 chains of at most 900 flops. The ``hclk`` flops form their own
+chain, so no chain crosses a domain. The chains are stitched by placement
+after the first global placement. ASAP7's scan flops (SDFH) have only a QN
+output, so the scan data inverts at every flop of a chain. The scan ports are
+in the RTL with ``scan_out`` tied low and are connected at insertion.
+
+The plan counted about 10,000 flops, about 670 a chain. The synthesized
+design holds about 17,950, and 16 chains of 900 hold 14,400. The two engine
+register files (2,688 flops each, written and read only through the engine's
+datapath) therefore stay plain flops off the chains. The other 12,581 flops
+make 15 core chains of 835 and the ``hclk`` chain of 66. Faults in the
+register files are reached by functional patterns only.
 
 Clock gates are one ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` for
 each of the unpacker, the two engines, the output formatter and the MBIST
@@ -690,6 +739,12 @@ The width follows from sqrt(1.5 x 29,550) = 210.5 um and the height from
 210.5 / 1.5 = 140.4 um, both rounded up. The outline is fixed at RTL freeze
 from the synthesized and scan-inserted area, and then joins the limits as a
 bound on the die area.
+
+The synthesized design is far larger than this estimate. At ``MULTIPLIERS``
+= 10 the cells after the scan swap take 18,169 um2, so the core at 52% is
+50,078 um2 and the die 279.50 x 186.30 um, with the core 2.16 um inside the
+die on every side. The floorplan script derives every position from the macro
+sizes and the core, so the arrangement below holds at that size.
 
 ::
 
