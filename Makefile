@@ -28,7 +28,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
-.PHONY: cases model-test engine-test bench sim early ci
+.PHONY: cases model-test engine-test bench function sim early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place \
 	timing check-layout check-floorplan equiv ci-flow picture clean-flow FORCE
 
@@ -146,7 +146,13 @@ engine-test:
 	MULTIPLIER_COUNTS="$(MULTIPLIERS)" tests/engine/run.sh $(BUILD_DIR)/engine-test
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench,goals --out $(BUILD_DIR)/signoff/bench
+
+# the bench with its mutants, as CI runs it
+SIGNOFF_CORES ?= 12
+function:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_CORES) \
+		--out $(BUILD_DIR)/signoff/function
 
 # one bench run in the simulator, e.g. make sim TEST=unit4
 TEST ?= workload
@@ -165,7 +171,7 @@ early: $(FLOW_DIR)/3_3_detail_place.odb
 # the README's test command; every part runs even when an earlier one fails
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going model-test engine-test bench ci-flow early; \
+	$(MAKE) --no-print-directory --keep-going model-test engine-test function ci-flow early; \
 	status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
