@@ -339,6 +339,14 @@ def illegal():
     case.add(unit_beats(params, conformant_block(params, rng),
                         later_sideband=raw_params(HEVC, 7, 7, 5, 6, 8)))
     legal_unit(H264, 8, 8, DCT, DCT, 10)
+
+    # 8-bit AV1 rectangular rows take inputs beyond 16 bits before the scale and the row clamp
+    params = make_params(AV1, 8, 16, IDENTITY, DCT, 8)
+    case.add(unit_beats(params, single(params, {(0, 0): 40000, (0, 5): -45000})))
+
+    # a rows-first unit and an HEVC unit, which the bench also sends back to back
+    legal_unit(AV1, 32, 32, DCT, DCT, 10)
+    legal_unit(HEVC, 16, 16, DCT, DCT, 10)
     return case
 
 

@@ -1370,10 +1370,41 @@ module itx_tb;
     settle(16);
   endtask
 
+  // a rows-first unit whose drain is long, then an HEVC unit whose rows are ready when that drain ends and whose
+  // command meets the end of the first unit's second pass
+  function automatic int find_order_pair();
+    logic [23:0] ahead;
+    logic [23:0] behind;
+    for (int unit = 0; unit + 1 < stream_units; unit++) begin
+      ahead = unit_sideband[unit];
+      behind = unit_sideband[unit + 1];
+      if (unit_legal(ahead) && ahead[7:6] != CODEC_HEVC && unit_width(ahead) >= 16 && unit_width(ahead) < 64
+          && unit_height(ahead) >= 16 && unit_legal(behind) && behind[7:6] == CODEC_HEVC
+          && behind[10:8] == KERNEL_DCT && unit_width(behind) >= 8 && beat_last(coef_mem[unit_beat_start[unit + 2]]))
+        return unit;
+    end
+    return -1;
+  endfunction
+
+  task automatic play_order_pair();
+    int pair;
+    pair = find_order_pair();
+    if (pair < 0) begin
+      fail($sformatf("case %s has no rows-first unit followed by an HEVC DCT unit", case_name));
+      return;
+    end
+    set_handshake(100, 0, 100, 1'b0);
+    expect_from_unit(pair);
+    drive_range(unit_beat_start[pair], unit_beat_start[pair + 2]);
+    finish_stream($sformatf("units %0d and %0d back to back", pair, pair + 1));
+  endtask
+
   task automatic run_illegal();
     load_case(CASE_ILLEGAL);
     set_handshake(95, 5, 80, 1'b1);
     play_segments(CASE_ILLEGAL);
+    play_order_pair();
+    set_handshake(95, 5, 80, 1'b1);
     for (int index = 0; index < STREAM_CASES; index++) begin
       discard_open_unit();
       load_case(STREAM_CASE[index]);
