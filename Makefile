@@ -29,7 +29,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: cases model-test engine-test bench function sim early ci
-.PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place \
+.PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts \
 	timing check-layout check-floorplan equiv ci-flow picture clean-flow FORCE
 
 all: place
@@ -63,6 +63,8 @@ STAGE_COMMON := flow/setup.tcl flow/settings/common.tcl
 3_1_global_place_inputs := flow/3_1_global_place.tcl flow/settings/place.tcl $(FLOW_DIR)/2_3_scan_swap.odb $(SDC_FILES)
 3_2_scan_stitch_inputs := flow/3_2_scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_DIR)/3_1_global_place.odb
 3_3_detail_place_inputs := flow/3_3_detail_place.tcl flow/settings/place.tcl $(FLOW_DIR)/3_2_scan_stitch.odb $(SDC_FILES)
+CORNER_COMMON := flow/corners.tcl flow/itx_flow.sdc $(SDC_FILES)
+4_1_cts_inputs := flow/4_1_cts.tcl flow/settings/cts.tcl $(CORNER_COMMON) $(FLOW_DIR)/3_3_detail_place.odb
 
 $(FLOW_DIR)/%.hash: FORCE
 	$(call content_hash,$(STAGE_COMMON) $($*_inputs),$(DONT_USE_CELLS))
@@ -73,6 +75,7 @@ $(FLOW_DIR)/2_3_scan_swap.hash: $(FLOW_DIR)/2_2_power.odb
 $(FLOW_DIR)/3_1_global_place.hash: $(FLOW_DIR)/2_3_scan_swap.odb
 $(FLOW_DIR)/3_2_scan_stitch.hash: $(FLOW_DIR)/3_1_global_place.odb
 $(FLOW_DIR)/3_3_detail_place.hash: $(FLOW_DIR)/3_2_scan_stitch.odb
+$(FLOW_DIR)/4_1_cts.hash: $(FLOW_DIR)/3_3_detail_place.odb
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.hash
 	NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
@@ -85,6 +88,7 @@ global-place: $(FLOW_DIR)/3_1_global_place.odb
 scan-stitch: $(FLOW_DIR)/3_2_scan_stitch.odb
 detail-place: $(FLOW_DIR)/3_3_detail_place.odb
 place: detail-place
+cts: $(FLOW_DIR)/4_1_cts.odb
 
 $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/3_3_detail_place.v: $(FLOW_DIR)/3_3_detail_place.odb ;
 

@@ -1,0 +1,17 @@
+# clock tree: LVT buffers, wires estimated on M5, skew held within the port-skew bar
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+
+# the macro clock pins leave the clock net while the tree is built and then join the nearest
+# ungated leaf net of the register tree, so that they are clocked with their collars' flops
+set macro_clock_pins {clk wclk rclk}
+set macro_clock_after_tree 1
+
+# repair after the tree, at both corners; the hold margin covers the difference between this
+# estimate and extraction
+set cts_setup_margin 10
+set cts_hold_margin 15
+set cts_max_utilization 72
+set max_displacement 40
