@@ -18,3 +18,7 @@ prove_equal = tools/equiv.sh
 
 # one bench run in the four-state simulator; the kit's sequential cell models supply the clock gate
 simulate = $(SIM) sim --timescale 1ns/1ps --top itx_tb --seed 1
+
+# gate-level scan shift, and four-state runs of the power-up reset bench on RTL or a netlist
+simulate_netlist = tools/sim_netlist.sh
+simulate_four_state = tools/sim_four_state.sh
