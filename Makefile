@@ -13,6 +13,7 @@ NETLIST := $(FLOW_DIR)/1_synth.v
 REPORT_DIR := $(FLOW_DIR)/reports
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 OPENROAD ?= openroad
+PYTHON_EXE ?= python3
 
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/$(TOP)_func.sdc
@@ -29,8 +30,9 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: cases model-test engine-test bench function sim early ci
-.PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts \
-	timing check-layout check-floorplan equiv ci-flow picture clean-flow FORCE
+.PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair fill final \
+	scan-shift reset-x check-final check-macro-clocks signoff-run own-checks signoff \
+	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
 
 all: place
 
@@ -64,7 +66,14 @@ STAGE_COMMON := flow/setup.tcl flow/settings/common.tcl
 3_2_scan_stitch_inputs := flow/3_2_scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_DIR)/3_1_global_place.odb
 3_3_detail_place_inputs := flow/3_3_detail_place.tcl flow/settings/place.tcl $(FLOW_DIR)/3_2_scan_stitch.odb $(SDC_FILES)
 CORNER_COMMON := flow/corners.tcl flow/itx_flow.sdc $(SDC_FILES)
-4_1_cts_inputs := flow/4_1_cts.tcl flow/settings/cts.tcl $(CORNER_COMMON) $(FLOW_DIR)/3_3_detail_place.odb
+4_1_cts_inputs := flow/4_1_cts.tcl flow/settings/cts.tcl flow/report_macro_clocks.tcl $(CORNER_COMMON) \
+	$(FLOW_DIR)/3_3_detail_place.odb
+5_1_global_route_inputs := flow/5_1_global_route.tcl flow/settings/route.tcl $(CORNER_COMMON) $(FLOW_DIR)/4_1_cts.odb
+5_2_detail_route_inputs := flow/5_2_detail_route.tcl flow/settings/route.tcl $(CORNER_COMMON) \
+	$(FLOW_DIR)/5_1_global_route.odb
+5_3_route_repair_inputs := flow/5_3_route_repair.tcl flow/settings/route.tcl $(CORNER_COMMON) \
+	$(FLOW_DIR)/5_2_detail_route.odb
+6_1_fill_inputs := flow/6_1_fill.tcl flow/settings/final.tcl $(CORNER_COMMON) $(FLOW_DIR)/5_3_route_repair.odb
 
 $(FLOW_DIR)/%.hash: FORCE
 	$(call content_hash,$(STAGE_COMMON) $($*_inputs),$(DONT_USE_CELLS))
@@ -76,6 +85,10 @@ $(FLOW_DIR)/3_1_global_place.hash: $(FLOW_DIR)/2_3_scan_swap.odb
 $(FLOW_DIR)/3_2_scan_stitch.hash: $(FLOW_DIR)/3_1_global_place.odb
 $(FLOW_DIR)/3_3_detail_place.hash: $(FLOW_DIR)/3_2_scan_stitch.odb
 $(FLOW_DIR)/4_1_cts.hash: $(FLOW_DIR)/3_3_detail_place.odb
+$(FLOW_DIR)/5_1_global_route.hash: $(FLOW_DIR)/4_1_cts.odb
+$(FLOW_DIR)/5_2_detail_route.hash: $(FLOW_DIR)/5_1_global_route.odb
+$(FLOW_DIR)/5_3_route_repair.hash: $(FLOW_DIR)/5_2_detail_route.odb
+$(FLOW_DIR)/6_1_fill.hash: $(FLOW_DIR)/5_3_route_repair.odb
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.hash
 	NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
@@ -89,6 +102,74 @@ scan-stitch: $(FLOW_DIR)/3_2_scan_stitch.odb
 detail-place: $(FLOW_DIR)/3_3_detail_place.odb
 place: detail-place
 cts: $(FLOW_DIR)/4_1_cts.odb
+global-route: $(FLOW_DIR)/5_1_global_route.odb
+detail-route: $(FLOW_DIR)/5_2_detail_route.odb
+route-repair: $(FLOW_DIR)/5_3_route_repair.odb
+fill: $(FLOW_DIR)/6_1_fill.odb
+
+# the final DEF and netlist, the GDS with the cells' layouts merged, and the final timing
+FINAL_DEF := $(FLOW_DIR)/6_final.def
+FINAL_NETLIST := $(FLOW_DIR)/6_final.v
+FINAL_GDS := $(FLOW_DIR)/6_final.gds
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavor,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+	$(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
+
+$(FLOW_DIR)/6_final.hash: FORCE
+	$(call content_hash,$(STAGE_COMMON) flow/6_2_final.tcl flow/report_macro_clocks.tcl $(CORNER_COMMON) \
+		$(FLOW_DIR)/6_1_fill.odb,)
+$(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/6_1_fill.odb
+
+$(FINAL_DEF): $(FLOW_DIR)/6_final.hash
+	NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
+		$(place_and_route) flow/6_2_final.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -30 $(FLOW_DIR)/6_final.log; exit 1; }
+$(FINAL_NETLIST): $(FINAL_DEF) ;
+
+$(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
+		--allow-empty '^fake' --out $@ > $(FLOW_DIR)/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/6_final_gds.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/6_final_gds.log
+
+final: $(FINAL_DEF) $(FINAL_GDS)
+
+# own checks on the final layout and netlist
+scan-shift: $(FINAL_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out $(BUILD_DIR)/scan-shift \
+		--simulator "$(simulate_netlist)"
+
+reset-x: $(FINAL_NETLIST)
+	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/rtl
+	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/final \
+		--netlist $(FINAL_NETLIST)
+
+check-final: $(FINAL_DEF)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow/settings \
+		$(foreach lef,$(CELL_LEFS),--lef $(lef))
+
+# every macro clock pin within 20 ps of the registers that launch into it or capture from it
+check-macro-clocks: $(FINAL_DEF)
+	@grep "^macro clock" $(FLOW_DIR)/6_final.log | grep -v " ok$$" || true
+	@grep -q "^macro clock check: 0 of [1-9]" $(FLOW_DIR)/6_final.log \
+		|| { grep "^macro clock check" $(FLOW_DIR)/6_final.log || echo "macro clock check: no result"; exit 1; }
+	@grep "^macro clock check" $(FLOW_DIR)/6_final.log
+
+# sign-off of the whole design, which needs about 40 GB at this size, so it runs on four cores
+SIGNOFF_JOBS := 4
+
+signoff-run: $(FINAL_DEF) $(FINAL_GDS)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(TOP)
+
+own-checks: scan-shift reset-x check-final check-macro-clocks
+
+# every part runs even when an earlier one fails
+signoff:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory --keep-going own-checks signoff-run; \
+	status=$$?; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
 
 $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/3_3_detail_place.v: $(FLOW_DIR)/3_3_detail_place.odb ;
 
@@ -135,6 +216,14 @@ runs/itx_placed.png: $(FLOW_DIR)/3_3_detail_place.def flow/image.tcl
 		$(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/image.log; exit 1; }
 	convert $(FLOW_DIR)/placed.png -resize 60% -colors 32 $@
+
+picture-routed: runs/itx_routed.png
+
+runs/itx_routed.png: $(FINAL_DEF) flow/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FINAL_DEF) IMAGE_FILE=$(FLOW_DIR)/routed.png IMAGE_ROUTED=1 \
+		$(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_routed.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
+	convert $(FLOW_DIR)/routed.png -resize 60% -colors 64 $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

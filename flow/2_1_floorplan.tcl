@@ -86,6 +86,18 @@ proc column_offsets {banks orients gaps} {
     lappend offsets $x
 }
 
+# the nearest site step at which the macro's origin has its M5 track phase
+proc track_phase_x {master orient x} {
+    if {![dict exists $::macro_track_phase_nm $master $orient]} { return $x }
+    set target [dict get $::macro_track_phase_nm $master $orient]
+    set step_nm [expr {round($::macro_step_x * 1000)}]
+    foreach steps {0 1 -1 2 -2 3 -3} {
+        set x_nm [expr {round($x * 1000) + $steps * $step_nm}]
+        if {$x_nm % $::macro_track_pitch_nm == $target} { return [expr {$x_nm / 1000.0}] }
+    }
+    error "floorplan: no site step gives $master in $orient the M5 track phase $target nm"
+}
+
 # two rows of banks, the first row under the top edge and the second on the bottom edge
 proc place_group {banks orients gaps left top bottom} {
     set dbu [[ord::get_db_block] getDefUnits]
@@ -99,6 +111,7 @@ proc place_group {banks orients gaps left top bottom} {
         set y [expr {$bank < $columns ? $top - $height : $bottom}]
         set x [expr {round($x / $::macro_step_x) * $::macro_step_x}]
         set y [expr {round($y / $::macro_step_y) * $::macro_step_y}]
+        set x [track_phase_x [[$inst getMaster] getName] [lindex $orients $column] $x]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [lindex $orients $column] -exact
         $inst setPlacementStatus FIRM
     }

@@ -224,7 +224,7 @@ def check_outline(design, settings, checker):
         width_um, height_um = design.masters[master]["size"]
         if design.masters[master]["block"]:
             macro_area += width_um * height_um
-        elif not master.startswith("TAPCELL"):
+        elif not physical_only(master):
             cell_area += width_um * height_um
     utilization = (cell_area + macro_area) / core_area
     checker.note(f"core {core_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}%")
@@ -399,9 +399,13 @@ def check_layers(design, checker):
             checker.expect(not high, f"layers: {net[:-7]} is routed on {high[0] if high else ''}")
 
 
+def physical_only(master):
+    return master.startswith(("TAPCELL", "FILLER", "DECAP"))
+
+
 def check_threshold(design, checker):
     cells = [master for master, _, _ in design.components.values()
-             if not design.masters[master]["block"] and not master.startswith("TAPCELL")]
+             if not design.masters[master]["block"] and not physical_only(master)]
     slvt = sum(1 for master in cells if master.endswith("_SL"))
     share = slvt / len(cells)
     checker.note(f"{len(cells)} cells, SLVT {100 * share:.1f}%")

@@ -34,6 +34,14 @@ set macro_halo 1.08
 set macro_step_x 0.108
 set macro_step_y 2.16
 
+# The register file's M4 pins end 24 nm from its supply stripes. An M5 track that crosses a pin
+# near its inner edge takes an access via whose M4 pad comes within 12 to 16 nm of a stripe end,
+# and the router used them (1,576 and 1,367 markers on the first two routes). In the phase below,
+# the inner track of each pin column is one the pad cannot use at all, so access comes from the
+# track outside: the origin's x modulo the M5 pitch, in nm, for each orientation.
+set macro_track_pitch_nm 48
+set macro_track_phase_nm {fakeregfile_128x64 {MY 36 R0 24}}
+
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
