@@ -19,8 +19,10 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/$(TOP)_func.sdc
 
 # every flop needs a scan twin, so the Q-output, negative-edge and latch cells are barred;
-# weak cells and inferred clock gates are barred as in the platform
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*
+# weak cells and inferred clock gates are barred as in the platform. AOI221x1 is barred because
+# the router's access to its M1 inputs broke corner spacing at seven of its 62 cells, with or
+# without free sites beside them.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* AOI221x1_ASAP7*
 
 LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
 	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_*.lib.gz)) \
@@ -30,7 +32,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: cases model-test engine-test bench function sim early ci
-.PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair fill final \
+.PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift reset-x check-final check-macro-clocks signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
 
@@ -59,7 +61,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 
 # layout stages, each a checkpoint in .odb and .def
 STAGE_COMMON := flow/setup.tcl flow/settings/common.tcl
-2_1_floorplan_inputs := flow/2_1_floorplan.tcl flow/settings/floorplan.tcl $(NETLIST) $(SDC_FILES)
+2_1_floorplan_inputs := flow/2_1_floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(NETLIST) $(SDC_FILES)
 2_2_power_inputs := flow/2_2_power.tcl flow/settings/power.tcl $(FLOW_DIR)/2_1_floorplan.odb
 2_3_scan_swap_inputs := flow/2_3_scan_swap.tcl flow/settings/scan.tcl $(FLOW_DIR)/2_2_power.odb
 3_1_global_place_inputs := flow/3_1_global_place.tcl flow/settings/place.tcl $(FLOW_DIR)/2_3_scan_swap.odb $(SDC_FILES)
@@ -73,7 +75,9 @@ CORNER_COMMON := flow/corners.tcl flow/itx_flow.sdc $(SDC_FILES)
 	$(FLOW_DIR)/5_1_global_route.odb
 5_3_route_repair_inputs := flow/5_3_route_repair.tcl flow/settings/route.tcl $(CORNER_COMMON) \
 	$(FLOW_DIR)/5_2_detail_route.odb
-6_1_fill_inputs := flow/6_1_fill.tcl flow/settings/final.tcl $(CORNER_COMMON) $(FLOW_DIR)/5_3_route_repair.odb
+5_4_route_eco_inputs := flow/5_4_route_eco.tcl flow/settings/route.tcl $(CORNER_COMMON) \
+	$(FLOW_DIR)/5_3_route_repair.odb
+6_1_fill_inputs := flow/6_1_fill.tcl flow/settings/final.tcl $(CORNER_COMMON) $(FLOW_DIR)/5_4_route_eco.odb
 
 $(FLOW_DIR)/%.hash: FORCE
 	$(call content_hash,$(STAGE_COMMON) $($*_inputs),$(DONT_USE_CELLS))
@@ -88,7 +92,8 @@ $(FLOW_DIR)/4_1_cts.hash: $(FLOW_DIR)/3_3_detail_place.odb
 $(FLOW_DIR)/5_1_global_route.hash: $(FLOW_DIR)/4_1_cts.odb
 $(FLOW_DIR)/5_2_detail_route.hash: $(FLOW_DIR)/5_1_global_route.odb
 $(FLOW_DIR)/5_3_route_repair.hash: $(FLOW_DIR)/5_2_detail_route.odb
-$(FLOW_DIR)/6_1_fill.hash: $(FLOW_DIR)/5_3_route_repair.odb
+$(FLOW_DIR)/5_4_route_eco.hash: $(FLOW_DIR)/5_3_route_repair.odb
+$(FLOW_DIR)/6_1_fill.hash: $(FLOW_DIR)/5_4_route_eco.odb
 
 $(FLOW_DIR)/%.odb: $(FLOW_DIR)/%.hash
 	NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
@@ -105,6 +110,7 @@ cts: $(FLOW_DIR)/4_1_cts.odb
 global-route: $(FLOW_DIR)/5_1_global_route.odb
 detail-route: $(FLOW_DIR)/5_2_detail_route.odb
 route-repair: $(FLOW_DIR)/5_3_route_repair.odb
+route-eco: $(FLOW_DIR)/5_4_route_eco.odb
 fill: $(FLOW_DIR)/6_1_fill.odb
 
 # the final DEF and netlist, the GDS with the cells' layouts merged, and the final timing
@@ -203,7 +209,7 @@ equiv: $(FLOW_DIR)/3_3_detail_place.odb
 # every check runs even when an earlier one fails
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going place timing check-layout equiv check-floorplan; \
+	$(MAKE) --no-print-directory --keep-going place timing check-layout equiv check-floorplan final own-checks; \
 	status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/settings/floorplan.tcl
+source flow/settings/scan.tcl
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
@@ -17,7 +18,7 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# cell area as it will be after the scan swap
+# cell area as it will be after the scan swap, which leaves the excluded flops plain
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -27,13 +28,28 @@ foreach inst [$block getInsts] {
         continue
     }
     set name [$master getName]
-    if {[regexp {^DFFHQNx([0-9])(_ASAP7_75t_.*)$} $name -> drive flavor]} {
+    set chained 1
+    foreach pattern $scan_exclude {
+        if {[string match $pattern [$inst getName]]} { set chained 0 }
+    }
+    if {$chained && [regexp {^DFFHQNx([0-9])(_ASAP7_75t_.*)$} $name -> drive flavor]} {
         set master [[ord::get_db] findMaster SDFHx$drive$flavor]
     }
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# taps: one every tap distance along the rows and one at each end, rows taken over the core less
+# the macros
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
+set tap_height [expr {double([$tap_master getHeight]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-puts "floorplan: cells after scan $cell_area um2, macros $macro_area um2, core $core_area um2"
+set row_length [expr {($core_area - $macro_area) / $tap_height}]
+set rows [expr {sqrt($core_area / $die_aspect) / $tap_height}]
+set tap_area [expr {($row_length / $tap_distance + 2.0 * $rows) * $tap_width * $tap_height}]
+set core_area [expr {($cell_area + $tap_area + $macro_area) / $core_utilization}]
+puts [format "floorplan: cells after scan %.1f um2, taps %.1f um2 (estimate), macros %.1f um2, core %.1f um2" \
+    $cell_area $tap_area $macro_area $core_area]
 
 # die of 3:2, core inside it on the row and site grid
 foreach lib [[ord::get_db] getLibs] {
@@ -135,6 +151,24 @@ place_group $coef_banks $coef_columns $coef_gaps $coef_left $macro_top $macro_bo
 place_group $transpose_banks $transpose_columns $transpose_gaps $transpose_left $macro_top $macro_bottom
 place_group $reorder_banks $reorder_columns $reorder_gaps $reorder_left $macro_top $macro_bottom
 
+# strips inside the pin edges of the macros that the router must not reach into
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $macro_pin_strip $master]} continue
+    lassign [dict get $macro_pin_strip $master] layer inner outer
+    set box [$inst getBBox]
+    set inner [expr {round($inner * $dbu)}]
+    set outer [expr {round($outer * $dbu)}]
+    if {[$inst getOrient] eq "R0"} {
+        set x0 [expr {[$box xMin] + $inner}]
+        set x1 [expr {[$box xMin] + $outer}]
+    } else {
+        set x0 [expr {[$box xMax] - $outer}]
+        set x1 [expr {[$box xMax] - $inner}]
+    }
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
+}
+
 # keep-out: no rows, no cells and no wires below M5
 set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x0 keepout_y0 keepout_x1 keepout_y1
@@ -155,6 +189,16 @@ foreach layer $keepout_layers {
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+set placed_taps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} { incr placed_taps }
+}
+set core_box [$block getCoreArea]
+set core_placed [expr {double([$core_box dx]) * [$core_box dy] / $dbu / $dbu}]
+puts [format "floorplan: %d taps, %.1f um2; die %.3f x %.3f um, core %.1f um2, starting utilization %.2f%%" \
+    $placed_taps [expr {$placed_taps * $tap_width * $tap_height}] $die_width $die_height $core_placed \
+    [expr {100.0 * ($cell_area + $placed_taps * $tap_width * $tap_height + $macro_area) / $core_placed}]]
 
 # pins on their edges, none beside the keep-out
 set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*

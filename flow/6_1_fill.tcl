@@ -1,6 +1,6 @@
 source flow/corners.tcl
 source flow/settings/final.tcl
-load_stage_by_corner 5_3_route_repair
+load_stage_by_corner 5_4_route_eco
 
 filler_placement $filler_cells
 global_connect

@@ -42,6 +42,11 @@ set macro_step_y 2.16
 set macro_track_pitch_nm 48
 set macro_track_phase_nm {fakeregfile_128x64 {MY 36 R0 24}}
 
+# Even so the router still dropped a few access vias on M5 tracks inside the macro and ran M4 over
+# a stripe to them (21 markers on 7 pins). M5 is blocked in this strip inside the pin edge, from
+# the pins' inner edge plus spacing to the start of the macro's own M4 obstruction, in um.
+set macro_pin_strip {fakeregfile_128x64 {M5 0.030 0.100}}
+
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 

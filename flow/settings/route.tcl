@@ -15,3 +15,8 @@ set droute_end_iter 64
 set routed_rounds 3
 set routed_setup_margin 5
 set routed_hold_margin 5
+
+# the last markers: cells this close to one get a free site on each side, move as little as
+# that takes, and their nets are routed again
+set eco_reach 1.0
+set eco_displacement 5
