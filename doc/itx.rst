@@ -740,11 +740,29 @@ The width follows from sqrt(1.5 x 29,550) = 210.5 um and the height from
 from the synthesized and scan-inserted area, and then joins the limits as a
 bound on the die area.
 
-The synthesized design is far larger than this estimate. At ``MULTIPLIERS``
-= 10 the cells after the scan swap take 18,169 um2, so the core at 52% is
-50,078 um2 and the die 279.50 x 186.30 um, with the core 2.16 um inside the
-die on every side. The floorplan script derives every position from the macro
-sizes and the core, so the arrangement below holds at that size.
+The synthesized design is far larger than this estimate. The frozen netlist at
+``MULTIPLIERS`` = 10 gives the outline below. The scan swap leaves the 5,376
+register-file flops plain, and the taps are estimated from the rows before
+they are placed (one every 25 um and one at each row end).
+
+.. list-table:: Outline of the frozen netlist
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells after the scan swap, 119,680
+     - 17,620.4 um2
+   * - taps, 6,748 placed (217 um2 estimated)
+     - 196.8 um2
+   * - macros, 16
+     - 7,865.1 um2
+   * - core at 52% (estimate), snapped to rows and sites
+     - 49,487.7 um2, starting utilization 51.9%
+   * - die, 3:2, core 2.16 um inside on every side
+     - 277.884 x 185.220 um = 51,469.2 um2
+
+The floorplan script derives every position from the macro sizes and the
+core, so the arrangement below holds at that size.
 
 ::
 
@@ -803,6 +821,17 @@ the logic that reads it. The reorder banks end at least 14 um short of the
 east edge, which gives the output flops and the residual pins their own strip
 and keeps the macros clear of the keep-out.
 
+The register file's M4 pins end 24 nm short of its own supply stripes, and a
+few pins lie in line with a stripe. An access via on an M5 track that crosses
+a pin near its inner edge puts its M4 pad 12 to 16 nm from a stripe end. Two
+measures keep the router off such places. Each transpose bank's x origin,
+modulo the 48 nm M5 pitch, is 36 nm for banks facing east (MY) and 24 nm for
+banks facing west (R0), so the inner track of every pin column is one that no
+pad can use. And M5 is blocked over a strip from 30 to 100 nm inside the pin
+edge, up to the macro's own M4 obstruction. The first two routes without
+these measures left 1,576 and 1,367 markers at the bank edges, and none remain
+with them.
+
 The 12 x 12 um keep-out in the north-east corner is reserved for the SoC's
 process and temperature monitor. It gets a placement blockage and routing
 blockages on M1 to M4, and no power rail crosses it.
@@ -838,10 +867,13 @@ Power
 -----
 
 The supply is 0.7 V nominal and 0.63 V at the slow corner. Cell rails run on
-M1 and M2, as ASAP7 requires. A sparse vertical M5 strap layer connects them
-and the macros' M4 supply stripes to the distribution mesh on M8 (horizontal)
-and M9 (vertical). The block's supply pins are on M9. Signals are routed on M1
-to M7.
+M1 and M2, as ASAP7 requires. Vertical M7 straps, 0.544 um wide in pairs every
+10.8 um, join the rails to the mesh of 1.6 um straps every 10.8 um on M8
+(horizontal) and M9 (vertical). Each macro has its own M7 straps every
+4.32 um down to its M4 supply stripes. The via arrays between M2 and M7, M7
+and M8, and M8 and M9 are spread to cut pitches of 80, 78 and 114 nm, which
+keep them clear of the cut spacing rules. The block's supply pins are on M9.
+Signals are routed on M1 to M7.
 
 Static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV at
 0.7 V. The 16 macros draw 1.5 mW each at full access, 24 mW or about 34 mA in
@@ -858,14 +890,28 @@ Clock tree
 
 One tree for ``clk`` serves the registers and the 24 macro clock pins (four
 coefficient banks, eight transpose banks with ``rclk`` and ``wclk``, four
-reorder banks) together. It is balanced so that each macro's clock is within
-about 20 ps of the flops that launch to it and capture from it. The root is
-the ``clk`` pin near the middle of the south edge. The five clock gates sit
-near the centres of the logic they gate. ``hclk`` has its own small tree in
-the south strip. Port flops stand near their pins and near the tree's mean
-arrival, because port budgets are counted from the mean clock arrival at the
-registers.
+reorder banks), and a small tree serves the 68 ``hclk`` registers. Both are
+built from LVT buffers (BUFx4 to BUFx16f, BUFx24 at the root) with wires
+estimated on M5, and the skew limit is 25 ps. The five clock gates are
+balanced against the free branches.
 
+A macro clock pin loads 25 fF, as much as a whole leaf of about 40 flops. Hung
+on a leaf net it slows that leaf, and the first trial clocked the macros 60 to
+115 ps after the registers that talk to them. The macro clock pins are
+therefore taken off ``clk`` while the tree is built. Each then gets a buffer of
+its own whose input is the input net of the nearest ungated leaf driver, so it
+sits at the same level of the tree as that leaf. Its cell (one of the tree's
+four) and its place (beside the leaf driver or beside the macro pin) are
+chosen to bring the macro's clock nearest to the mean arrival at the registers
+that launch into the macro or capture from it, over both corners. The choice
+is made once at the clock tree stage and the buffers are then kept as they
+are. The bar is 20 ps at every corner, checked on the final layout by
+``make check-macro-clocks``.
+
+Port flops stand near their pins and near the tree's mean arrival, because
+port budgets are counted from the mean clock arrival at the registers. The
+constraints are read again once the tree is built, so the port delays follow
+it.
 
 Timing budgets
 --------------
