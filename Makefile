@@ -33,7 +33,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: cases model-test engine-test bench function sim early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
-	scan-shift reset-x check-final check-macro-clocks signoff-run own-checks signoff \
+	scan-shift reset-x check-final check-macro-clocks macro-paths signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
 
 all: place
@@ -161,13 +161,26 @@ check-macro-clocks: $(FINAL_DEF)
 		|| { grep "^macro clock check" $(FLOW_DIR)/6_final.log || echo "macro clock check: no result"; exit 1; }
 	@grep "^macro clock check" $(FLOW_DIR)/6_final.log
 
+# every path into and out of a macro, with the collars in place, at the core period in func and mbist
+macro-paths: $(foreach mode,func mbist,$(REPORT_DIR)/macro_paths_$(mode).txt)
+	@grep -h "^macro paths check" $^
+	@! grep -h "^macro paths check" $^ | grep -v ", 0 of "
+
+$(REPORT_DIR)/macro_paths_%.txt: $(FINAL_DEF) flow/report_macro_paths.tcl $(SDC_FILES)
+	@mkdir -p $(REPORT_DIR)
+	MODE=$* NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
+		$(place_and_route) flow/report_macro_paths.tcl > $(FLOW_DIR)/macro_paths_$*.log 2>&1 \
+		|| { tail -20 $(FLOW_DIR)/macro_paths_$*.log; exit 1; }
+	@grep "^macro paths" $(FLOW_DIR)/macro_paths_$*.log > $@
+	@grep -q "^macro paths check" $@ || { echo "macro paths: no result for $*"; exit 1; }
+
 # sign-off of the whole design, which needs about 40 GB at this size, so it runs on four cores
 SIGNOFF_JOBS := 4
 
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(TOP)
 
-own-checks: scan-shift reset-x check-final check-macro-clocks
+own-checks: scan-shift reset-x check-final check-macro-clocks macro-paths
 
 # every part runs even when an earlier one fails
 signoff:

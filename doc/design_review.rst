@@ -68,7 +68,9 @@ are the reference model's cases in ``tests/cases``.
        value through reset.
      - serious
      - Every clock gate's enable is ORed with its domain's reset.
-     - four-state reset simulation, netlist runs from a random start state
+     - the power-up reset check (``tb/reset_x``, ``make reset-x``) on the
+       RTL and the final netlist, and sign-off's gate-level runs from random
+       start states
    * - R7
      - A NONSEQ write in the first cycle after ``hresetn`` rises is lost
        while a reset synchronizer still holds the slave, which then ends the
@@ -166,8 +168,8 @@ first review had left open.
      - serious
      - A pulse-catching reset synchronizer followed by a two-flop
        synchronizer in each domain before any logic uses the reset.
-     - ``test=resets``, and the four-state reset simulation once it is
-       built at the next level
+     - ``test=resets``, and sign-off's crossings check, where ``rst_n``
+       reaches only the two reset synchronizers (scheme ``reset``)
    * - S4
      - A fabric reset during a register write changed the bridge's address
        and data while the core half was still performing the write.
