@@ -1005,3 +1005,9 @@ SLVT share, and a check of the placed design against the floorplan and scan
 targets (utilization, keep-out, pin sides, macro orientation, chains,
 routing layers). The design review and the tests that cover each of its
 findings are listed in `Design review <design_review.rst>`_.
+
+The RTL is frozen at commit ``8afce8d``. The first full pass to GDS and
+through sign-off called for no RTL change: every bench run passes on the RTL
+and on both netlists, coverage is 99.3% of lines and 98.3% of branches, and
+the power-up reset check passes on the final netlist. A later change needs a
+reason from a report, a review or a failing test, and is listed with it.

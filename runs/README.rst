@@ -1,11 +1,13 @@
 Runs
 ====
 
-Each row is one run of the flow from synthesis on. Timing is at the slow corner (SS, 0.63 V,
-100 C) with 5% OCV, 10% on the macros, the modes' uncertainty and ideal clocks, on parasitics
-estimated from the placement. WNS is given for func, mbist and shift. Overflow is the placer's
-density overflow at the end of global placement, since no run has been routed yet, and no DRC
-count exists before routing. Area is the die, with the utilization of cells and macros over the
+Each row is one run of the flow from synthesis on. Up to detailed placement, timing is at the
+slow corner (SS, 0.63 V, 100 C) with 5% OCV, 10% on the macros, the modes' uncertainty and ideal
+clocks, on parasitics estimated from the placement; WNS is given for func, mbist and shift, and
+overflow is the placer's density overflow. For routed runs, timing is the layout's own extraction
+at the slow and fast corners with the flow's constraints (func and mbist together), overflow is
+the global router's count of tracks over the adjusted capacity, and DRC is the router's marker
+count after detailed routing. Area is the die, with the utilization of cells and macros over the
 core in brackets. The engine was still under revision over these runs, so its version is given by
 its synthesized size.
 
@@ -85,10 +87,48 @@ its synthesized size.
      - not routed
      - 52,071 (52.0%)
 
+   * - `first_full_pass <first_full_pass.rst>`_
+     - 121,112 cells, first floorplan
+     - GDS
+     - +36.0 (routed)
+     - 0
+     - 12.4
+     - 38
+     - 1,576
+     - 52,071
+   * - `first_full_pass <first_full_pass.rst>`_
+     - 121,112 cells, register file banks on the M5 track phase
+     - GDS
+     - +21.7
+     - 0
+     - 9.4
+     - not kept
+     - 27
+     - 52,071
+   * - `first_full_pass <first_full_pass.rst>`_
+     - 119,696 cells, AOI221x1 barred, M5 strip
+     - GDS
+     - +27.2
+     - 0
+     - 6.0
+     - not kept
+     - 3, 0 after the ECO stage
+     - 51,780
+   * - `first_full_pass <first_full_pass.rst>`_
+     - 119,696 cells, outline from exact areas, commit ``0392607``
+     - GDS and sign-off
+     - +19.5
+     - 0
+     - 11.8
+     - 85
+     - 0
+     - 51,470 (53.2%)
+
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
 
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
 (`checks_on_bad_input <checks_on_bad_input.rst>`_). The picture ``itx_placed.png`` shows the
-placement of the last run, without the supply mesh.
+placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit
+``0392607``, both without the supply mesh.
