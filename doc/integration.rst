@@ -1,7 +1,7 @@
 Integration
 ===========
 
-``itx`` is a flat hard block in ASAP7, 211 x 141 um, with its coefficient
+``itx`` is a flat hard block in ASAP7, 277.884 x 185.220 um, with its coefficient
 stream on the west edge, its residual stream on the east edge and AHB-Lite,
 clocks, resets and test on the south edge. It is placed with dequantization
 abutting its west edge and reconstruction across a channel to its east. The
@@ -27,6 +27,26 @@ Clocks
      - 2.5 ns (400 MHz)
      - 5 ns (200 MHz)
      - 75 ps, 8 ps
+
+The block's own trees give these insertion delays, the mean arrival at the
+registers from the clock pin on the routed layout. The parent balances its
+tree to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 287 ps
+     - 214 ps
+     - 172 ps
+   * - ``hclk``
+     - 68 ps
+     - 50 ps
+     - 40 ps
 
 Both clocks enter at their own pins and are asynchronous to each other. The
 block generates no clock of its own apart from its gated clocks, and every

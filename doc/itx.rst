@@ -759,7 +759,7 @@ they are placed (one every 25 um and one at each row end).
    * - core at 52% (estimate), snapped to rows and sites
      - 49,487.7 um2, starting utilization 51.9%
    * - die, 3:2, core 2.16 um inside on every side
-     - 277.884 x 185.220 um = 51,469.2 um2
+     - 277.884 x 185.220 um = 51,469.7 um2
 
 The floorplan script derives every position from the macro sizes and the
 core, so the arrangement below holds at that size.
