@@ -79,3 +79,19 @@ max = 32
 [[goal]]
 figure = "bench_max_mbist_cycles"
 max = 19999
+
+[[goal]]
+figure = "die_area_um2"
+max = 51470
+
+[[goal]]
+figure = "die_width_um"
+max = 277.89
+
+[[goal]]
+figure = "die_height_um"
+max = 185.23
+
+[[goal]]
+figure = "bench_max_hevc420_cycles_per_kilosample"
+max = 1423
