@@ -504,9 +504,15 @@ reset by the core reset only.
        units already in the block complete and send their residuals.
    * - CTRL.BIST_SEL
      - Selects the BIST side of the memory collars. A CTRL write sets it to
-       the written value only if the written ENABLE is 0 and the datapath is
+       the written value only if ENABLE has been 0 for at least the two core
+       cycles before the write, the written ENABLE is 0 and the datapath is
        idle (STATUS.BUSY = 0). Every other CTRL write clears it, except that
-       a CTRL write during an MBIST run leaves it unchanged.
+       a CTRL write during an MBIST run leaves it unchanged. Because
+       ``coef_ready`` follows ENABLE one cycle late, no beat can then be in
+       the block that BUSY does not show, and the collar select changes only
+       with every memory enable low on both sides of the collar. Two CTRL
+       writes over AHB are always further apart than two core cycles, so to
+       software the rule reads as ENABLE already 0 before the write.
    * - STATUS.BUSY
      - 1 from the acceptance of a unit's first beat until its last residual
        beat is sent, for any unit. A unit held open by a cleared ENABLE
@@ -707,8 +713,9 @@ Concurrent requests
      - BIST_SEL is written 0.
    * - CTRL write of 0x2 while ENABLE is 1, with a first beat accepted in
        the same core cycle
-     - Not specified. Software clears ENABLE with a separate write first, as
-       the programming sequence does.
+     - ENABLE is cleared and BIST_SEL is written 0, because ENABLE was 1
+       before the write. The unit completes and its residuals are sent, as
+       for any write that clears ENABLE.
    * - CTRL write while an MBIST run is in progress
      - ENABLE takes the written value. BIST_SEL keeps its value, and
        ``coef_ready`` stays low while it is 1.

@@ -38,13 +38,16 @@ module core_regs (
   logic [2:0]  error_events;
   logic [31:0] units_in;
   logic [31:0] units_out;
+  logic [1:0]  enable_history;
 
   assign write_ctrl = register_write & (register_address == ADDRESS_CTRL);
   assign write_error = register_write & (register_address == ADDRESS_ERROR);
   assign write_mbist_ctrl = register_write & (register_address == ADDRESS_MBIST_CTRL);
 
   // control
-  // collar select only opens with the datapath idle and disabled, and holds through a run
+  // the collar select opens only after ENABLE has been 0 for two cycles before the write.
+  // coef_ready follows ENABLE a cycle late and BUSY shows a taken beat two cycles late, so a
+  // beat taken in either of those cycles would reach collars that have just switched.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b1;
@@ -52,8 +55,17 @@ module core_regs (
     end else if (write_ctrl) begin
       ctrl_enable <= register_write_data[0];
       if (!mbist_busy) begin
-        ctrl_bist_sel <= register_write_data[1] & ~register_write_data[0] & ~datapath_busy;
+        ctrl_bist_sel <= register_write_data[1] & ~register_write_data[0] & ~ctrl_enable
+                         & ~(|enable_history) & ~datapath_busy;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      enable_history <= 2'b11;
+    end else begin
+      enable_history <= {enable_history[0], ctrl_enable};
     end
   end
 

@@ -379,6 +379,7 @@ module itx #(
   ) u_pass1 (
     .clk           (pass1_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .cmd_valid     (pass1_cmd_valid & pass1_clock_enable),
     .cmd_ready     (pass1_engine_cmd_ready),
     .cmd_pass2     (1'b0),
@@ -455,6 +456,7 @@ module itx #(
   ) u_pass2 (
     .clk           (pass2_clk),
     .rst_n         (core_rst_n),
+    .test_mode     (test_mode),
     .cmd_valid     (pass2_cmd_valid & pass2_clock_enable),
     .cmd_ready     (pass2_engine_cmd_ready),
     .cmd_pass2     (1'b1),

@@ -3,6 +3,7 @@ module txfm_engine #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic        cmd_pass2,
@@ -522,6 +523,7 @@ module txfm_engine #(
     .WIDTH(REG_BITS)
   ) u_regfile (
     .clk         (clk),
+    .test_mode   (test_mode),
     .read_entry  (bank_read_entry),
     .read_data   (bank_read_data),
     .write_enable(bank_write_enable),

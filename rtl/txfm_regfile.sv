@@ -4,6 +4,7 @@ module txfm_regfile #(
   parameter int WIDTH = 21
 ) (
   input  logic                                 clk,
+  input  logic                                 test_mode,
   input  logic [BANKS-1:0][$clog2(ENTRIES)-1:0] read_entry,
   output logic [BANKS-1:0][WIDTH-1:0]           read_data,
   input  logic [BANKS-1:0]                      write_enable,
@@ -20,7 +21,9 @@ module txfm_regfile #(
       end
     end
 
-    assign read_data[b] = storage[b][read_entry[b]];
+    // these flops are off the scan chains and have no reset, so in test the read port shows
+    // the bank's write data, which scan flops drive, to keep the cones behind it testable
+    assign read_data[b] = test_mode ? write_data[b] : storage[b][read_entry[b]];
   end
 
 endmodule

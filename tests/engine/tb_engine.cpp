@@ -218,6 +218,7 @@ int main(int argc, char **argv) {
         ++cycle;
     };
 
+    dut->test_mode = 0;
     dut->rst_n = 0;
     dut->cmd_valid = 0;
     dut->in_valid = 0;
