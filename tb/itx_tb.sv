@@ -16,6 +16,8 @@ module itx_tb;
   localparam int UNIT4_LATENCY_LIMIT = 32;
   localparam int MBIST_CYCLE_LIMIT = 20000;
   localparam int MBIST_MIN_CYCLES = 5120;
+  localparam int RACE_ATTEMPTS = 24;
+  localparam int RACE_LATENCY = 8;
 
   // vector cases
   localparam string CASE_WORKLOAD = "workload";
@@ -367,6 +369,15 @@ module itx_tb;
   int valid_percent = 100;
   int withdraw_percent = 0;
   longint last_accept_cycle = 0;
+  longint first_accept_cycle = -1;
+  longint ctrl_write_cycle = -1;
+
+  // core cycle of the last CTRL write, at the register block
+  always @(posedge clk) begin
+    if (dut.u_core_regs.register_write === 1'b1 && dut.u_core_regs.register_address === REG_CTRL[11:2]) begin
+      ctrl_write_cycle = cycle;
+    end
+  end
 
   always @(posedge clk) begin
     bit taken;
@@ -374,6 +385,7 @@ module itx_tb;
     if (taken) begin
       drive_next++;
       last_accept_cycle = cycle;
+      if (beat_first(coef_data)) first_accept_cycle = cycle;
     end
     if (drive_next < drive_end && coef_valid === 1'b1 && !taken) begin
       if ($urandom_range(99) < withdraw_percent) begin
@@ -1250,6 +1262,11 @@ module itx_tb;
   task automatic run_ahb();
     logic [31:0] data;
     bit error;
+    int race_hits;
+    int race_latency;
+    int race_offset;
+    string distance;
+    string distances;
     logic [11:0] unmapped [6] = '{12'h018, 12'h01C, 12'h02C, 12'h100, 12'h7FC, 12'hFFC};
 
     // reset values
@@ -1287,6 +1304,8 @@ module itx_tb;
     reg_expect(REG_CTRL, '1, CTRL_ENABLE, "CTRL after writes elsewhere");
 
     // CTRL
+    reg_write(REG_CTRL, CTRL_BIST_SEL);
+    reg_expect(REG_CTRL, '1, 32'h0, "CTRL write 0x2 with ENABLE 1");
     reg_write(REG_CTRL, 32'h0);
     reg_expect(REG_CTRL, '1, 32'h0, "CTRL write 0x0");
     reg_write(REG_CTRL, 32'hFFFF_FFFC);
@@ -1384,6 +1403,56 @@ module itx_tb;
     finish_stream("register case");
     reg_expect(REG_UNITS_IN, '1, stream_units, "UNITS_IN after the case");
     reg_expect(REG_UNITS_OUT, '1, result_units, "UNITS_OUT after the case");
+
+    // CTRL write of 0x2 with ENABLE 1 against the first beat of a unit
+    // the write reaches the core through synchronizers whose latency moves by a cycle with the hclk phase,
+    // so each attempt corrects its aim with the distance that the previous one measured
+    set_handshake(100, 0, 100, 1'b0);
+    race_hits = 0;
+    race_latency = RACE_LATENCY;
+    distances = "";
+    for (int attempt = 0; attempt < RACE_ATTEMPTS; attempt++) begin
+      race_offset = race_latency + attempt % 4 - 2;
+      if (race_offset < 0) race_offset = 0;
+      first_accept_cycle = -1;
+      expect_from_unit(0);
+      fork
+        reg_write(REG_CTRL, CTRL_BIST_SEL);
+        begin
+          @(posedge hclk);
+          repeat (race_offset) @(negedge clk);
+          drive_range(0, unit_beat_start[1]);
+        end
+      join
+      if (first_accept_cycle < 0) begin
+        distance = "none";
+        race_latency = race_offset - 2;
+      end else begin
+        distance = $sformatf("%0d", first_accept_cycle - ctrl_write_cycle);
+        race_latency = race_offset - int'(first_accept_cycle - ctrl_write_cycle);
+      end
+      distances = {distances, " ", distance};
+      reg_expect(REG_CTRL, '1, 32'h0, $sformatf("CTRL write 0x2 with ENABLE 1, first beat at %s", distance));
+      if (first_accept_cycle == ctrl_write_cycle) begin
+        race_hits++;
+        settle(32);
+        if (expect_index != unit_result_start[0]) fail("unit finished while ENABLE was 0");
+        reg_expect(REG_STATUS, STATUS_BUSY, STATUS_BUSY, "STATUS with a unit held open by the CTRL write");
+      end
+      reg_write(REG_CTRL, CTRL_ENABLE);
+      wait_results(unit_result_start[1], "unit across the CTRL write");
+      settle(16);
+      reg_expect(REG_STATUS, STATUS_BUSY, 32'h0, "STATUS after the unit across the CTRL write");
+    end
+    $display("first beat against the CTRL write, cycles:%s", distances);
+    $display("first beat in the core cycle of the CTRL write: %0d of %0d attempts", race_hits, RACE_ATTEMPTS);
+    if (race_hits == 0) fail("no first beat was taken in the core cycle of the CTRL write");
+
+    // 0x2 straight after 0x0 with the datapath idle
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_CTRL, CTRL_BIST_SEL);
+    reg_expect(REG_CTRL, '1, CTRL_BIST_SEL, "CTRL write 0x2 after 0x0");
+    reg_write(REG_CTRL, CTRL_ENABLE);
 
     // error flags set by bench-made units, cleared one at a time
     clear_case("error flags");
