@@ -61,7 +61,7 @@ $(NETLIST): $(SYNTH_DIR)/inputs.hash
 
 # layout stages, each a checkpoint in .odb and .def
 STAGE_COMMON := flow/setup.tcl flow/settings/common.tcl
-2_1_floorplan_inputs := flow/2_1_floorplan.tcl flow/settings/floorplan.tcl flow/settings/scan.tcl $(NETLIST) $(SDC_FILES)
+2_1_floorplan_inputs := flow/2_1_floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.tcl flow/settings/scan.tcl $(NETLIST) $(SDC_FILES)
 2_2_power_inputs := flow/2_2_power.tcl flow/settings/power.tcl $(FLOW_DIR)/2_1_floorplan.odb
 2_3_scan_swap_inputs := flow/2_3_scan_swap.tcl flow/settings/scan.tcl $(FLOW_DIR)/2_2_power.odb
 3_1_global_place_inputs := flow/3_1_global_place.tcl flow/settings/place.tcl $(FLOW_DIR)/2_3_scan_swap.odb $(SDC_FILES)

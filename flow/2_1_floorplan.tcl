@@ -38,20 +38,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# taps: one every tap distance along the rows and one at each end, rows taken over the core less
-# the macros
-set tap_master [[ord::get_db] findMaster $tap_cell]
-set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
-set tap_height [expr {double([$tap_master getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set row_length [expr {($core_area - $macro_area) / $tap_height}]
-set rows [expr {sqrt($core_area / $die_aspect) / $tap_height}]
-set tap_area [expr {($row_length / $tap_distance + 2.0 * $rows) * $tap_width * $tap_height}]
-set core_area [expr {($cell_area + $tap_area + $macro_area) / $core_utilization}]
-puts [format "floorplan: cells after scan %.1f um2, taps %.1f um2 (estimate), macros %.1f um2, core %.1f um2" \
-    $cell_area $tap_area $macro_area $core_area]
-
-# die of 3:2, core inside it on the row and site grid
+# core inside the frozen die on the row and site grid
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $site_name] ne "NULL"} {
         set site [$lib findSite $site_name]
@@ -59,14 +46,11 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set half_perimeter [expr {$core_margin * ($die_aspect + 1.0)}]
-set die_height [expr {($half_perimeter + sqrt($half_perimeter * $half_perimeter - $die_aspect * (4.0 * $core_margin * $core_margin - $core_area))) / $die_aspect}]
-set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-set die_width [expr {ceil($die_aspect * $die_height / $macro_step_x) * $macro_step_x}]
 set core_left [expr {ceil($core_margin / $site_width) * $site_width}]
 set core_bottom [expr {ceil($core_margin / $row_height) * $row_height}]
 set core_right [expr {$die_width - $core_left}]
 set core_top [expr {$core_bottom + floor(($die_height - 2.0 * $core_bottom) / $row_height) * $row_height}]
+puts [format "floorplan: cells after scan %.1f um2, macros %.1f um2" $cell_area $macro_area]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
@@ -190,6 +174,9 @@ foreach layer $keepout_layers {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+set tap_master [[ord::get_db] findMaster $tap_cell]
+set tap_width [expr {double([$tap_master getWidth]) / $dbu}]
+set tap_height [expr {double([$tap_master getHeight]) / $dbu}]
 set placed_taps 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tap_cell} { incr placed_taps }
@@ -200,13 +187,19 @@ puts [format "floorplan: %d taps, %.1f um2; die %.3f x %.3f um, core %.1f um2, s
     $placed_taps [expr {$placed_taps * $tap_width * $tap_height}] $die_width $die_height $core_placed \
     [expr {100.0 * ($cell_area + $placed_taps * $tap_width * $tap_height + $macro_area) / $core_placed}]]
 
-# pins on their edges, none beside the keep-out
-set_io_pin_constraint -pin_names [get_ports $west_ports] -region left:*
-set_io_pin_constraint -pin_names [get_ports $east_ports] -region right:*
-set_io_pin_constraint -pin_names [get_ports $south_ports] -region bottom:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -exclude right:[expr {$die_height - $keepout_size}]-$die_height \
-    -exclude top:*
+# pins as frozen, each port exactly once
+set placed_ports {}
+foreach pin $pin_map {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend placed_ports $name
+}
+foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $placed_ports} {
+        error "floorplan: port $name is not in the frozen pin map"
+    }
+}
 
 report_design_area
 save_stage 2_1_floorplan

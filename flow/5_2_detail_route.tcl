@@ -12,6 +12,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 global_route -congestion_iterations $congestion_iterations
 
 detailed_route -output_drc $reports/5_2_route_drc.rpt -droute_end_iter $droute_end_iter \
-    -bottom_routing_layer M1 -top_routing_layer $max_signal_layer -verbose 1
+    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
 check_wiring
 save_stage 5_2_detail_route

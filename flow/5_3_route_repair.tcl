@@ -7,7 +7,7 @@ report_corners "detailed route"
 
 repair_routed_timing -rounds $routed_rounds -setup_margin $routed_setup_margin \
     -hold_margin $routed_hold_margin -extract_args [list -ext_model_file $rc_rules] \
-    -route_args [list -bottom_routing_layer M1 -top_routing_layer $max_signal_layer]
+    -route_args [list -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer]
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_corners "after routed repair"

@@ -78,7 +78,7 @@ if {[llength $markers]} {
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
     global_route -end_incremental
-    detailed_route -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
+    detailed_route -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer \
         -output_drc $reports/5_4_route_drc.rpt -verbose 1
     check_wiring
 }

@@ -1,6 +1,6 @@
-# outline
-set core_utilization 0.52
-set die_aspect 1.5
+# outline, frozen at the die that 52% starting utilization gave the netlist of the first full pass
+set die_width 277.884
+set die_height 185.220
 set core_margin 2.16
 
 # cells and macros may fill the placed core up to this share, to leave room for the tree and repairs
@@ -50,9 +50,5 @@ set macro_pin_strip {fakeregfile_128x64 {M5 0.030 0.100}}
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set west_ports {coef_*}
-set east_ports {res_*}
-set south_ports {clk rst_n hclk hresetn ahb_* test_mode scan_*}
+# pins, frozen with the outline
+source flow/settings/pins.tcl
