@@ -69,6 +69,14 @@ Arithmetic
 This section is normative. The reference model implements exactly this, and
 rounding happens exactly where the standards put it.
 
+The standards are cited below by title and by the names of their processes.
+No copy of any of the four standards is held with the project, so their
+clause and section numbers are not given, and the formulas here stand on
+their own. The one document in hand on these transforms, a thesis on H.264
+hardware encoding and the implementation of its integer transform and
+quantization (chapter 4), supports only H.264's 4 x 4 integer transform and
+its butterfly structure, and that in the forward direction.
+
 Round2(x, n) = (x + 2^(n-1)) >> n for n > 0 with an arithmetic (flooring)
 shift, and Round2(x, 0) = x. Sat(x, b) saturates x to a signed b-bit value,
 and Clip3(lo, hi, x) clamps x to the range [lo, hi].
@@ -124,18 +132,19 @@ its last rounding shift.
 H.264
 ~~~~~
 
-ITU-T H.264, Advanced video coding for generic audiovisual services, clause
-8.5.12.2 (4 x 4) and clause 8.5.13.2 (8 x 8). Rows, then columns, through the
-standard's butterflies, including its truncating shifts by 1 and 2 on the odd
+ITU-T H.264, Advanced video coding for generic audiovisual services, its
+transformation processes for 4 x 4 and 8 x 8 residual blocks. Rows, then
+columns, through the standard's butterflies, including its truncating shifts by 1 and 2 on the odd
 terms. Nothing is rounded or clamped between the passes. The result is
 Sat12((x + 32) >> 6).
 
 HEVC
 ~~~~
 
-ITU-T H.265, High efficiency video coding, clause 8.6.4 for the two stages,
-the intermediate clip and the transform matrices, and clause 8.6.2 for
-bdShift, transform skip and the final rounding. The DCT uses the standard's
+ITU-T H.265, High efficiency video coding, its transformation process for
+the two stages, the intermediate clip and the transform matrices, and its
+scaling and transformation process for bdShift, transform skip and the final
+rounding. The DCT uses the standard's
 integer matrix transMatrix at 4 to 32 points. The 4 x 4 DST-VII uses the
 matrix with rows {29, 55, 74, 84}, {74, 74, 0, -74}, {84, -29, -74, 55} and
 {55, -84, 74, -29}. Input coefficients are saturated to 16 bits. Each 1-D pass
@@ -150,8 +159,8 @@ pass 1 and r = Sat12(Round2(g << tsShift, bdShift)) in pass 2 with tsShift =
 VP9
 ~~~
 
-VP9 Bitstream and Decoding Process Specification, section 8.7.1 (1-D
-transforms) and section 8.7.2 (2-D inverse transform process). The inverse
+VP9 Bitstream and Decoding Process Specification, its 1-D transforms and its
+2-D inverse transform process. The inverse
 DCT and ADST are the standard's butterfly processes, with 14-bit cos64 and
 sin64 constants and every rotation rounded by Round2(.., 14). The 4-point
 ADST uses SINPI_1_9 = 5283, SINPI_2_9 = 9929, SINPI_3_9 = 13377 and SINPI_4_9
@@ -165,8 +174,8 @@ on columns. The residual is Sat12 of the result, with no final rounding.
 AV1
 ~~~
 
-AV1 Bitstream and Decoding Process Specification, section 7.13.2 (1-D
-transforms) and section 7.13.3 (2-D inverse transform process). colShift is
+AV1 Bitstream and Decoding Process Specification, its 1-D transforms and its
+2-D inverse transform process. colShift is
 4, and rowShift is Transform_Row_Shift[txSz]:
 
 .. list-table::
@@ -201,11 +210,11 @@ and above zero and every add or subtract result clamped to Max(BitDepth + 6,
 16) bits. FLIPADST reverses the column output. The residual is r =
 Sat12(Round2(x, 4)).
 
-The kernels follow section 7.13.2. The DCT at 4 to 64 points is the inverse
-DCT array process (7.13.2.3). The 4-point ADST (7.13.2.6) uses the SINPI
+The kernels follow the 1-D transforms of the AV1 specification. The DCT at 4
+to 64 points is its inverse DCT array process. The 4-point ADST uses the SINPI
 values 1321, 2482, 3344 and 3803 with Round2(.., 12). The 8-point and
 16-point ADSTs are the standard's rotation and add processes with their
-output permutation and negation. The identity (7.13.2.15) is Round2(x x 5793,
+output permutation and negation. The identity is Round2(x x 5793,
 12) at 4 points, x x 2 at 8, Round2(x x 11586, 12) at 16 and x x 4 at 32.
 
 Lossless units (WHT, WHT) use the WHT with a shift of 2 on rows and 0 on
