@@ -183,3 +183,59 @@ first review had left open.
      - A truncated unit sends a full unit of its declared size, with its
        missing coefficients taken as zero.
      - ``trunc_out`` in ``test=illegal``
+
+The first full pass to a routed layout was reviewed against the interface
+description, the scan plan and the review vectors.
+
+.. list-table:: Review of the first full pass
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A CTRL write of 0x2 while ENABLE is 1, landing in the core cycle in
+       which a first beat is taken, found STATUS.BUSY still 0 and set
+       BIST_SEL. The beat then met collars already switched to the BIST side,
+       while the func and mbist constraints hold the collar select constant
+       on the premise that it changes only with the datapath idle.
+     - serious
+     - BIST_SEL is set only when ENABLE has been 0 for the two core cycles
+       before the write, the written ENABLE is 0 and BUSY is 0. The
+       interface description specifies the case (BIST_SEL is written 0).
+     - the exact-cycle case in ``test=ahb``, and a bench assertion in every
+       test that the collar select changes only with every macro enable low
+       on both sides of the collar mux
+   * - F2
+     - The 5,376 register-file flops of the two engines are off the scan
+       chains and have no reset, so in capture their outputs are unknown to
+       a tester and the cones behind them lose their faults.
+     - moderate
+     - With ``test_mode`` high each bank's read port shows the bank's write
+       data, which scan flops drive. The register-file flops themselves are
+       still reached only by functional patterns.
+     - ``make regfile-test`` (four-state, from unknown contents), and the
+       read path's timing in the closure record
+   * - F3
+     - The R1 vector for the 8-point ADST gives all zeros at the residual
+       port, so the block bench cannot tell one rounding per pass from the
+       staged kernel with it.
+     - moderate
+     - Vectors found by the model for each staged kernel whose residuals
+       differ at the port between the two roundings.
+     - the new ``r1_`` cases in ``test=review``
+   * - F4
+     - CI ran no coverage, and took 1,594 s because it also built to GDS.
+     - moderate
+     - CI runs coverage with the bench and mutants, and stops at placement.
+       The routed stages and their checks run in ``make signoff``.
+     - the README's test command
+   * - F5
+     - The HEVC clause numbers in the specification were unverified.
+     - minor
+     - The standards are cited by title and process name only, since no
+       copy of them is held with the project.
+     - the specification's Arithmetic section
