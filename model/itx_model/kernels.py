@@ -1,5 +1,7 @@
 """Kernels with an internal clamp take its width in bits (None disables it)
 and an optional Events counter that records each clamp that changed a value.
+The VP9 and AV1 kernels also take the function that rounds a product after
+its shift, round2 in the standards.
 """
 
 from .arith import round2, saturate
@@ -115,13 +117,15 @@ class _Butterflies:
     saturates every H result (AV1 stage range).
     """
 
-    def __init__(self, values, cos_fn, bits, clamp_bits=None, events=None, name="stage"):
+    def __init__(self, values, cos_fn, bits, clamp_bits=None, events=None, name="stage",
+                 rounding=round2):
         self.T = list(values)
         self.cos = cos_fn
         self.bits = bits
         self.clamp_bits = clamp_bits
         self.events = events
         self.name = name
+        self.round = rounding
 
     def B(self, a, b, angle, flip):
         T = self.T
@@ -129,8 +133,8 @@ class _Butterflies:
         sin = self.cos(angle - 64)
         x = T[a] * cos - T[b] * sin
         y = T[a] * sin + T[b] * cos
-        T[a] = round2(x, self.bits)
-        T[b] = round2(y, self.bits)
+        T[a] = self.round(x, self.bits)
+        T[b] = self.round(y, self.bits)
         if flip:
             T[a], T[b] = T[b], T[a]
 
@@ -286,7 +290,7 @@ def _adst_output_permutation(T, n):
         T[i] = -copy[index] if i & 1 else copy[index]
 
 
-def _adst4(x, sinpi, bits):
+def _adst4(x, sinpi, bits, rounding=round2):
     """Inverse ADST4 process, AV1 clause 7.13.2.6 and VP9 clause 8.7.1.6."""
     sin1, sin2, sin3, sin4 = sinpi
     s0 = sin1 * x[0]
@@ -310,7 +314,7 @@ def _adst4(x, sinpi, bits):
     x1 = s1 + s3
     x2 = s2
     x3 = s0 + s1 - s3
-    return [round2(x0, bits), round2(x1, bits), round2(x2, bits), round2(x3, bits)]
+    return [rounding(x0, bits), rounding(x1, bits), rounding(x2, bits), rounding(x3, bits)]
 
 
 def walsh_hadamard4(x, shift):
@@ -364,22 +368,23 @@ def _vp9_cos_half(angle):
     return vp9_cos64(angle // 2)
 
 
-def vp9_idct(x):
+def vp9_idct(x, rounding=round2):
     n = len(x).bit_length() - 1
     assert 2 <= n <= 5 and len(x) == 1 << n
-    return _dct_process(_Butterflies(x, _vp9_cos_half, VP9_COS_BITS), n)
+    return _dct_process(_Butterflies(x, _vp9_cos_half, VP9_COS_BITS, rounding=rounding), n)
 
 
-def vp9_iadst4(x):
-    return _adst4(x, VP9_SINPI, VP9_COS_BITS)
+def vp9_iadst4(x, rounding=round2):
+    return _adst4(x, VP9_SINPI, VP9_COS_BITS, rounding)
 
 
 class _Vp9Adst:
     """VP9 ADST array T with the unrounded rotation SB and the rounding sum SH."""
 
-    def __init__(self, values):
+    def __init__(self, values, rounding=round2):
         self.T = list(values)
         self.S = [0] * len(values)
+        self.round = rounding
 
     def SB(self, a, b, angle, flip):
         T, S = self.T, self.S
@@ -393,8 +398,8 @@ class _Vp9Adst:
     def SH(self, a, b):
         T, S = self.T, self.S
         x, y = S[a], S[b]
-        T[a] = round2(x + y, VP9_COS_BITS)
-        T[b] = round2(x - y, VP9_COS_BITS)
+        T[a] = self.round(x + y, VP9_COS_BITS)
+        T[b] = self.round(x - y, VP9_COS_BITS)
 
     def H(self, a, b):
         T = self.T
@@ -409,13 +414,13 @@ class _Vp9Adst:
         sin = vp9_cos64(angle - 32)
         x = T[a] * cos - T[b] * sin
         y = T[a] * sin + T[b] * cos
-        T[a] = round2(x, VP9_COS_BITS)
-        T[b] = round2(y, VP9_COS_BITS)
+        T[a] = self.round(x, VP9_COS_BITS)
+        T[b] = self.round(y, VP9_COS_BITS)
 
 
-def vp9_iadst8(x):
+def vp9_iadst8(x, rounding=round2):
     """Inverse ADST8 process, VP9 clause 8.7.1.7."""
-    f = _Vp9Adst(x)
+    f = _Vp9Adst(x, rounding)
     _adst_input_permutation(f.T, 3)
     for i in range(4):
         f.SB(2 * i, 1 + 2 * i, 30 - 8 * i, 1)
@@ -440,9 +445,9 @@ _VP9_ADST16_OUTPUT = (0, 8, 12, 4, 6, 14, 10, 2, 3, 11, 15, 7, 5, 13, 9, 1)
 _VP9_ADST16_NEGATED = (1, 3, 13, 15)
 
 
-def vp9_iadst16(x):
+def vp9_iadst16(x, rounding=round2):
     """Inverse ADST16 process, VP9 clause 8.7.1.8."""
-    f = _Vp9Adst(x)
+    f = _Vp9Adst(x, rounding)
     _adst_input_permutation(f.T, 4)
     for i in range(8):
         f.SB(2 * i, 1 + 2 * i, 31 - 4 * i, 1)
@@ -474,8 +479,8 @@ def vp9_iadst16(x):
             for position, index in enumerate(_VP9_ADST16_OUTPUT)]
 
 
-def vp9_iadst(x):
-    return {4: vp9_iadst4, 8: vp9_iadst8, 16: vp9_iadst16}[len(x)](x)
+def vp9_iadst(x, rounding=round2):
+    return {4: vp9_iadst4, 8: vp9_iadst8, 16: vp9_iadst16}[len(x)](x, rounding)
 
 
 # AV1
@@ -511,20 +516,20 @@ def av1_cos128(angle):
     return AV1_COS128[256 - angle]
 
 
-def av1_idct(x, clamp_bits=None, events=None):
+def av1_idct(x, clamp_bits=None, events=None, rounding=round2):
     n = len(x).bit_length() - 1
     assert 2 <= n <= 6 and len(x) == 1 << n
-    f = _Butterflies(x, av1_cos128, AV1_COS_BITS, clamp_bits, events, "av1_stage_clamp")
+    f = _Butterflies(x, av1_cos128, AV1_COS_BITS, clamp_bits, events, "av1_stage_clamp", rounding)
     return _dct_process(f, n)
 
 
-def av1_iadst4(x, clamp_bits=None, events=None):
-    return _adst4(x, AV1_SINPI, AV1_COS_BITS)
+def av1_iadst4(x, clamp_bits=None, events=None, rounding=round2):
+    return _adst4(x, AV1_SINPI, AV1_COS_BITS, rounding)
 
 
-def av1_iadst8(x, clamp_bits=None, events=None):
+def av1_iadst8(x, clamp_bits=None, events=None, rounding=round2):
     """Inverse ADST8 process, AV1 clause 7.13.2.7."""
-    f = _Butterflies(x, av1_cos128, AV1_COS_BITS, clamp_bits, events, "av1_stage_clamp")
+    f = _Butterflies(x, av1_cos128, AV1_COS_BITS, clamp_bits, events, "av1_stage_clamp", rounding)
     _adst_input_permutation(f.T, 3)
     for i in range(4):
         f.B(2 * i, 1 + 2 * i, 60 - 16 * i, 1)
@@ -542,9 +547,9 @@ def av1_iadst8(x, clamp_bits=None, events=None):
     return f.T
 
 
-def av1_iadst16(x, clamp_bits=None, events=None):
+def av1_iadst16(x, clamp_bits=None, events=None, rounding=round2):
     """Inverse ADST16 process, AV1 clause 7.13.2.8."""
-    f = _Butterflies(x, av1_cos128, AV1_COS_BITS, clamp_bits, events, "av1_stage_clamp")
+    f = _Butterflies(x, av1_cos128, AV1_COS_BITS, clamp_bits, events, "av1_stage_clamp", rounding)
     _adst_input_permutation(f.T, 4)
     for i in range(8):
         f.B(2 * i, 1 + 2 * i, 62 - 8 * i, 1)
@@ -569,13 +574,13 @@ def av1_iadst16(x, clamp_bits=None, events=None):
     return f.T
 
 
-def av1_iadst(x, clamp_bits=None, events=None):
+def av1_iadst(x, clamp_bits=None, events=None, rounding=round2):
     kernel = {4: av1_iadst4, 8: av1_iadst8, 16: av1_iadst16}[len(x)]
-    return kernel(x, clamp_bits, events)
+    return kernel(x, clamp_bits, events, rounding)
 
 
-def av1_iflipadst(x, clamp_bits=None, events=None):
-    return av1_iadst(x, clamp_bits, events)[::-1]
+def av1_iflipadst(x, clamp_bits=None, events=None, rounding=round2):
+    return av1_iadst(x, clamp_bits, events, rounding)[::-1]
 
 
 def av1_iidentity(x, clamp_bits=None, events=None):

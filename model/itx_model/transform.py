@@ -253,19 +253,21 @@ def pass_vectors(params, pass_index, input_vectors, events=None):
     coefficients and returns H values a column, pass 2 takes the H rows of W
     values and returns W residuals a row.
     """
-    length, count, input_length = pass_geometry(params, pass_index)
+    _, count, _ = pass_geometry(params, pass_index)
     if len(input_vectors) != count:
         raise ValueError(f"pass {pass_index} of {params} takes {count} vectors")
-    outputs = []
-    for vector in input_vectors:
-        if len(vector) != input_length:
-            raise ValueError(f"pass {pass_index} of {params} takes vectors of {input_length}")
-        if not params.legal:
-            outputs.append([0] * length)
-            continue
-        x = saturate_all(vector, INPUT_BITS, events, "sat18_in")
-        outputs.append(_CODEC_VECTOR[params.codec](params, pass_index, x, events))
-    return outputs
+    return [pass_vector(params, pass_index, vector, events) for vector in input_vectors]
+
+
+def pass_vector(params, pass_index, vector, events=None):
+    """One vector of one engine pass."""
+    length, _, input_length = pass_geometry(params, pass_index)
+    if len(vector) != input_length:
+        raise ValueError(f"pass {pass_index} of {params} takes vectors of {input_length}")
+    if not params.legal:
+        return [0] * length
+    x = saturate_all(vector, INPUT_BITS, events, "sat18_in")
+    return _CODEC_VECTOR[params.codec](params, pass_index, x, events)
 
 
 def pass1_inputs(params, coeffs):
