@@ -6,17 +6,19 @@ import os
 import random
 import sys
 import zlib
+from functools import partial
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+from itx_model import single_rounding  # noqa: E402
 from itx_model.arith import Events  # noqa: E402
 from itx_model.conformant import conformant_block, is_conformant  # noqa: E402
 from itx_model.stream import (  # noqa: E402
     coef_beat, full_beats, run_stream, run_stream_detail, sideband, unit_beats,
 )
 from itx_model.transform import (  # noqa: E402
-    ADST, AV1, DCT, FLIPADST, H264, HEVC, IDENTITY, VP9, WHT, Params, make_params,
-    pass_vectors, pass1_inputs, transform_unit,
+    ADST, AV1, CODEC_NAMES, DCT, FLIPADST, H264, HEVC, IDENTITY, KERNEL_NAMES, VP9, WHT,
+    Params, make_params, pass_vectors, pass1_inputs, transform_unit,
 )
 
 SQUARES = (4, 8, 16, 32, 64)
@@ -163,6 +165,46 @@ def r1_av1_adst8():
     case = Case("r1_av1_adst8", "AV1 8x8, ADST rows and DCT columns, only coefficient 0 = 1")
     params = make_params(AV1, 8, 8, ADST, DCT, 8)
     case.add(unit_beats(params, single(params, {(0, 0): 1})))
+    return case
+
+
+# units found by find_rounding_vectors.py, (codec, kernel, length, (row, column), value)
+ROUNDING_UNITS = (
+    (VP9, DCT, 4, (1, 1), 10),
+    (VP9, DCT, 8, (1, 1), 16),
+    (VP9, DCT, 16, (1, 1), 32),
+    (VP9, DCT, 32, (1, 3), 31),
+    (VP9, ADST, 4, (0, 0), -10),
+    (VP9, ADST, 8, (0, 3), -15),
+    (VP9, ADST, 16, (0, 1), 31),
+    (AV1, DCT, 4, (1, 1), 10),
+    (AV1, DCT, 8, (1, 1), 15),
+    (AV1, DCT, 16, (3, 1), 26),
+    (AV1, DCT, 32, (5, 1), 26),
+    (AV1, DCT, 64, (5, 7), 25),
+    (AV1, ADST, 4, (0, 0), -10),
+    (AV1, ADST, 8, (1, 0), 13),
+    (AV1, ADST, 16, (3, 0), 26),
+    (AV1, FLIPADST, 4, (0, 0), -10),
+    (AV1, FLIPADST, 8, (1, 0), 13),
+    (AV1, FLIPADST, 16, (3, 0), 26),
+)
+
+
+def rounding_case_name(codec, kernel, length):
+    return f"r1_{CODEC_NAMES[codec]}_{KERNEL_NAMES[kernel]}{length}_port"
+
+
+def rounding_case(codec, kernel, length, place, value):
+    kernel_name = KERNEL_NAMES[kernel].upper()
+    row, column = place
+    case = Case(rounding_case_name(codec, kernel, length),
+                f"{DISPLAY_NAMES[codec]} {length}x{length} {kernel_name}_{kernel_name}, "
+                f"only coefficient {value} at row {row}, column {column}")
+    params = make_params(codec, length, length, kernel, kernel, 8)
+    block = single(params, {place: value})
+    assert transform_unit(params, block) != single_rounding.transform_unit(params, block)
+    case.add(unit_beats(params, block))
     return case
 
 
@@ -390,6 +432,7 @@ CASES = (
     lambda: codec_set(AV1, "av1", AV1_SHAPES),
     r1_av1_dct8,
     r1_av1_adst8,
+    *(partial(rounding_case, *unit) for unit in ROUNDING_UNITS),
     r3_h264_dc,
     r3_vp9_flat,
     r9_early_end,
@@ -424,6 +467,14 @@ checks that none of them reaches an intermediate clamp or a saturation of
 the model, so only the directed cases below exercise those limits.  About
 one unit in three of the codec sets ends early with its last flag, and
 about one in seven ends after its full coded region without a last flag.
+
+Each ``r1_*_port`` case is one unit of one VP9 or AV1 kernel in both
+directions with a single coefficient, found by
+``model/find_rounding_vectors.py``.  Its residuals differ from those of the
+same kernel with one rounding per pass, so the testbench tells the two
+apart.  ``r1_av1_dct8`` has the same property.  ``r1_av1_adst8`` differs
+only in the values between the passes and gives the same residuals either
+way.
 
 The ERROR column is the value of the ERROR register (STRAY = 1,
 TRUNCATED = 2, ILLEGAL = 4) expected after the case, starting from zero.
@@ -462,7 +513,7 @@ def main():
     with open(os.path.join(args.out, "README.rst"), "w") as stream:
         stream.write(readme(summaries))
     for summary in summaries:
-        print(f"{summary['name']:14s} coef {summary['coef']:6d} res {summary['res']:6d} "
+        print(f"{summary['name']:22s} coef {summary['coef']:6d} res {summary['res']:6d} "
               f"units {summary['units']:4d} error {summary['error']}")
     print(f"total input beats {total}")
 
