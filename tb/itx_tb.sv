@@ -26,9 +26,16 @@ module itx_tb;
   localparam string CASE_BACKPRESSURE = "av1";
   localparam string CASE_RESETS = "workload";
   localparam string CASE_REGISTERS = "h264";
-  localparam int REVIEW_CASES = 6;
-  localparam string REVIEW_CASE [REVIEW_CASES] = '{"r1_av1_dct8", "r1_av1_adst8", "r3_h264_dc", "r3_vp9_flat",
-                                                  "r9_early_end", "sat12_hevc"};
+  localparam int REVIEW_CASES = 24;
+  localparam string REVIEW_CASE [REVIEW_CASES] = '{"r1_av1_dct8", "r1_av1_adst8",
+                                                  "r1_vp9_dct4_port", "r1_vp9_dct8_port", "r1_vp9_dct16_port",
+                                                  "r1_vp9_dct32_port", "r1_vp9_adst4_port", "r1_vp9_adst8_port",
+                                                  "r1_vp9_adst16_port", "r1_av1_dct4_port", "r1_av1_dct8_port",
+                                                  "r1_av1_dct16_port", "r1_av1_dct32_port", "r1_av1_dct64_port",
+                                                  "r1_av1_adst4_port", "r1_av1_adst8_port", "r1_av1_adst16_port",
+                                                  "r1_av1_flipadst4_port", "r1_av1_flipadst8_port",
+                                                  "r1_av1_flipadst16_port",
+                                                  "r3_h264_dc", "r3_vp9_flat", "r9_early_end", "sat12_hevc"};
   localparam int STREAM_CASES = 3;
   localparam string STREAM_CASE [STREAM_CASES] = '{"r10_cut", "r10_stray", "trunc_out"};
 
