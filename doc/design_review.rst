@@ -24,7 +24,14 @@ are the reference model's cases in ``tests/cases``.
      - serious
      - VP9 and AV1 kernels run stage by stage, every rotation rounded as the
        standard does. H.264 and HEVC keep one rounding per pass.
-     - ``r1_av1_dct8``, ``r1_av1_adst8`` in ``test=review``
+     - ``r1_av1_dct8``, ``r1_av1_adst8``, ``r1_vp9_dct4_port``,
+       ``r1_vp9_dct8_port``, ``r1_vp9_dct16_port``, ``r1_vp9_dct32_port``,
+       ``r1_vp9_adst4_port``, ``r1_vp9_adst8_port``, ``r1_vp9_adst16_port``,
+       ``r1_av1_dct4_port``, ``r1_av1_dct8_port``, ``r1_av1_dct16_port``,
+       ``r1_av1_dct32_port``, ``r1_av1_dct64_port``, ``r1_av1_adst4_port``,
+       ``r1_av1_adst8_port``, ``r1_av1_adst16_port``,
+       ``r1_av1_flipadst4_port``, ``r1_av1_flipadst8_port``, and
+       ``r1_av1_flipadst16_port`` in ``test=review``
    * - R2
      - A 16 x 16 ADST unit as a matrix costs 4,096 products a pass, 410
        cycles at 10 multipliers against 364 (16 x 8 and 16 x 4 take 205 and
