@@ -504,9 +504,9 @@ reset by the core reset only.
        units already in the block complete and send their residuals.
    * - CTRL.BIST_SEL
      - Selects the BIST side of the memory collars. A CTRL write sets it to
-       the written value only if ENABLE has been 0 for at least the two core
-       cycles before the write, the written ENABLE is 0 and the datapath is
-       idle (STATUS.BUSY = 0). Every other CTRL write clears it, except that
+       the written value only if ENABLE is 0 in the core cycle of the write
+       and was 0 in the two core cycles before it, the written ENABLE is 0
+       and the datapath is idle (STATUS.BUSY = 0). Every other CTRL write clears it, except that
        a CTRL write during an MBIST run leaves it unchanged. Because
        ``coef_ready`` follows ENABLE one cycle late, no beat can then be in
        the block that BUSY does not show, and the collar select changes only

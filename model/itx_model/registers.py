@@ -14,11 +14,12 @@ class Ctrl:
 def ctrl_write(ctrl, data, enable_before, busy, mbist_busy):
     """CTRL after a write of data.
 
-    enable_before holds ENABLE in the two core cycles before the write, busy
-    is STATUS.BUSY and mbist_busy is STATUS.MBIST_BUSY.
+    ctrl holds CTRL in the cycle of the write, enable_before ENABLE in the two
+    core cycles before it, busy is STATUS.BUSY and mbist_busy is
+    STATUS.MBIST_BUSY.
     """
     enable = data & 1
     if mbist_busy:
         return Ctrl(enable, ctrl.bist_sel)
-    opens = not enable and not any(enable_before) and not busy
+    opens = not enable and not ctrl.enable and not any(enable_before) and not busy
     return Ctrl(enable, data >> 1 & 1 if opens else 0)

@@ -23,6 +23,10 @@ def test_write_2_after_one_disabled_cycle(enable_before):
     assert ctrl_write(DISABLED, 0x2, enable_before, busy=0, mbist_busy=0).bist_sel == 0
 
 
+def test_write_2_with_enable_set_in_the_cycle_before():
+    assert ctrl_write(Ctrl(enable=1), 0x2, (0, 0), busy=0, mbist_busy=0).bist_sel == 0
+
+
 def test_write_2_while_busy():
     assert ctrl_write(DISABLED, 0x2, (0, 0), busy=1, mbist_busy=0).bist_sel == 0
 
