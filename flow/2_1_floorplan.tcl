@@ -153,6 +153,22 @@ foreach inst [$block getInsts] {
     odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $x0 [$box yMin] $x1 [$box yMax]
 }
 
+# no placed logic outside every pin edge, only the buffers of later repairs
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set y0 [expr {double([$box yMin]) / $dbu}]
+    set y1 [expr {double([$box yMax]) / $dbu}]
+    if {[$inst getOrient] in {R0 MX}} {
+        set x1 [expr {double([$box xMin]) / $dbu}]
+        set x0 [expr {$x1 - $pin_edge_strip}]
+    } else {
+        set x0 [expr {double([$box xMax]) / $dbu}]
+        set x1 [expr {$x0 + $pin_edge_strip}]
+    }
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
+
 # keep-out: no rows, no cells and no wires below M5
 set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height]
 lassign [lmap value $keepout {expr {round($value * $dbu)}}] keepout_x0 keepout_y0 keepout_x1 keepout_y1

@@ -18,7 +18,8 @@ add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing \
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing \
     -pitch $mesh_pitch -offset $mesh_offset
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers [list M2 $strap_layer] -cut_pitch $rail_cut_pitch
+add_pdn_connect -grid core -layers [list M2 $strap_layer] -cut_pitch $rail_cut_pitch \
+    -max_columns $rail_via_columns
 add_pdn_connect -grid core -layers [list $strap_layer M8] -cut_pitch $strap_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 

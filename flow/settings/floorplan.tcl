@@ -47,8 +47,16 @@ set macro_track_phase_nm {fakeregfile_128x64 {MY 36 R0 24}}
 # the pins' inner edge plus spacing to the start of the macro's own M4 obstruction, in um.
 set macro_pin_strip {fakeregfile_128x64 {M5 0.030 0.100}}
 
+# Global routing overflowed in the gcells just outside the macros' pin edges, where the placer
+# packed logic up to the edge and left few horizontal tracks for the pin wires. A strip of this
+# width outside each pin edge is kept for the wires, in um.
+set pin_edge_strip 2.0
+
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
-# pins, frozen with the outline
+# pins, frozen with the outline, on these sides
 source flow/settings/pins.tcl
+set west_ports {coef_*}
+set east_ports {res_*}
+set south_ports {clk rst_n hclk hresetn ahb_* test_mode scan_*}

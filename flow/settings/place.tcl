@@ -1,4 +1,6 @@
-set place_density 0.62
+# At 0.62 the multiplier trees packed into bins that global routing overflowed on M2 and M3,
+# about three times as often as at 0.55
+set place_density 0.55
 set place_seed 1
 
 # repair keeps a margin on slew and load for the clock tree and routing still to come

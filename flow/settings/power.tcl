@@ -21,6 +21,11 @@ set mesh_offset 3.24
 set macro_strap_pitch 4.32
 set macro_strap_offset 0.54
 
+# The stacks from the M2 rails to the M7 straps took the strap's width, seven cuts, at every
+# row, and their M3 to M5 bars left the columns under the straps short of tracks in global
+# routing. Two cuts a row carry the rail current as well.
+set rail_via_columns 2
+
 # cut pitches that keep the via arrays clear of the deck's cut spacing
 set rail_cut_pitch 0.08
 set strap_cut_pitch 0.078

@@ -2,6 +2,10 @@
 set layer_adjustments {M2 0.50 M3 0.35 M4 0.20 M5 0.15 M6 0.10 M7 0.10}
 set congestion_iterations 50
 
+# Nets routed first by their slack took the short layers and ways that the others needed, and
+# left twice the overflow. Slack is kept by repair on the global routes instead.
+set critical_nets 0
+
 # repair on global routes, at both corners
 set grt_setup_margin 5
 set grt_hold_margin 10
