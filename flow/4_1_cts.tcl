@@ -79,6 +79,7 @@ puts "clock tree: [llength $leaves] ungated leaf nets"
 set twin_count 0
 set twin_of {}
 set twin_places {}
+set twin_inputs {}
 foreach iterm $detached {
     lassign [$iterm getAvgXY] found px py
     set best ""
@@ -102,7 +103,20 @@ foreach iterm $detached {
     }
     set name macro_clock_twin_[incr twin_count]
     dict set twin_of [[$iterm getInst] getName]/[[$iterm getMTerm] getName] $name
-    dict set twin_places $name [list leaf [$leaf_driver getLocation] pin [list [expr {int($px)}] [expr {int($py)}]]]
+
+    # one level up, where the leaf's own driver is a buffer
+    set parent_input $leaf_input
+    set parent_output [$leaf_input getFirstOutput]
+    if {$parent_output ne "NULL" && [regexp {^BUF} [[[$parent_output getInst] getMaster] getName]]} {
+        foreach other [[$parent_output getInst] getITerms] {
+            if {[$other isInputSignal]} { set parent_input [$other getNet] }
+        }
+    }
+    dict set twin_inputs $name [list leaf $leaf_input parent $parent_input]
+    lassign [$leaf_driver getLocation] lx ly
+    dict set twin_places $name [list leaf [list $lx $ly] \
+        middle [list [expr {int(($lx + $px) / 2)}] [expr {int(($ly + $py) / 2)}]] \
+        pin [list [expr {int($px)}] [expr {int($py)}]]]
     set twin [odb::dbInst_create $block [$leaf_driver getMaster] $name]
     set twin_net [odb::dbNet_create $block ${name}_net]
     $twin_net setSigType CLOCK
@@ -129,38 +143,53 @@ estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
-# each twin takes the tree's cell, and the place beside its leaf's driver or beside the macro pin,
-# that bring its macro nearest to its registers over both corners
+# each twin takes the tree's cell, its leaf's input net or the net one level up, and the place
+# beside its leaf's driver, halfway to the macro pin or beside it, that bring its macro nearest to
+# its registers over both corners. The halfway place and the level up serve macros far from any
+# leaf, whose gap came within 2 ps of the bar at the leaf and drifted over it after routing.
 source flow/report_macro_clocks.tcl
-set twin_gaps {}
-foreach place {leaf pin} {
-    foreach master $clock_buffers {
-        dict for {pin twin} $twin_of {
-            set inst [$block findInst $twin]
-            $inst swapMaster [[ord::get_db] findMaster $master]
-            $inst setLocation {*}[dict get $twin_places $twin $place]
+proc connect_twin_input {inst net} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
         }
-        estimate_parasitics -placement
-        foreach row [macro_clock_table $analysis_corners] {
-            lassign $row pin corner arrival count mean gap
-            set twin [dict get $twin_of $pin]
-            set worst [expr {abs($gap)}]
-            set choice "$master $place"
-            if {[dict exists $twin_gaps $twin $choice] && [dict get $twin_gaps $twin $choice] > $worst} {
-                set worst [dict get $twin_gaps $twin $choice]
+    }
+}
+set twin_gaps {}
+foreach level {leaf parent} {
+    foreach place {leaf middle pin} {
+        foreach master $clock_buffers {
+            dict for {pin twin} $twin_of {
+                set inst [$block findInst $twin]
+                connect_twin_input $inst [dict get $twin_inputs $twin $level]
+                $inst swapMaster [[ord::get_db] findMaster $master]
+                $inst setLocation {*}[dict get $twin_places $twin $place]
             }
-            dict set twin_gaps $twin $choice $worst
+            estimate_parasitics -placement
+            foreach row [macro_clock_table $analysis_corners] {
+                lassign $row pin corner arrival count mean gap
+                set twin [dict get $twin_of $pin]
+                set worst [expr {abs($gap)}]
+                set choice "$master $place $level"
+                if {[dict exists $twin_gaps $twin $choice] && [dict get $twin_gaps $twin $choice] > $worst} {
+                    set worst [dict get $twin_gaps $twin $choice]
+                }
+                dict set twin_gaps $twin $choice $worst
+            }
         }
     }
 }
 dict for {twin gaps} $twin_gaps {
     lassign [lsort -real -stride 2 -index 1 $gaps] best_choice best
-    lassign $best_choice best_master best_place
+    lassign $best_choice best_master best_place best_level
     set inst [$block findInst $twin]
+    connect_twin_input $inst [dict get $twin_inputs $twin $best_level]
     $inst swapMaster [[ord::get_db] findMaster $best_master]
     $inst setLocation {*}[dict get $twin_places $twin $best_place]
     set_dont_touch [get_cells $twin]
-    puts [format "clock tree: %s takes %s beside its %s, worst gap %.1f ps" $twin $best_master $best_place $best]
+    puts [format "clock tree: %s takes %s beside its %s on the %s net, worst gap %.1f ps" $twin $best_master \
+        $best_place $best_level $best]
 }
 estimate_parasitics -placement
 detailed_placement -max_displacement $max_displacement

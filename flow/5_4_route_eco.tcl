@@ -25,15 +25,63 @@ proc read_markers {file} {
     return $markers
 }
 
+# A macro far from its leaf can end a little over the clock bar once its wires are extracted.
+# Its twin then takes the clock buffer that brings it nearest on the extracted wires, and is
+# legalized and routed again with the markers' nets.
+source flow/report_macro_clocks.tcl
+source flow/settings/cts.tcl
+extract_parasitics -for_timing -ext_model_file $rc_rules
+proc twin_of_pin {pin} {
+    set iterm [[ord::get_db_block] findITerm [get_full_name $pin]]
+    return [[[$iterm getNet] getFirstOutput] getInst]
+}
+proc macro_gap {pin_name} {
+    set worst 0.0
+    foreach row [macro_clock_table $::analysis_corners] {
+        lassign $row pin corner arrival count mean gap
+        if {$pin eq $pin_name} { set worst [expr {max($worst, abs($gap))}] }
+    }
+    return $worst
+}
+set resized {}
+foreach row [macro_clock_table $analysis_corners] {
+    lassign $row pin corner arrival count mean gap
+    if {abs($gap) <= $macro_clock_bar_ps} continue
+    set twin [twin_of_pin [get_pins $pin]]
+    if {$twin in $resized} continue
+    set best_master [[$twin getMaster] getName]
+    set best [macro_gap $pin]
+    set start $best
+    $twin setDoNotTouch 0
+    foreach master $clock_buffers {
+        $twin swapMaster [[ord::get_db] findMaster $master]
+        set worst [macro_gap $pin]
+        if {$worst < $best} {
+            set best $worst
+            set best_master $master
+        }
+    }
+    $twin swapMaster [[ord::get_db] findMaster $best_master]
+    $twin setDoNotTouch 1
+    puts [format "route eco: %s on %s takes %s, worst gap %.1f to %.1f ps" $pin [$twin getName] $best_master $start $best]
+    lappend resized $twin
+}
+
 detailed_route -check_only -bottom_routing_layer M1 -top_routing_layer $max_signal_layer \
     -output_drc $reports/5_4_markers_before.rpt
 set markers [read_markers $reports/5_4_markers_before.rpt]
-puts "route eco: [llength $markers] markers"
+puts "route eco: [llength $markers] markers, [llength $resized] clock twins resized"
 
-if {[llength $markers]} {
+if {[llength $markers] || [llength $resized]} {
     set reach [expr {round($eco_reach * $dbu)}]
-    set padded {}
+    set padded $resized
     set nets {}
+    foreach twin $resized {
+        foreach iterm [$twin getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+        }
+    }
     foreach marker $markers {
         lassign $marker x0 y0 x1 y1 names
         set nets [concat $nets $names]
@@ -85,4 +133,5 @@ if {[llength $markers]} {
 
 extract_parasitics -for_timing -ext_model_file $rc_rules
 report_corners "after the routing eco"
+report_macro_clocks $analysis_corners
 save_stage 5_4_route_eco
