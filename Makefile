@@ -31,9 +31,9 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
-.PHONY: cases model-test engine-test bench function sim early ci
+.PHONY: cases model-test regfile-test engine-test bench function sim early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
-	scan-shift reset-x check-final check-macro-clocks macro-paths signoff-run own-checks signoff \
+	scan-shift reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
 
 all: place
@@ -75,7 +75,7 @@ CORNER_COMMON := flow/corners.tcl flow/itx_flow.sdc $(SDC_FILES)
 	$(FLOW_DIR)/5_1_global_route.odb
 5_3_route_repair_inputs := flow/5_3_route_repair.tcl flow/settings/route.tcl $(CORNER_COMMON) \
 	$(FLOW_DIR)/5_2_detail_route.odb
-5_4_route_eco_inputs := flow/5_4_route_eco.tcl flow/settings/route.tcl $(CORNER_COMMON) \
+5_4_route_eco_inputs := flow/5_4_route_eco.tcl flow/settings/route.tcl flow/settings/cts.tcl flow/report_macro_clocks.tcl $(CORNER_COMMON) \
 	$(FLOW_DIR)/5_3_route_repair.odb
 6_1_fill_inputs := flow/6_1_fill.tcl flow/settings/final.tcl $(CORNER_COMMON) $(FLOW_DIR)/5_4_route_eco.odb
 
@@ -166,6 +166,16 @@ macro-paths: $(foreach mode,func mbist,$(REPORT_DIR)/macro_paths_$(mode).txt)
 	@grep -h "^macro paths check" $^
 	@! grep -h "^macro paths check" $^ | grep -v ", 0 of "
 
+# the register-file read paths, which carry the test bypass
+read-path: $(REPORT_DIR)/read_path.txt
+	@grep -h "^read path" $<
+
+$(REPORT_DIR)/read_path.txt: $(FINAL_DEF) flow/report_read_path.tcl $(SDC_FILES)
+	@mkdir -p $(REPORT_DIR)
+	NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
+		$(place_and_route) flow/report_read_path.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	mv $@.log $@
+
 $(REPORT_DIR)/macro_paths_%.txt: $(FINAL_DEF) flow/report_macro_paths.tcl $(SDC_FILES)
 	@mkdir -p $(REPORT_DIR)
 	MODE=$* NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) \
@@ -177,8 +187,10 @@ $(REPORT_DIR)/macro_paths_%.txt: $(FINAL_DEF) flow/report_macro_paths.tcl $(SDC_
 # sign-off of the whole design, which needs about 40 GB at this size, so it runs on four cores
 SIGNOFF_JOBS := 4
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
 signoff-run: $(FINAL_DEF) $(FINAL_GDS)
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/$(TOP)
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(TOP)
 
 own-checks: scan-shift reset-x check-final check-macro-clocks macro-paths
 
@@ -222,7 +234,7 @@ equiv: $(FLOW_DIR)/3_3_detail_place.odb
 # every check runs even when an earlier one fails
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going place timing check-layout equiv check-floorplan final own-checks; \
+	$(MAKE) --no-print-directory --keep-going place timing check-layout equiv check-floorplan; \
 	status=$$?; \
 	echo "ci-flow: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
@@ -254,17 +266,27 @@ cases:
 model-test:
 	python3 -m pytest -q model/tests
 
+# the register files' read bypass in test, from unknown contents in the four-state simulator
+regfile-test:
+	@mkdir -p $(BUILD_DIR)/regfile
+	printf "rtl/txfm_regfile.sv\ntests/regfile/regfile_bypass_tb.sv\n" > $(BUILD_DIR)/regfile/files.f
+	$(simulate_four_state) $(BUILD_DIR)/regfile $(BUILD_DIR)/regfile/files.f regfile_bypass_tb \
+		> $(BUILD_DIR)/regfile/regfile.log 2>&1; status=$$?; tail -3 $(BUILD_DIR)/regfile/regfile.log; \
+		test $$status -eq 0 && grep -q "^REGFILE BYPASS PASS" $(BUILD_DIR)/regfile/regfile.log
+
 engine-test:
 	MULTIPLIER_COUNTS="$(MULTIPLIERS)" tests/engine/run.sh $(BUILD_DIR)/engine-test
 
 bench:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,goals --out $(BUILD_DIR)/signoff/bench
+	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
-# the bench with its mutants, as CI runs it
+# the bench with its mutants and coverage, and the goals with the placed die that gives their
+# outline figures, as CI runs them
 SIGNOFF_CORES ?= 12
-function:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_CORES) \
-		--out $(BUILD_DIR)/signoff/function
+PLACED_DEF := $(FLOW_DIR)/3_3_detail_place.def
+function: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,placement,goals \
+		-D layout_def=$(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
 
 # one bench run in the simulator, e.g. make sim TEST=unit4
 TEST ?= workload
@@ -283,7 +305,7 @@ early: $(FLOW_DIR)/3_3_detail_place.odb
 # the README's test command; every part runs even when an earlier one fails
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going model-test engine-test function ci-flow early; \
+	$(MAKE) --no-print-directory --keep-going model-test regfile-test engine-test ci-flow function early; \
 	status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status

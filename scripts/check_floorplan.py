@@ -13,6 +13,10 @@ LAYER_ORDER = [f"M{number}" for number in range(1, 10)]
 CHAINED_CELLS = ("BUF", "INV", "HB")
 
 
+# the outline as frozen, and the starting utilization that gave it
+FROZEN_DIE = (277.89, 185.23)
+STARTING_UTILIZATION = 0.52
+
 def read_settings(folder):
     settings = {}
     for path in sorted(Path(folder).glob("*.tcl")):
@@ -196,8 +200,8 @@ def check_settings(settings, checker):
     def number(name):
         return float(settings[name][0]) if name in settings else None
 
-    checker.expect(number("core_utilization") == 0.52, "settings: core_utilization is not 0.52")
-    checker.expect(number("die_aspect") == 1.5, "settings: die_aspect is not 1.5")
+    checker.expect((number("die_width") or 1e9) <= FROZEN_DIE[0], f"settings: die wider than the frozen {FROZEN_DIE[0]} um")
+    checker.expect((number("die_height") or 1e9) <= FROZEN_DIE[1], f"settings: die taller than the frozen {FROZEN_DIE[1]} um")
     checker.expect((number("keepout_size") or 0) >= 12.0, "settings: keep-out smaller than 12 um")
     checker.expect((number("east_strip") or 0) >= 14.0, "settings: reorder banks closer than 14 um to the east edge")
     checker.expect(set(settings.get("keepout_layers", [])) >= {"M1", "M2", "M3", "M4"}, "settings: keep-out does not block M1 to M4")
@@ -212,7 +216,9 @@ def check_outline(design, settings, checker):
     height = um(design.die[3] - design.die[1], design)
     aspect = width / height
     checker.note(f"die {width:.2f} x {height:.2f} um, aspect {aspect:.3f}")
-    checker.expect(abs(aspect - float(settings["die_aspect"][0])) <= 0.015 * aspect, f"outline: aspect {aspect:.3f} is not 3:2")
+    checker.expect(abs(aspect - 1.5) <= 0.015 * aspect, f"outline: aspect {aspect:.3f} is not 3:2")
+    checker.expect(abs(width - float(settings["die_width"][0])) < 0.001 and abs(height - float(settings["die_height"][0])) < 0.001,
+                   f"outline: die {width:.3f} x {height:.3f} um is not the frozen outline of the settings")
     checker.expect(width > height, "outline: the long side is not east-west")
 
     core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
@@ -229,7 +235,7 @@ def check_outline(design, settings, checker):
     utilization = (cell_area + macro_area) / core_area
     checker.note(f"core {core_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}%")
     ceiling = float(settings.get("max_placed_utilization", ["0.65"])[0])
-    target = float(settings["core_utilization"][0])
+    target = STARTING_UTILIZATION
     checker.expect(target - 0.02 <= utilization <= ceiling, f"utilization {100 * utilization:.1f}% outside {100 * (target - 0.02):.0f} to {100 * ceiling:.0f}%")
     return core
 

@@ -2,9 +2,12 @@ include = "signoff/itx.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout_def = "build/flow/6_final.def"
+
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/6_final.def"
+def = "$layout_def"
 gds = "build/flow/6_final.gds"
 
 [[mode]]
