@@ -7,8 +7,10 @@ applies the two one-dimensional inverse passes that the unit's codec and
 kernel pair call for, and sends raster residuals to reconstruction. It covers
 H.264, HEVC, VP9 and AV1 at unit sizes from 4 x 4 to 64 x 64, at 8-bit and
 10-bit depth. One instance carries 4K60 10-bit 4:2:0 on its own. It is a
-flat block in ASAP7 at 1.0625 GHz (941 ps) with about 50,000 standard cells,
-16 SRAM macros, memory BIST and scan.
+flat block in ASAP7 at 1.0625 GHz (941 ps) with about 121,000 standard cells
+after synthesis at ``MULTIPLIERS`` = 10, 16 SRAM macros, memory BIST and scan.
+The first plan counted about 50,000 cells; the size was corrected to the
+measured one once the engines were complete.
 
 The ports, stream formats, registers and reset behaviour are specified in
 `Interface <interface.rst>`_. The transform engine is specified in
@@ -713,7 +715,17 @@ design holds about 17,950, and 16 chains of 900 hold 14,400. The two engine
 register files (2,688 flops each, written and read only through the engine's
 datapath) therefore stay plain flops off the chains. The other 12,581 flops
 make 15 core chains of 835 and the ``hclk`` chain of 66. Faults in the
-register files are reached by functional patterns only.
+register-file flops themselves are reached by functional patterns only.
+
+Because those flops have no reset and are not loaded by shift, a tester would
+see their outputs as unknown in capture, and the cones behind them would lose
+their faults. With ``test_mode`` high, each bank's read port therefore shows
+the bank's write data in place of the stored word. The write data come from
+scan flops (the engine's result and hold registers), so every cone behind the
+register files is controllable in capture. The selection adds one 2:1 level to
+the read paths, whose worst setup slack on the routed layout is about +300 ps
+at SS (``make read-path``), so it costs nothing at the block's clock. In
+functional mode ``test_mode`` is 0 and the constraints hold it there.
 
 Clock gates are one ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` for
 each of the unpacker, the two engines, the output formatter and the MBIST
@@ -770,8 +782,18 @@ they are placed (one every 25 um and one at each row end).
    * - die, 3:2, core 2.16 um inside on every side
      - 277.884 x 185.220 um = 51,469.7 um2
 
+This outline is now frozen. The floorplan takes the die as fixed (277.884 x
+185.220 um), and places every port from a pin map written from the routed
+layout of the first full pass, so a changed netlist keeps both. After the RTL
+change for the collar select and the register-file bypass, synthesis gave
+121,173 cells and the starting utilization is 51.95%.
+
 The floorplan script derives every position from the macro sizes and the
-core, so the arrangement below holds at that size.
+core, so the arrangement below holds at that size. Outside every macro's pin
+edge, a strip 2 um wide takes no placed logic, only the buffers of later
+repairs, so that the pin wires find horizontal tracks where the macro leaves
+few. Placement aims at a density of 0.55, which spreads the multiplier trees
+enough for global routing to end with no overflow.
 
 ::
 
@@ -881,8 +903,12 @@ M1 and M2, as ASAP7 requires. Vertical M7 straps, 0.544 um wide in pairs every
 (horizontal) and M9 (vertical). Each macro has its own M7 straps every
 4.32 um down to its M4 supply stripes. The via arrays between M2 and M7, M7
 and M8, and M8 and M9 are spread to cut pitches of 80, 78 and 114 nm, which
-keep them clear of the cut spacing rules. The block's supply pins are on M9.
-Signals are routed on M1 to M7.
+keep them clear of the cut spacing rules. The stack from each M2 rail to an
+M7 strap has two cuts a row, not the strap's full width of seven, because the
+wide stacks' M3 to M5 bars left the columns under the straps short of routing
+tracks. The block's supply pins are on M9. Signals are routed on M2 to M7, and
+pins are reached from M2 by vias onto the cells' M1 shapes, since router wires
+on M1 over a cell's horizontal M1 tab broke its V0 enclosure rule.
 
 Static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV at
 0.7 V. The 16 macros draw 1.5 mW each at full access, 24 mW or about 34 mA in
