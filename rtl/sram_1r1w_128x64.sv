@@ -140,4 +140,11 @@ module sram_1r1w_128x64 (
     end
   end
 
+  // The func and mbist constraints hold the collar select by case analysis, so no path through
+  // the collar mux from it is timed. It may change only while every enable on both sides of the
+  // mux is low, at the edges before and after the change.
+  collar_select_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+                                        $changed(bist_sel) |-> !(write_enable | read_enable | bist_write_stage | bist_read_stage)
+                                        && $past(!(write_enable | read_enable | bist_write_stage | bist_read_stage)));
+
 endmodule

@@ -129,4 +129,11 @@ module sram_sp_256x64 (
     end
   end
 
+  // The func and mbist constraints hold the collar select by case analysis, so no path through
+  // the collar mux from it is timed. It may change only while every enable on both sides of the
+  // mux is low, at the edges before and after the change.
+  collar_select_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+                                        $changed(bist_sel) |-> !(enable | write | bist_enable_stage | bist_write_stage)
+                                        && $past(!(enable | write | bist_enable_stage | bist_write_stage)));
+
 endmodule
