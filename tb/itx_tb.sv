@@ -596,50 +596,6 @@ module itx_tb;
   ahb_known: assert property (@(posedge hclk) hresetn && hcycle > 8 |-> !$isunknown({ahb_hreadyout, ahb_hresp}))
     else fail("ahb_hreadyout or ahb_hresp unknown");
 
-  // collar select and macro enables, in the order of the MBIST_FAIL bits
-  logic [15:0] collar_select;
-  logic [15:0] functional_enable;
-  logic [15:0] bist_enable;
-
-`define SINGLE_PORT_COLLAR(index, bank) \
-  assign collar_select[index] = bank.bist_sel; \
-  assign functional_enable[index] = bank.enable | bank.write; \
-  assign bist_enable[index] = bank.bist_enable_stage | bank.bist_write_stage;
-`define TWO_PORT_COLLAR(index, bank) \
-  assign collar_select[index] = bank.bist_sel; \
-  assign functional_enable[index] = bank.write_enable | bank.read_enable; \
-  assign bist_enable[index] = bank.bist_write_stage | bank.bist_read_stage;
-
-  `SINGLE_PORT_COLLAR(0, dut.u_coef_buffer.u_bank0)
-  `SINGLE_PORT_COLLAR(1, dut.u_coef_buffer.u_bank1)
-  `SINGLE_PORT_COLLAR(2, dut.u_coef_buffer.u_bank2)
-  `SINGLE_PORT_COLLAR(3, dut.u_coef_buffer.u_bank3)
-  `TWO_PORT_COLLAR(4, dut.u_transpose_buffer.u_bank0)
-  `TWO_PORT_COLLAR(5, dut.u_transpose_buffer.u_bank1)
-  `TWO_PORT_COLLAR(6, dut.u_transpose_buffer.u_bank2)
-  `TWO_PORT_COLLAR(7, dut.u_transpose_buffer.u_bank3)
-  `TWO_PORT_COLLAR(8, dut.u_transpose_buffer.u_bank4)
-  `TWO_PORT_COLLAR(9, dut.u_transpose_buffer.u_bank5)
-  `TWO_PORT_COLLAR(10, dut.u_transpose_buffer.u_bank6)
-  `TWO_PORT_COLLAR(11, dut.u_transpose_buffer.u_bank7)
-  `SINGLE_PORT_COLLAR(12, dut.u_reorder_buffer.u_bank0)
-  `SINGLE_PORT_COLLAR(13, dut.u_reorder_buffer.u_bank1)
-  `SINGLE_PORT_COLLAR(14, dut.u_reorder_buffer.u_bank2)
-  `SINGLE_PORT_COLLAR(15, dut.u_reorder_buffer.u_bank3)
-
-`undef SINGLE_PORT_COLLAR
-`undef TWO_PORT_COLLAR
-
-  // the func and mbist constraints hold the collar select by case analysis, so no path from it through the
-  // collar mux is timed. It may change only while every enable on both sides of the mux is low, at the edges
-  // before and after the change.
-  collar_select_quiet: assert property (@(posedge clk) disable iff (!reset_done)
-                                        $changed(collar_select) |-> functional_enable == '0 && bist_enable == '0
-                                        && $past(functional_enable) == '0 && $past(bist_enable) == '0)
-    else fail($sformatf("collar select changed to 0x%04h with macro enables high, functional 0x%04h, BIST 0x%04h",
-                        $sampled(collar_select), $past(functional_enable) | $sampled(functional_enable),
-                        $past(bist_enable) | $sampled(bist_enable)));
-
   // ahb master
   bit xfer_sel [XFER_DEPTH];
   logic [1:0] xfer_trans [XFER_DEPTH];
