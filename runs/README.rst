@@ -124,6 +124,34 @@ its synthesized size.
      - 0
      - 51,470 (53.2%)
 
+   * - `closure <closure.rst>`_
+     - 121,173 cells, RTL of findings F1 and F2, old settings (commit ``e8ef26a``)
+     - global route
+     - +21.7 (global route)
+     - 0
+     - 12.7
+     - 108
+     - not routed
+     - 51,470
+   * - `closure <closure.rst>`_
+     - 121,173 cells, pin-edge strips, density 0.55, routes not ordered by slack
+     - global route
+     - +21.3 (global route)
+     - 0
+     - 10.4
+     - 16
+     - not routed
+     - 51,470
+   * - `closure <closure.rst>`_
+     - 121,173 cells, rail stacks of two cuts, macro twins one level up (commit ``f4bc42f``)
+     - GDS
+     - +33.8 (routed)
+     - 0
+     - 9.5
+     - 0
+     - 0
+     - 51,470
+
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
 
