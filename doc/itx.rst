@@ -1041,8 +1041,11 @@ targets (utilization, keep-out, pin sides, macro orientation, chains,
 routing layers). The design review and the tests that cover each of its
 findings are listed in `Design review <design_review.rst>`_.
 
-The RTL is frozen at commit ``8afce8d``. The first full pass to GDS and
-through sign-off called for no RTL change: every bench run passes on the RTL
-and on both netlists, coverage is 99.3% of lines and 98.3% of branches, and
-the power-up reset check passes on the final netlist. A later change needs a
-reason from a report, a review or a failing test, and is listed with it.
+The RTL is frozen at commit ``93f8b8f``. The first full pass to GDS and
+through sign-off called for no RTL change. The review of that pass did, and
+its two findings are the only changes since ``8afce8d``: BIST_SEL opens only
+after ENABLE has been 0 for the two cycles before a CTRL write (F1), with a
+design assertion in every collar that the collar select changes only while
+every macro enable is low, and the register files' read ports show their
+write data in test (F2). A later change needs a reason from a report, a
+review or a failing test, and is listed with it.
