@@ -213,9 +213,10 @@ description, the scan plan and the review vectors.
      - BIST_SEL is set only when ENABLE has been 0 for the two core cycles
        before the write, the written ENABLE is 0 and BUSY is 0. The
        interface description specifies the case (BIST_SEL is written 0).
-     - the exact-cycle case in ``test=ahb``, and a bench assertion in every
-       test that the collar select changes only with every macro enable low
-       on both sides of the collar mux
+     - the CTRL race in ``test=ahb``, which sweeps the first beat over the
+       core cycles around the write's arrival, and an assertion in every
+       collar, checked in every bench run, that the collar select changes
+       only with every macro enable low on both sides of the collar mux
    * - F2
      - The 5,376 register-file flops of the two engines are off the scan
        chains and have no reset, so in capture their outputs are unknown to

@@ -167,7 +167,11 @@ each chain's length, clock and inversion parity from input to output.
 ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` controls the core
 reset directly during test. The reset synchronizer flops are not on the
 chains. The clock gates have their test enable on ``scan_en`` and pass the
-clock during shift.
+clock during shift. The 5,376 flops of the two engines' register files are
+not on the chains and have no reset. With ``test_mode`` = 1 their read ports
+show each bank's write data, which scan flops drive, so the logic behind them
+is controllable in capture; the register-file flops themselves are tested
+only by functional patterns.
 
 
 Hand-off views
