@@ -1331,6 +1331,20 @@ module itx_tb;
     if (!xfer_error[10]) fail("back to back: byte read got OKAY");
     if (xfer_error[11] || xfer_rdata[11] !== ID_VALUE) fail("back to back: read after an ERROR response");
     if (xfer_error[13] || xfer_rdata[13] !== CTRL_ENABLE) fail("back to back: deselected write was taken");
+
+    // read of CTRL waiting for the bridge while a write waits in its address phase
+    // The read follows another transfer, so the bridge holds it in wait states while the write's address
+    // phase is on the bus. The master drives 0 on hwdata during the read, which must not reach CTRL.
+    xfer_set(0, 1'b1, HTRANS_NONSEQ, REG_ID, 1'b0, 3'd2, '0);
+    xfer_set(1, 1'b1, HTRANS_NONSEQ, REG_CTRL, 1'b0, 3'd2, 32'h0);
+    xfer_set(2, 1'b1, HTRANS_NONSEQ, REG_ERROR, 1'b1, 3'd2, 32'h0);
+    xfer_set(3, 1'b1, HTRANS_NONSEQ, REG_CTRL, 1'b0, 3'd2, '0);
+    ahb_call(4, 1'b1);
+    if (xfer_error[1] || xfer_rdata[1] !== CTRL_ENABLE) fail("back to back: CTRL read before a write");
+    if (xfer_error[2]) fail("back to back: ERROR write after a read got ERROR");
+    if (xfer_error[3] || xfer_rdata[3] !== CTRL_ENABLE) begin
+      fail($sformatf("back to back: CTRL reads 0x%08h after a read followed by a write", xfer_rdata[3]));
+    end
     $display("worst register access: %0d wait states", ahb_worst_waits);
 
     // BUSY, ENABLE and BIST_SEL against a unit in flight
