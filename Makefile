@@ -33,7 +33,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: cases model-test regfile-test engine-test bench function sim early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
-	scan-shift reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
+	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
 
 all: place
@@ -144,6 +144,10 @@ final: $(FINAL_DEF) $(FINAL_GDS)
 scan-shift: $(FINAL_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(FINAL_NETLIST) --out $(BUILD_DIR)/scan-shift \
 		--simulator "$(simulate_netlist)"
+
+# the chain order file of the scan access description
+scan-chains: $(FINAL_DEF)
+	python3 scripts/scan_chains.py --def $(FINAL_DEF) --out doc/scan_chains.txt
 
 reset-x: $(FINAL_NETLIST)
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/rtl
