@@ -171,7 +171,8 @@ clock during shift. The 5,376 flops of the two engines' register files are
 not on the chains and have no reset. With ``test_mode`` = 1 their read ports
 show each bank's write data, which scan flops drive, so the logic behind them
 is controllable in capture; the register-file flops themselves are tested
-only by functional patterns.
+only by functional patterns. The chains, their order and the settings for
+shift and capture are given in `Scan access <scan_access.rst>`_.
 
 
 Hand-off views
