@@ -164,9 +164,10 @@ flops, shifted with ``test_mode`` = 1 and ``scan_en`` = 1 and both clocks at
 scan flops are ASAP7's SDFH cells, whose only output is QN, so the scan data
 inverts at every flop. The scan access description that is handed off gives
 each chain's length, clock and inversion parity from input to output.
-``test_mode`` bypasses the reset synchronizers, so ``rst_n`` controls the core
-reset directly during test. The reset synchronizer flops are not on the
-chains. The clock gates have their test enable on ``scan_en`` and pass the
+``test_mode`` bypasses the first, asynchronous stage of each reset
+synchronizer, whose flops are not on the chains. The second stage of each is
+a scan flop, so in capture the core reset that the logic sees is the value
+shifted into it, and ``rst_n`` reaches the logic two cycles later. The clock gates have their test enable on ``scan_en`` and pass the
 clock during shift. The 5,376 flops of the two engines' register files are
 not on the chains and have no reset. With ``test_mode`` = 1 their read ports
 show each bank's write data, which scan flops drive, so the logic behind them
