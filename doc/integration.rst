@@ -40,8 +40,8 @@ tree to them.
      - TT
      - FF
    * - ``clk``
-     - 287 ps
-     - 214 ps
+     - 283 ps
+     - 212 ps
      - 172 ps
    * - ``hclk``
      - 68 ps

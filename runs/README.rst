@@ -158,5 +158,6 @@ The multiplier count and the scan plan were set by `multipliers_and_scan
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
 (`checks_on_bad_input <checks_on_bad_input.rst>`_). The picture ``itx_placed.png`` shows the
-placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit
-``0392607``, both without the supply mesh.
+placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit ``fec6834`` (drawn from the identical DEF of the working
+copy), both without the supply mesh, and ``congestion_before.png`` and ``congestion_after.png`` the
+global router's overflow over the placed cells, before and after the closure.
