@@ -9,8 +9,9 @@ inside the frozen outline (277.884 x 185.220 um) and pin map.
 Netlist
 -------
 
-The RTL change (BIST_SEL rule, register-file read bypass in test) took synthesis from 119,696 to
-121,173 cells and 17,957 to 17,959 registers. The floorplan now takes the die as fixed and places
+The RTL change (BIST_SEL rule, register-file read bypass in test) took the synthesized netlist
+from 119,696 to 121,157 cells by sign-off's count (121,173 in synthesis's own report) and from
+17,957 to 17,959 registers. The floorplan now takes the die as fixed and places
 every port from ``flow/settings/pins.tcl``, which ``scripts/pin_map.py`` wrote from the routed DEF
 of ``0392607``. Starting utilization at the floorplan is 51.95%.
 
