@@ -176,7 +176,11 @@ assertion reached inside the design, which the bench may not do, and the mutant 
 not build the bench. The assertion moved into the collars and the race case became a sweep at
 the ports. The next clean-checkout run of ``.ci/run`` (commit ``83cab02``, empty HOME) passed in
 1,726 s, while the closure run and two DRC draws shared the machine and the sign-off part ran on
-6 cores in place of 12; its flow part took 305 s.
+6 cores in place of 12; its flow part took 305 s. A clean-checkout run of commit ``463a652``, alone
+on the machine, passed in 1,369 s: the flow to detailed placement with equivalence 255 s,
+sign-off's bench, coverage, mutants and goals about 9 minutes, the model and engine tests and the
+early checks the rest. That is over the aim of 20 minutes by about 3 minutes; the routed stages
+are already out of CI, and what remains is what the specification asks CI to run.
 
 Timing and the rest
 -------------------
