@@ -1580,6 +1580,11 @@ module itx_tb;
     reg_expect(REG_STATUS, STATUS_MBIST_BUSY, 32'h0, "STATUS at the end of the run");
     reg_read(REG_MBIST_FAIL, fails);
     remove_fault();
+    if (fault_macro >= 0) begin
+      $display("MBIST run: fault in macro %0d, fail bits 0x%04h, %0d cycles", fault_macro, fails, cycles);
+    end else begin
+      $display("MBIST run: no fault, fail bits 0x%04h, %0d cycles", fails, cycles);
+    end
   endtask
 
   task automatic run_mbist();
@@ -1611,18 +1616,16 @@ module itx_tb;
     hresetn = 1'b1;
     wait_status(STATUS_MBIST_DONE, STATUS_MBIST_DONE, 4 * MBIST_CYCLE_LIMIT, "MBIST run");
     reg_read(REG_MBIST_CYCLES, cycles);
-    $display("MBIST: %0d cycles, %0d to %0d seen by the bench", cycles, status_miss_cycle - written,
-             cycle - started);
     check_mbist_cycles(cycles, started, written);
     reg_expect(REG_STATUS, STATUS_MBIST_BUSY, 32'h0, "STATUS at the end of the run");
     reg_read(REG_MBIST_FAIL, fails);
+    $display("MBIST run: no fault, fail bits 0x%04h, %0d cycles", fails, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
     if (fails != 0) fail($sformatf("MBIST fail bits 0x%04h on fault-free memories", fails));
 
     // each planted fault sets its own fail bit only
     foreach (faults[index]) begin
       mbist_run(faults[index], fails, cycles);
-      $display("MBIST with a fault in macro %0d: fail bits 0x%04h", faults[index], fails);
       if (fails !== 32'(1) << faults[index]) begin
         fail($sformatf("fault in macro %0d gives fail bits 0x%04h", faults[index], fails));
       end
