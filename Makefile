@@ -31,7 +31,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
-.PHONY: cases model-test regfile-test engine-test bench function sim early ci
+.PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
@@ -149,6 +149,19 @@ scan-shift: $(FINAL_NETLIST)
 scan-chains: $(FINAL_DEF)
 	python3 scripts/scan_chains.py --def $(FINAL_DEF) --out doc/scan_chains.txt
 
+# the tables of the floorplan note
+floorplan-note: $(FINAL_DEF) scripts/floorplan_note.py
+	python3 scripts/floorplan_note.py --def $(FINAL_DEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+		--out doc/floorplan_tables.rst
+
+# the table of macro path slacks by group, from the reports of the own checks
+macro-path-table: $(foreach mode,func mbist,$(REPORT_DIR)/macro_paths_$(mode).txt)
+	python3 scripts/macro_path_table.py $(foreach report,$^,--report $(report)) \
+		--commit $$(git rev-parse --short HEAD) --out doc/macro_paths_table.rst
+
+# the documents' tables written from the signed-off layout
+notes: scan-chains floorplan-note macro-path-table
+
 reset-x: $(FINAL_NETLIST)
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/rtl
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/final \
@@ -188,12 +201,109 @@ $(REPORT_DIR)/macro_paths_%.txt: $(FINAL_DEF) flow/report_macro_paths.tcl $(SDC_
 	@grep "^macro paths" $(FLOW_DIR)/macro_paths_$*.log > $@
 	@grep -q "^macro paths check" $@ || { echo "macro paths: no result for $*"; exit 1; }
 
+# hand-off views from the routed layout: the SPEF at each corner, the standalone SDC of each
+# mode and corner, the LEF abstract, the timing model of func at SS and FF, the netlists and the GDS
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_CORNERS := SS FF
+HANDOFF_ENV := HANDOFF_DIR=$(HANDOFF_DIR) FINAL_NETLIST=$(FINAL_NETLIST)
+VIEWS := $(HANDOFF_DIR)/itx.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itx_func_$(corner).lib)
+HANDOFF_SDC := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itx_$(mode)_$(corner).sdc))
+HANDOFF_SPEF := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/itx_$(corner).spef)
+SIGNOFF_REPORT := $(BUILD_DIR)/signoff/$(TOP)/report.json
+# slack may differ from sign-off's by a hundredth of the mode's core period, and a model's port
+# slack from the layout's by 1 ps
+PERIOD_PS_func := 941
+PERIOD_PS_mbist := 941
+PERIOD_PS_shift := 5000
+MODEL_TOLERANCE_PS := 1.0
+
+$(HANDOFF_SPEF) &: $(FINAL_DEF) flow/handoff/spef.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) $(OPENROAD) -no_init -exit flow/handoff/spef.tcl > $(HANDOFF_DIR)/spef.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/spef.log; exit 1; }
+
+$(HANDOFF_DIR)/arrivals_%.txt: $(HANDOFF_DIR)/itx_%.spef flow/handoff/arrivals.tcl flow/handoff/libraries.tcl $(SDC_FILES)
+	CORNER=$* $(HANDOFF_ENV) $(place_and_route) flow/handoff/arrivals.tcl > $(HANDOFF_DIR)/arrivals_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/arrivals_$*.log; exit 1; }
+
+define handoff_sdc
+$(HANDOFF_DIR)/itx_$(1)_$(2).sdc: $(HANDOFF_DIR)/arrivals_$(2).txt scripts/standalone_sdc.py $(SDC_FILES)
+	python3 scripts/standalone_sdc.py --mode $(1) --corner $(2) --arrivals $$< --out $$@
+endef
+$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
+
+$(HANDOFF_DIR)/itx_func_%_model.sdc: $(HANDOFF_DIR)/arrivals_%.txt scripts/standalone_sdc.py $(SDC_FILES)
+	python3 scripts/standalone_sdc.py --mode func --corner $* --arrivals $< --no-driving-cell --out $@
+
+# one corner a session, since with several loaded the fast model takes the slow clock-to-output
+$(HANDOFF_DIR)/itx_func_%.lib: $(HANDOFF_DIR)/itx_func_%_model.sdc $(HANDOFF_DIR)/itx_%.spef flow/handoff/model.tcl \
+		flow/handoff/port_slack.tcl scripts/finish_views.py
+	CORNER=$* $(HANDOFF_ENV) $(place_and_route) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
+	python3 scripts/finish_views.py lib --raw $(HANDOFF_DIR)/itx_func_$*.raw.lib --corner $* --out $@
+
+$(HANDOFF_DIR)/itx_abstract.lef $(HANDOFF_DIR)/itx_physical.v &: $(FINAL_DEF) flow/handoff/abstract.tcl
+	@mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) $(place_and_route) flow/handoff/abstract.tcl > $(HANDOFF_DIR)/abstract.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/abstract.log; exit 1; }
+
+$(HANDOFF_DIR)/itx.lef: $(HANDOFF_DIR)/itx_abstract.lef scripts/finish_views.py
+	python3 scripts/finish_views.py lef --raw $< --def $(FINAL_DEF) --out $@
+
+$(HANDOFF_DIR)/itx_model_top.v: $(FINAL_NETLIST) scripts/finish_views.py
+	@mkdir -p $(@D)
+	python3 scripts/finish_views.py wrapper --netlist $< --raw $< --out $@
+
+$(HANDOFF_DIR)/itx_final.v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/itx.gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the committed LEF and timing models, which sign-off holds to these
+views: $(VIEWS)
+
+# each standalone SDC in a fresh session with the netlist, the SPEF and the kit's Liberty
+$(HANDOFF_DIR)/check_sdc_%.log: $(HANDOFF_DIR)/itx_%.sdc $(HANDOFF_SPEF) flow/handoff/check_sdc.tcl
+	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(HANDOFF_ENV) \
+		$(place_and_route) flow/handoff/check_sdc.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+# each timing model in a wrapper, port by port against the layout, with the same constraints
+$(HANDOFF_DIR)/port_slack_model_%.txt: $(HANDOFF_DIR)/itx_func_%.lib $(HANDOFF_DIR)/itx.lef \
+		$(HANDOFF_DIR)/itx_model_top.v flow/handoff/check_model.tcl
+	CORNER=$* $(HANDOFF_ENV) $(place_and_route) flow/handoff/check_model.tcl > $(HANDOFF_DIR)/check_model_$*.log 2>&1 \
+		|| { tail -20 $(HANDOFF_DIR)/check_model_$*.log; exit 1; }
+
+HANDOFF_FILES := $(VIEWS) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/itx_final.v $(HANDOFF_DIR)/itx_physical.v \
+	$(HANDOFF_DIR)/itx.gds
+HANDOFF_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log)) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/port_slack_model_$(corner).txt)
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+	@test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report at $(SIGNOFF_REPORT); run make signoff first"; exit 1; }
+	@status=0; \
+	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+		python3 scripts/check_handoff.py sdc --log $(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log \
+			--report $(SIGNOFF_REPORT) --mode $(mode) --corner $(corner) \
+			--period-ps $(PERIOD_PS_$(mode)) || status=1; \
+	)) \
+	for corner in $(HANDOFF_CORNERS); do \
+		python3 scripts/check_handoff.py model --flat $(HANDOFF_DIR)/port_slack_flat_$$corner.txt \
+			--model $(HANDOFF_DIR)/port_slack_model_$$corner.txt --corner $$corner \
+			--tolerance-ps $(MODEL_TOLERANCE_PS) || status=1; \
+	done; \
+	ls -l $(HANDOFF_FILES); \
+	echo "handoff: exit $$status"; exit $$status
+
 # sign-off of the whole design, which needs about 40 GB at this size, so it runs on four cores
 SIGNOFF_JOBS := 4
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
-signoff-run: $(FINAL_DEF) $(FINAL_GDS)
+signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(BUILD_DIR)/signoff/$(TOP)
 
 own-checks: scan-shift reset-x check-final check-macro-clocks macro-paths

@@ -38,6 +38,14 @@ model = ["sim/itx_fault_pkg.sv", "sim/fakeram_256x64.sv"]
 name = "fakeregfile_128x64"
 model = ["sim/itx_fault_pkg.sv", "sim/fakeregfile_128x64.sv"]
 
+[[rebuilt]]
+committed = "views/itx.lef"
+built = "build/handoff/itx.lef"
+
+[[rebuilt]]
+committed = "views/itx_func_*.lib"
+built = "build/handoff/itx_func_*.lib"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
