@@ -91,7 +91,10 @@ south-west corner.
 
 The bits of a bus are not in bit order along the edge. Most of them lie
 together in one window of their edge, and a few lie near the ends of an edge
-away from the rest of their bus. Bits are listed as a range only where
+away from the rest of their bus. These are the inputs that the logic does not
+read (``ahb_haddr[1:0]``, ``ahb_htrans[0]``, ``ahb_hwdata[31:3]`` and the
+reserved ``coef_data[95:89]``), which the pin placer of the first full pass
+put where no logic pulled them. Bits are listed as a range only where
 consecutive bits are neighbours on the edge at one pitch.
 
 .. include:: floorplan_tables.rst

@@ -846,8 +846,9 @@ make the logic densest, and the eight-bank gather reaches its first flop
 within about 40 um. The AHB slave, the bridge, the core registers and the
 MBIST controller stand in a strip along the south edge near their pins.
 
-Macros stay in R0, MY, MX or R180, because their pins and supply stripes are
-on horizontal M4 along one short edge. Each macro faces its pin edge towards
+Macros stay in R0, MY, MX or R180, because their signal pins are on
+horizontal M4 along one long edge and their supply stripes are on horizontal
+M4. Each macro faces its pin edge towards
 the logic that reads it. The reorder banks end at least 14 um short of the
 east edge, which gives the output flops and the residual pins their own strip
 and keeps the macros clear of the keep-out.
@@ -888,8 +889,12 @@ blockages on M1 to M4, and no power rail crosses it.
      - M5
 
 The west pins are centred on the coefficient banks and the east pins on the
-reorder banks, below the keep-out. On the south edge the AHB pins and
-``hclk`` sit under the AHB slave, and ``clk`` sits near the centre. The
+reorder banks, below the keep-out. On the south edge the AHB pins that the
+slave reads and ``hclk`` sit under the AHB slave, and ``clk`` sits near the
+centre. The unread inputs (``ahb_haddr[1:0]``, ``ahb_htrans[0]``,
+``ahb_hwdata[31:3]`` and the reserved ``coef_data[95:89]``) were placed by
+the pin placer of the first full pass away from the logic, at the ends of
+their edges, and the frozen pin map keeps them there. The
 floorplan, pin, power grid and clock tree scripts find objects by query,
 never by coordinates typed per instance.
 
