@@ -146,13 +146,13 @@ budgeted at the parent.
 MBIST access
 ------------
 
-MBIST runs at the core clock and is controlled over AHB. The sequence is
-given in `Interface <interface.rst>`_, section Memory BIST. In short, CTRL is
-written 0x0, STATUS.BUSY is polled to 0, CTRL is written 0x2, MBIST_CTRL is
-written 0x1, STATUS.MBIST_DONE is polled to 1, and MBIST_FAIL is read. A run
-passes when MBIST_FAIL is 0, and bit n names the failing macro. A run takes
-fewer than 20,000 core cycles. The MBIST access description that is handed
-off lists the registers, the macro of each fail bit and the sequence.
+MBIST runs at the core clock and is controlled over AHB. CTRL is written 0x0,
+STATUS.BUSY is polled to 0, CTRL is written 0x2, MBIST_CTRL is written 0x1,
+STATUS.MBIST_DONE is polled to 1, and MBIST_FAIL is read. A run passes when
+MBIST_FAIL is 0, and bit n names the failing macro. A full run takes 5,636
+core cycles. The sequence, the registers, the fail bit of each macro instance
+and what the run does not test are given in `MBIST access
+<mbist_access.rst>`_.
 
 
 Scan access
@@ -176,33 +176,71 @@ only by functional patterns. The chains, their order and the settings for
 shift and capture are given in `Scan access <scan_access.rst>`_.
 
 
+Power and IR drop
+-----------------
+
+Sign-off gives 136.3 mW at TT on the sustained workload at 941 ps, of which
+the 16 macros take 94.8 mW and leakage 2.4 mW. The macro share rests on their
+typical-only views, so the total is an estimate. The static drop from the
+block's M9 pins is 1.67% (11.7 mV) on the worse rail, with 1.5 mW for each
+macro. Both figures come from the sign-off run named in the README.
+
+
 Hand-off views
 --------------
 
+``make handoff`` writes the views into ``build/handoff/`` from the routed
+layout, after ``make signoff``. The LEF abstract and the timing models are
+also committed in ``views/``, and sign-off holds them to the ones just built.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 72
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the routed block with its macros merged
-   * - LEF
-     - the abstract with pins, obstructions and the keep-out
-   * - Liberty
-     - the timing model at the slow and fast corners
-   * - netlist
-     - the final gate netlist with scan inserted
-   * - SDC
-     - constraints per mode (``func``, ``mbist``, ``shift``)
-   * - SPEF
-     - extracted parasitics per corner
-   * - scan access description
-     - chains, lengths, clocks and inversion
-   * - MBIST access description
-     - registers, sequence and fail bit order
-   * - floorplan note
-     - outline, macro placement, pin map and keep-out
+   * - ``itx.gds``
+     - the routed block with the standard cells merged; the two SRAM cells
+       have no layout in the kit and stay as empty references
+   * - ``itx.lef`` (``views/``)
+     - the abstract: size, signal pins with layers and positions, ``VDD``
+       and ``VSS`` on M9, obstructions over the whole block on M5 to M8 and
+       on M1 to M4 around the keep-out, which stays open below M5
+   * - ``itx_func_SS.lib``, ``itx_func_FF.lib`` (``views/``)
+     - the timing model in ``func`` at SS and at FF, each written with one
+       corner loaded and with no driving cell on the inputs
+   * - ``itx_final.v``
+     - the final netlist without physical cells (no taps and no fill)
+   * - ``itx_physical.v``
+     - the final netlist with taps, fill and supply connections
+   * - ``itx_SS.spef``, ``itx_FF.spef``
+     - parasitics of the routed layout; the kit has one set of extraction
+       rules, so both files hold the same values
+   * - ``itx_func_SS.sdc`` and the other five
+     - the constraints of each mode (``func``, ``mbist``, ``shift``) at each
+       corner, as one file that sources nothing
+   * - `Scan access <scan_access.rst>`_, `MBIST access <mbist_access.rst>`_,
+       `Floorplan note <floorplan.rst>`_
+     - the access descriptions and the floorplan note
 
-The timing model and every figure that rests on the macros' timing are
-estimates, because both macros have a typical-only Liberty view.
+Each standalone SDC states every port budget as a plain number. The budget
+counts from the clock's arrival at the register nearest the mean arrival,
+which differs by corner, so each mode has one file per corner. Inputs get the
+budget plus the late arrival for ``-max`` and plus the early arrival for
+``-min``, and outputs the budget less the early and the late arrival. ``make
+handoff`` loads each file with ``itx_final.v``, its corner's SPEF and the
+kit's Liberty in a fresh timing session. It fails on any warning, on any
+unconstrained endpoint, and on a worst setup or hold slack more than a
+hundredth of the mode's core period from sign-off's.
+
+The timing models are checked by timing each one in a wrapper with the same
+constraints as the layout, port by port. The model's arcs carry no derate,
+so the parent must apply the block's 5% early and late derates to the
+instance, as in the block's own constraints. Two differences are known. The
+model is pessimistic on ``rst_n`` by 35 to 86 ps, because the block bounds
+that input with a ``set_max_delay -ignore_clock_latency``, which an arc from
+the clock pin cannot express. And the writer leaves out exceptions with
+``-to``, so the model keeps arcs to ``scan_out`` in ``func``, which the SoC
+leaves unread there. Every other port agrees with the layout within 0.5 ps.
+The model rests on the macros' typical-only views, so its figures are
+estimates.
