@@ -114,8 +114,8 @@ While a run is in progress:
 A pulse of ``hresetn``, a further START (ignored) and STATUS polling at any
 rate do not disturb a run. ``coef_ready`` and ``res_valid`` are low while
 BIST_SEL is 1, so a coefficient beat presented during the run waits and is
-taken after step 9. The run leaves the memory contents undefined. No unit
-reads a buffer word that it has not written, so later units are not
+taken after step 9. The run overwrites every word of every macro, and no
+unit reads a buffer word that it has not written, so later units are not
 affected. MBIST_FAIL, MBIST_CYCLES and MBIST_DONE keep their values until the
 next START or core reset.
 
