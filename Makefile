@@ -240,7 +240,7 @@ $(HANDOFF_DIR)/itx_func_%.lib: $(HANDOFF_DIR)/itx_func_%_model.sdc $(HANDOFF_DIR
 		flow/handoff/port_slack.tcl scripts/finish_views.py
 	CORNER=$* $(HANDOFF_ENV) $(place_and_route) flow/handoff/model.tcl > $(HANDOFF_DIR)/model_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/model_$*.log; exit 1; }
-	python3 scripts/finish_views.py lib --raw $(HANDOFF_DIR)/itx_func_$*.raw.lib --corner $* --out $@
+	python3 scripts/finish_views.py lib --raw $(HANDOFF_DIR)/raw/itx_func_$*.lib --corner $* --out $@
 
 $(HANDOFF_DIR)/itx_abstract.lef $(HANDOFF_DIR)/itx_physical.v &: $(FINAL_DEF) flow/handoff/abstract.tcl
 	@mkdir -p $(HANDOFF_DIR)
@@ -262,6 +262,10 @@ $(HANDOFF_DIR)/itx.gds: $(FINAL_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# kept for the checks of make handoff, which runs after make signoff
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/arrivals_$(corner).txt \
+	$(HANDOFF_DIR)/itx_func_$(corner)_model.sdc)
+
 # the committed LEF and timing models, which sign-off holds to these
 views: $(VIEWS)
 
@@ -272,8 +276,8 @@ $(HANDOFF_DIR)/check_sdc_%.log: $(HANDOFF_DIR)/itx_%.sdc $(HANDOFF_SPEF) flow/ha
 	mv $@.new $@
 
 # each timing model in a wrapper, port by port against the layout, with the same constraints
-$(HANDOFF_DIR)/port_slack_model_%.txt: $(HANDOFF_DIR)/itx_func_%.lib $(HANDOFF_DIR)/itx.lef \
-		$(HANDOFF_DIR)/itx_model_top.v flow/handoff/check_model.tcl
+$(HANDOFF_DIR)/port_slack_model_%.txt: $(HANDOFF_DIR)/itx_func_%.lib $(HANDOFF_DIR)/itx_func_%_model.sdc \
+		$(HANDOFF_DIR)/itx.lef $(HANDOFF_DIR)/itx_model_top.v flow/handoff/check_model.tcl
 	CORNER=$* $(HANDOFF_ENV) $(place_and_route) flow/handoff/check_model.tcl > $(HANDOFF_DIR)/check_model_$*.log 2>&1 \
 		|| { tail -20 $(HANDOFF_DIR)/check_model_$*.log; exit 1; }
 

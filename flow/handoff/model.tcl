@@ -20,4 +20,6 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_port_slack $handoff_dir/port_slack_flat_$corner.txt
 
-write_timing_model -library_name itx_func_$corner -cell_name itx $handoff_dir/itx_func_$corner.raw.lib
+# the raw model stays apart, since sign-off compares every itx_func_*.lib here with views/
+file mkdir $handoff_dir/raw
+write_timing_model -library_name itx_func_$corner -cell_name itx $handoff_dir/raw/itx_func_$corner.lib
