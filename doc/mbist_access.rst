@@ -424,14 +424,19 @@ MBIST_FAIL names the failing macro only. The failing address, element and
 bit are not recorded.
 
 
-Results on RTL
---------------
+Results
+-------
 
-The testbench's ``mbist`` run (``make sim TEST=mbist``) on commit
-``5711ef8`` makes five runs. The first has an ``hresetn`` pulse in its
-middle. The next three each have a fault planted in one macro's simulation
-model, bit 37 of its read data stuck at 1, and the last runs after the fault
-is removed. The run passes (``BENCH PASS``).
+The testbench's ``mbist`` run makes five MBIST runs. The first has an
+``hresetn`` pulse in its middle. The next three each have a fault planted in
+one macro's simulation model, bit 37 of its read data stuck at 1, one macro
+of each group, and the last runs after the fault is removed. Each run's
+MBIST_FAIL and MBIST_CYCLES are read over AHB.
+
+Sign-off's release run on commit ``cab1799`` ran it on the RTL (``bench``),
+and on the synthesized and the final netlist from three random starts and
+from all ones (``gatesim``). All nine runs passed and printed the same
+lines, so the table holds for each of them.
 
 .. list-table::
    :header-rows: 1
@@ -463,4 +468,4 @@ is removed. The run passes (``BENCH PASS``).
      - 5,636
 
 Each planted fault sets its own macro's bit and no other. The first run
-gives the figure ``mbist_cycles`` of 5,636.
+gives the figure ``mbist_cycles`` of 5,636, against the limit of 20,000.
