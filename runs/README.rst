@@ -151,6 +151,15 @@ its synthesized size.
      - 0
      - 0
      - 51,470
+   * - `release_1_0 <release_1_0.rst>`_
+     - 121,157 cells, the closure's RTL and flow, clean checkout of ``cab1799``
+     - GDS, sign-off (release bars) and hand-off
+     - +33.8 (routed); sign-off +45.3
+     - 0
+     - 9.5; sign-off +11.7
+     - 0
+     - 0
+     - 51,470 (53.8%)
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
@@ -158,6 +167,6 @@ The multiplier count and the scan plan were set by `multipliers_and_scan
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
 (`checks_on_bad_input <checks_on_bad_input.rst>`_). The picture ``itx_placed.png`` shows the
-placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit ``fec6834`` (drawn from the identical DEF of the working
-copy), both without the supply mesh, and ``congestion_before.png`` and ``congestion_after.png`` the
+placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit ``fec6834``, whose DEF the release run
+(``cab1799``) rebuilt with the same SHA-256 (drawn from the identical DEF of the working copy), both without the supply mesh, and ``congestion_before.png`` and ``congestion_after.png`` the
 global router's overflow over the placed cells, before and after the closure.
