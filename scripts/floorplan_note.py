@@ -543,8 +543,8 @@ def list_table(title, header, rows, widths=None):
     lines.append("")
     for row in [header] + rows:
         for index, cell in enumerate(row):
-            lead = "   * -" if index == 0 else "     -"
-            lines.append(f"{lead} {cell}" if str(cell) != "" else lead)
+            prefix = "   * -" if index == 0 else "     -"
+            lines.append(f"{prefix} {cell}" if str(cell) != "" else prefix)
     lines.append("")
     return lines
 

@@ -34,9 +34,9 @@ def number(text):
     return f"{text:.1f}".rstrip("0").rstrip(".")
 
 
-# The project's budgets count from the mean clock arrival through a reference pin that a helper
+# The project's budgets count from the mean clock arrival through a reference pin that a procedure
 # of the sign-off installation picks. Here each becomes a plain number, the budget moved by the
-# arrival at this corner of the register nearest the mean (flow/handoff/extract.tcl).
+# arrival at this corner of the register nearest the mean (flow/handoff/arrivals.tcl).
 def budget_lines(indent, command, clock, rest, arrivals):
     if clock not in arrivals:
         fail(f"no arrival for clock {clock}")
