@@ -8,7 +8,8 @@ foreach file $liberty_files {
         # the macros have one view, which serves both corners
         lappend fast_liberty_files $file
     } else {
-        lappend fast_liberty_files [glob [string map {_SS_ _FF_} [regsub {_[0-9]+\.lib} $file {_*.lib}]]]
+        # the fast view of the slow file's own release, which is what sign-off reads
+        lappend fast_liberty_files [one_library [string map {_SS_ _FF_} $file]]
     }
 }
 set analysis_corners {slow fast}
