@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -14,16 +15,79 @@ BENCH = "tb/reset_x/reset_x_tb.sv"
 GATE_CHECK = "tb/reset_x/reset_x_gate_check.sv"
 BENCH_TOP = "reset_x_tb"
 MODELS = ["sim/itx_fault_pkg.sv", "sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"]
+GATE_LIBERTY = "lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+GATE_CELL = re.compile(r"ICG\w*$")
+TIME_LIMIT_S = 1800
+
+IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
+MODULE = re.compile(rf"\b(?:module|macromodule)\s+({IDENTIFIER})(.*?)\bendmodule\b", re.S)
+INSTANCE = re.compile(rf"^\s*({IDENTIFIER})\s+(?:#\s*\([^;]*?\)\s*)?({IDENTIFIER})\s*(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*\(",
+                      re.M)
+KEYWORDS = {"module", "macromodule", "primitive", "function", "task", "assign", "always", "initial", "if", "else",
+            "for", "case", "wire", "reg", "input", "output", "inout"}
 
 
-def source_files(root, rtl_root, netlist):
-    if netlist:
-        design = [Path(netlist).resolve()]
-    else:
-        with open(root / "design.json") as handle:
-            names = json.load(handle)["files"]
-        design = [rtl_root / name for name in names]
-    return [root / name for name in MODELS] + design + [root / BENCH, root / GATE_CHECK]
+def design_files(root, rtl_root):
+    with open(root / "design.json") as handle:
+        design = json.load(handle)
+    return design["top"], design["macros"], [rtl_root / name for name in design["files"]]
+
+
+def netlist_gates(netlist, top):
+    text = Path(netlist).read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    bodies = {match.group(1): match.group(2) for match in MODULE.finditer(text)}
+    if top not in bodies:
+        raise ValueError(f"no module {top} in {netlist}")
+
+    # instances of the gate cell and of the netlist's own modules, walked from the top
+    contents = {}
+    for name, body in bodies.items():
+        found = []
+        for match in INSTANCE.finditer(body):
+            cell, instance, left, right = match.groups()
+            if cell in KEYWORDS or not (GATE_CELL.match(cell) or cell in bodies):
+                continue
+            width = abs(int(left) - int(right)) + 1 if left is not None else 1
+            found.append((cell, instance.lstrip("\\"), width))
+        contents[name] = found
+
+    def walk(module, prefix, depth):
+        if depth > 64:
+            raise ValueError(f"netlist hierarchy too deep at {prefix}")
+        names = []
+        for cell, instance, width in contents[module]:
+            for index in range(width):
+                path = f"{prefix}{instance}" + (f"[{index}]" if width > 1 else "")
+                names += [path] if GATE_CELL.match(cell) else walk(cell, path + ".", depth + 1)
+        return names
+
+    return walk(top, "", 0)
+
+
+def rtl_gates(top, macros, files, platform, yosys, out):
+    libraries = [platform / GATE_LIBERTY] + [platform / "lib/NLDM" / f"{macro}.lib" for macro in macros]
+    missing = [str(path) for path in libraries + files if not path.is_file()]
+    if missing:
+        raise ValueError("missing " + ", ".join(missing))
+
+    # the gate cell and the macros are black boxes from their Liberty views
+    gate_list = out / "gates.txt"
+    script = out / "gates.ys"
+    script.write_text("".join(f"read_liberty -lib {path}\n" for path in libraries) +
+                      f"read_slang --allow-use-before-declare --ignore-assertions --top {top} " +
+                      " ".join(str(path) for path in files) + "\n" +
+                      f"hierarchy -top {top}\nflatten\n" +
+                      f"tee -q -o {gate_list} select -list t:ICG*\n")
+    gate_list.unlink(missing_ok=True)
+    log = out / "gates.log"
+    with open(log, "w") as handle:
+        status = subprocess.call([yosys, "-q", "-s", str(script)], stdout=handle, stderr=subprocess.STDOUT,
+                                 timeout=TIME_LIMIT_S)
+    if status != 0 or not gate_list.is_file():
+        raise ValueError(f"elaboration failed with exit {status}, see {log}")
+    return [line.strip() for line in gate_list.read_text().splitlines() if line.strip()]
 
 
 def main():
@@ -32,6 +96,10 @@ def main():
                         help="simulator command (default: $SIM_FOUR_STATE)")
     parser.add_argument("--netlist", help="gate-level netlist of itx instead of the RTL")
     parser.add_argument("--rtl-root", help="folder that holds the RTL paths of design.json (default: the project)")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR") or
+                        os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"),
+                        help="ASAP7 platform folder (default: $PLATFORM_DIR or $FLOW_HOME/platforms/asap7)")
+    parser.add_argument("--yosys", default="yosys", help="elaborates the RTL to count its clock gates")
     parser.add_argument("--out", required=True, help="build folder of this run")
     args = parser.parse_args()
 
@@ -44,24 +112,48 @@ def main():
     if not args.sim:
         print("reset-x: no simulator command (--sim or SIM_FOUR_STATE)")
         return 1
-    files = source_files(root, rtl_root, args.netlist)
+    top, macros, rtl = design_files(root, rtl_root)
+    design = [Path(args.netlist).resolve()] if args.netlist else rtl
+    files = [root / name for name in MODELS] + design + [root / BENCH, root / GATE_CHECK]
     missing = [str(path) for path in files if not path.is_file()]
     if missing:
         print("reset-x: missing " + ", ".join(missing))
         print(f"reset-x: FAIL on {label}")
         return 1
 
+    # clock gate cells in the design, which the bound checks must find
+    start = time.monotonic()
+    try:
+        if args.netlist:
+            gates = netlist_gates(design[0], top)
+            (out / "gates.txt").write_text("".join(f"{name}\n" for name in gates))
+            source = "cells in the netlist"
+        else:
+            gates = rtl_gates(top, macros, rtl, Path(args.platform), args.yosys, out)
+            source = "instances in the elaborated RTL"
+    except (OSError, ValueError, subprocess.TimeoutExpired) as error:
+        print(f"reset-x: no clock gate count: {error}")
+        print(f"reset-x: FAIL on {label}")
+        return 1
+    print(f"reset-x: {len(gates)} clock gate {source}, {time.monotonic() - start:.1f} s, list {out / 'gates.txt'}")
+    if not gates:
+        print(f"reset-x: FAIL on {label}, no clock gate found")
+        return 1
+
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
     log = out / "reset_x.log"
-    command = shlex.split(args.sim) + [str(out / "work"), str(file_list), BENCH_TOP]
+    command = shlex.split(args.sim) + [str(out / "work"), str(file_list), BENCH_TOP, f"+gate_count={len(gates)}"]
     start = time.monotonic()
     with open(log, "w") as handle:
         try:
-            status = subprocess.call(command, cwd=root, stdout=handle, stderr=subprocess.STDOUT)
+            status = subprocess.call(command, cwd=root, stdout=handle, stderr=subprocess.STDOUT, timeout=TIME_LIMIT_S)
         except OSError as error:
             handle.write(f"reset-x: cannot run {command[0]}: {error}\n")
             status = 127
+        except subprocess.TimeoutExpired:
+            handle.write(f"reset-x: no end after {TIME_LIMIT_S} s\n")
+            status = 124
     seconds = time.monotonic() - start
 
     lines = log.read_text(errors="replace").splitlines()

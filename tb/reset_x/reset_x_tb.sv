@@ -5,6 +5,7 @@ module reset_x_tb;
   localparam realtime HCLK_OFFSET = 0.707ns;
   localparam realtime RESET_FALL = 0.1ns;
   localparam realtime START_SAMPLE = 0.05ns;
+  localparam realtime REPORT_DELAY = 1ps;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FABRIC_RESET_CYCLES = 16;
   localparam int CORE_SETTLE_EDGES = 3;
@@ -12,9 +13,6 @@ module reset_x_tb;
   localparam int CORE_CHECK_CYCLES = 64;
   localparam int FABRIC_CHECK_CYCLES = 32;
   localparam int AHB_WAIT_LIMIT = 16;
-
-  // the RTL has five clock gates, and a resized gate in a netlist would escape the bound check
-  localparam int CLOCK_GATES = 5;
 
   // register reset values
   localparam int REGISTERS = 9;
@@ -114,8 +112,16 @@ module reset_x_tb;
   bit four_state;
 
   // filled in by the checks bound into every clock gate cell
-  int gates_checked = 0;
-  int gates_failed = 0;
+  event report_gates;
+  int clock_gates_checked = 0;
+  int clock_gates_failed = 0;
+  int load_gates_checked = 0;
+  int load_gates_failed = 0;
+  int other_gates = 0;
+
+  // a resized or swapped cell in a netlist escapes the bound check, so the design's own count
+  // comes from the script
+  int design_gates = -1;
 
   bit read_done [REGISTERS];
   bit read_okay [REGISTERS];
@@ -246,6 +252,8 @@ module reset_x_tb;
 
   function automatic bit report();
     bit pass;
+    int gates_found;
+    bit count_pass;
     pass = four_state;
     $display("RESET-X %s %s  %s", padded("simulator"),
              four_state ? "four-state, outputs unknown before the first edge" : "outputs known before the first edge",
@@ -272,9 +280,18 @@ module reset_x_tb;
       pass &= read_pass;
     end
 
-    $display("RESET-X %s %0d checked, %0d closed in reset  %s", padded("clock gates"), gates_checked, gates_failed,
-             gates_checked == CLOCK_GATES && gates_failed == 0 ? "PASS" : "FAIL");
-    pass &= gates_checked == CLOCK_GATES && gates_failed == 0;
+    gates_found = clock_gates_checked + load_gates_checked + other_gates;
+    count_pass = gates_found > 0 && gates_found == design_gates;
+    $display("RESET-X %s %0d checked, %0d failed  %s", padded("clock gates"), clock_gates_checked,
+             clock_gates_failed, clock_gates_failed == 0 ? "PASS" : "FAIL");
+    $display("RESET-X %s %0d checked, %0d failed  %s", padded("load gates"), load_gates_checked,
+             load_gates_failed, load_gates_failed == 0 ? "PASS" : "FAIL");
+    $display("RESET-X %s %0d named neither *_clock_gate nor *_load_gate  %s", padded("other gates"), other_gates,
+             other_gates == 0 ? "PASS" : "FAIL");
+    $display("RESET-X %s %0d checked, %s  %s", padded("gate count"), gates_found,
+             design_gates < 0 ? "no count of the design given (+gate_count)" :
+             $sformatf("%0d in the design", design_gates), count_pass ? "PASS" : "FAIL");
+    pass &= clock_gates_failed == 0 && load_gates_failed == 0 && other_gates == 0 && count_pass;
 
     // data outputs are undefined after reset
     $display("RESET-X %s %0d unknown bits (not judged)", padded("res_data"), unknown_bits(res_data));
@@ -286,6 +303,7 @@ module reset_x_tb;
     for (int index = 0; index < CONTROLS; index++) begin
       first_unknown[index] = -1.0;
     end
+    void'($value$plusargs("gate_count=%d", design_gates));
     #(START_SAMPLE);
     four_state = 1'b1;
     for (int index = 0; index < CONTROLS; index++) begin
@@ -298,6 +316,8 @@ module reset_x_tb;
     for (int index = 0; index < REGISTERS; index++) begin
       read_register(index);
     end
+    -> report_gates;
+    #(REPORT_DELAY);
     if (report()) begin
       $display("RESET-X PASS");
     end else begin
