@@ -31,7 +31,8 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
-.PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci
+.PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci \
+	write-rates power-report
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
@@ -415,6 +416,16 @@ sim:
 	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BUILD_DIR)/sim/files.f
 	$(simulate) -f $(BUILD_DIR)/sim/files.f +test=$(TEST) > $(BUILD_DIR)/sim/$(TEST).log 2>&1; \
 		status=$$?; tail -2 $(BUILD_DIR)/sim/$(TEST).log; exit $$status
+
+# power by unit and by class from the per-instance table of a sign-off run
+POWER_RUN ?= $(BUILD_DIR)/signoff/$(TOP)
+power-report:
+	python3 scripts/power_report.py --run $(POWER_RUN)
+
+# how often the register files, the engines and each clock gate take an edge in the workload
+write-rates:
+	python3 scripts/write_rates.py --sim "$(simulate)" \
+		--cell-model $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(BUILD_DIR)/write-rates
 
 # sign-off's constraint and tap checks on the placed design
 early: $(FLOW_DIR)/3_3_detail_place.odb
