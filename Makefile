@@ -32,6 +32,7 @@ LIBERTY_FILES := $(foreach flavor,RVT LVT SLVT,$(foreach group,INVBUF SIMPLE AO 
 export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci \
+	function-bench function-placed ci-layout \
 	write-rates power-report
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
@@ -399,13 +400,19 @@ engine-test:
 bench:
 	signoff run signoff/$(TOP).toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
-# the bench with its mutants and coverage, and the goals with the placed die that gives their
-# outline figures, as CI runs them
-SIGNOFF_CORES ?= 12
+# the bench with its mutants and coverage, which need only the sources, and the goals with the
+# placed die that gives their outline figures; the second run repeats the bench for its figures
+SIGNOFF_CORES ?= 10
 PLACED_DEF := $(FLOW_DIR)/3_3_detail_place.def
-function: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage,placement,goals \
-		-D layout_def=$(PLACED_DEF) -j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
+function: function-bench function-placed
+
+function-bench:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage \
+		-j $(SIGNOFF_CORES) --out $(BUILD_DIR)/signoff/function
+
+function-placed: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --only lock,design,bench,placement,goals \
+		-D layout_def=$(PLACED_DEF) -j 4 --out $(BUILD_DIR)/signoff/placed
 
 # one bench run in the simulator, e.g. make sim TEST=unit4
 TEST ?= workload
@@ -431,10 +438,18 @@ write-rates:
 early: $(FLOW_DIR)/3_3_detail_place.odb
 	signoff run signoff/$(TOP).toml --early $(FLOW_DIR)/3_3_detail_place.def --out $(BUILD_DIR)/signoff/early
 
-# the README's test command; every part runs even when an earlier one fails
+# the README's test command; the bench's mutants run beside the flow, and the checks of the placed
+# design after it. Every part runs even when an earlier one fails.
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory --keep-going model-test regfile-test engine-test ci-flow function early; \
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 5 \
+		model-test regfile-test engine-test function-bench ci-layout; \
 	status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
+
+ci-layout:
+	@$(MAKE) --no-print-directory --keep-going ci-flow; \
+	flow=$$?; \
+	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 2 function-placed early; \
+	exit $$(( flow | $$? ))
