@@ -1,6 +1,7 @@
 module coef_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_valid,
   input  logic        write_slot,
   input  logic [7:0]  write_address,
@@ -14,6 +15,7 @@ module coef_buffer (
   input  logic [5:0]  close_rows,
   output logic [1:0]  slot_free,
   output logic        alloc_valid,
+  output logic        alloc_slot,
   output logic [15:0] alloc_unit,
   input  logic        alloc_ready,
   output logic        cmd_valid,
@@ -61,6 +63,7 @@ module coef_buffer (
   logic [2:0]  inner_last;
   logic [5:0]  rows_written;
   logic        data_phase;
+  logic        unit_start;
 
   // read sequence
   logic [4:0]  cursor_outer;
@@ -80,6 +83,7 @@ module coef_buffer (
   logic        next_last;
   logic        next_room;
   logic        issue;
+  logic        cursor_load;
 
   // operations in flight, the first one read this cycle, the second one arriving
   logic        issued_valid;
@@ -114,6 +118,8 @@ module coef_buffer (
   logic [17:0] odd_row_coef;
   logic [71:0] row_beat;
   logic [71:0] hold;
+  logic [35:0] hold_low;
+  logic [35:0] hold_high;
   logic        hold_valid;
   logic        hold_full;
   logic [71:0] beat;
@@ -124,6 +130,9 @@ module coef_buffer (
   logic        accept;
   logic        drop;
   logic        unit_done;
+  logic        beat_load;
+  logic        hold_low_load;
+  logic        hold_high_load;
 
   // banks
   logic [3:0]  bank_enable;
@@ -133,11 +142,35 @@ module coef_buffer (
   logic [35:0] data_odd;
   logic [63:0] bank_read_data [4];
 
+  // gated clocks
+  logic        unit_clk;
+  logic        cursor_clk;
+  logic        issue_clk;
+  logic        beat_clk;
+  logic        hold_low_clk;
+  logic        hold_high_clk;
+  logic        data_clk;
+
   // slot state
-  always_ff @(posedge clk) begin
-    if (open_valid) begin
-      slot_unit[open_slot] <= open_unit;
+  for (genvar index = 0; index < 2; index++) begin : g_slot
+    logic        slot_clk;
+    logic [15:0] stored_unit;
+
+    clock_gate u_slot_load_gate (
+      .clk        (clk),
+      .enable     (open_valid & (open_slot == 1'(index))),
+      .test_enable(scan_en),
+      .gated_clk  (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      stored_unit <= open_unit;
     end
+
+    assign slot_unit[index] = stored_unit;
+  end
+
+  always_ff @(posedge clk) begin
     if (close_valid) begin
       slot_rows[close_slot] <= close_rows;
     end
@@ -168,9 +201,12 @@ module coef_buffer (
 
   // unit start, regions first, then the engine command
   assign alloc_valid = ~feed_active & slot_open[feed_slot];
+  assign alloc_slot = feed_slot;
   assign alloc_unit = slot_unit[feed_slot];
   assign cmd_valid = cmd_pending;
   assign cmd_unit = unit;
+
+  assign unit_start = alloc_valid & alloc_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -178,7 +214,7 @@ module coef_buffer (
       cmd_pending <= 1'b0;
       feed_slot <= 1'b0;
     end else begin
-      if (alloc_valid & alloc_ready) begin
+      if (unit_start) begin
         feed_active <= 1'b1;
         cmd_pending <= 1'b1;
       end else if (unit_done) begin
@@ -192,21 +228,26 @@ module coef_buffer (
   end
 
   // hevc reads columns two rows a cycle, and a 4 x 4 unit takes both columns of a word pair at once
-  always_ff @(posedge clk) begin
-    if (alloc_valid & alloc_ready) begin
-      unit <= alloc_unit;
-      rows_first <= alloc_unit[7:6] != 2'd1;
-      pair_mode <= (alloc_unit[7:6] == 2'd1) & (alloc_unit[5:3] == 3'd0);
-      if (alloc_unit[7:6] != 2'd1) begin
-        outer_last <= (5'd4 << ((alloc_unit[5:3] > 3'd3) ? 3'd3 : alloc_unit[5:3])) - 5'd1;
-        inner_last <= (3'd1 << ((alloc_unit[2:0] > 3'd3) ? 3'd3 : alloc_unit[2:0])) - 3'd1;
-      end else if (alloc_unit[5:3] == 3'd0) begin
-        outer_last <= 5'd1;
-        inner_last <= 3'd0;
-      end else begin
-        outer_last <= (5'd4 << alloc_unit[2:0]) - 5'd1;
-        inner_last <= (3'd1 << alloc_unit[5:3]) - 3'd1;
-      end
+  clock_gate u_unit_load_gate (
+    .clk        (clk),
+    .enable     (unit_start),
+    .test_enable(scan_en),
+    .gated_clk  (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    unit <= alloc_unit;
+    rows_first <= alloc_unit[7:6] != 2'd1;
+    pair_mode <= (alloc_unit[7:6] == 2'd1) & (alloc_unit[5:3] == 3'd0);
+    if (alloc_unit[7:6] != 2'd1) begin
+      outer_last <= (5'd4 << ((alloc_unit[5:3] > 3'd3) ? 3'd3 : alloc_unit[5:3])) - 5'd1;
+      inner_last <= (3'd1 << ((alloc_unit[2:0] > 3'd3) ? 3'd3 : alloc_unit[2:0])) - 3'd1;
+    end else if (alloc_unit[5:3] == 3'd0) begin
+      outer_last <= 5'd1;
+      inner_last <= 3'd0;
+    end else begin
+      outer_last <= (5'd4 << alloc_unit[2:0]) - 5'd1;
+      inner_last <= (3'd1 << alloc_unit[5:3]) - 3'd1;
     end
   end
 
@@ -254,13 +295,17 @@ module coef_buffer (
 
   assign issue = data_phase & ~cursor_done & ~drop & next_room;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cursor_outer <= 5'd0;
-      cursor_inner <= 3'd0;
-      cursor_half <= 1'b0;
-      cursor_done <= 1'b0;
-    end else if (alloc_valid & alloc_ready) begin
+  assign cursor_load = ~rst_n | unit_start | drop | issue;
+
+  clock_gate u_cursor_clock_gate (
+    .clk        (clk),
+    .enable     (cursor_load),
+    .test_enable(scan_en),
+    .gated_clk  (cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk) begin
+    if (!rst_n | unit_start) begin
       cursor_outer <= 5'd0;
       cursor_inner <= 3'd0;
       cursor_half <= 1'b0;
@@ -270,19 +315,17 @@ module coef_buffer (
       cursor_inner <= arriving_inner;
       cursor_half <= arriving_half;
       cursor_done <= 1'b0;
-    end else if (issue) begin
-      if (next_last) begin
-        cursor_done <= 1'b1;
-      end else if (~rows_first & ~cursor_half) begin
-        cursor_half <= 1'b1;
-      end else if (cursor_inner == inner_last) begin
-        cursor_half <= 1'b0;
-        cursor_inner <= 3'd0;
-        cursor_outer <= cursor_outer + 5'd1;
-      end else begin
-        cursor_half <= 1'b0;
-        cursor_inner <= cursor_inner + 3'd1;
-      end
+    end else if (next_last) begin
+      cursor_done <= 1'b1;
+    end else if (~rows_first & ~cursor_half) begin
+      cursor_half <= 1'b1;
+    end else if (cursor_inner == inner_last) begin
+      cursor_half <= 1'b0;
+      cursor_inner <= 3'd0;
+      cursor_outer <= cursor_outer + 5'd1;
+    end else begin
+      cursor_half <= 1'b0;
+      cursor_inner <= cursor_inner + 3'd1;
     end
   end
 
@@ -296,19 +339,27 @@ module coef_buffer (
     end
   end
 
+  clock_gate u_issue_load_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issued_type <= next_type;
+    issued_word <= next_word;
+    issued_lane <= next_lane;
+    issued_parity <= cursor_outer[0];
+    issued_even <= next_read_even;
+    issued_odd <= next_read_odd;
+    issued_last <= next_last;
+    issued_outer <= cursor_outer;
+    issued_inner <= cursor_inner;
+    issued_half <= cursor_half;
+  end
+
   always_ff @(posedge clk) begin
-    if (issue) begin
-      issued_type <= next_type;
-      issued_word <= next_word;
-      issued_lane <= next_lane;
-      issued_parity <= cursor_outer[0];
-      issued_even <= next_read_even;
-      issued_odd <= next_read_odd;
-      issued_last <= next_last;
-      issued_outer <= cursor_outer;
-      issued_inner <= cursor_inner;
-      issued_half <= cursor_half;
-    end
     arriving_type <= issued_type;
     arriving_word <= issued_word;
     arriving_lane <= issued_lane;
@@ -342,24 +393,64 @@ module coef_buffer (
   assign unit_done = accept & arriving_last;
 
   // engine input register and the hold register that assembles columns
-  always_ff @(posedge clk) begin
+  assign beat_load = hold_move | (accept & ((arriving_type == READ_ROW) | (arriving_type == READ_HALF_SECOND)
+                                            | (arriving_type == READ_PAIR_SECOND)));
+  assign hold_low_load = accept & ((arriving_type == READ_HALF_FIRST) | (arriving_type == READ_PAIR_FIRST)
+                                   | (arriving_type == READ_PAIR_SECOND));
+  assign hold_high_load = accept & ((arriving_type == READ_PAIR_FIRST) | (arriving_type == READ_PAIR_SECOND));
+
+  clock_gate u_beat_load_gate (
+    .clk        (clk),
+    .enable     (beat_load),
+    .test_enable(scan_en),
+    .gated_clk  (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (hold_move) begin
       beat <= hold;
-    end else if (accept & (arriving_type == READ_ROW)) begin
+    end else if (arriving_type == READ_ROW) begin
       beat <= row_beat;
-    end else if (accept & (arriving_type == READ_HALF_SECOND)) begin
+    end else if (arriving_type == READ_HALF_SECOND) begin
       beat <= {odd_row_coef, even_row_coef, hold[35:0]};
-    end else if (accept & (arriving_type == READ_PAIR_SECOND)) begin
+    end else begin
       beat <= {odd_row_word[17:0], even_row_word[17:0], hold[53:36], hold[17:0]};
     end
-    if (accept & (arriving_type == READ_HALF_FIRST)) begin
-      hold[35:0] <= {odd_row_coef, even_row_coef};
-    end else if (accept & (arriving_type == READ_PAIR_FIRST)) begin
-      hold <= {odd_row_word, even_row_word};
-    end else if (accept & (arriving_type == READ_PAIR_SECOND)) begin
-      hold <= {odd_row_word[35:18], even_row_word[35:18], hold[71:54], hold[35:18]};
+  end
+
+  clock_gate u_hold_low_load_gate (
+    .clk        (clk),
+    .enable     (hold_low_load),
+    .test_enable(scan_en),
+    .gated_clk  (hold_low_clk)
+  );
+
+  always_ff @(posedge hold_low_clk) begin
+    if (arriving_type == READ_HALF_FIRST) begin
+      hold_low <= {odd_row_coef, even_row_coef};
+    end else if (arriving_type == READ_PAIR_FIRST) begin
+      hold_low <= even_row_word;
+    end else begin
+      hold_low <= {hold[71:54], hold[35:18]};
     end
   end
+
+  clock_gate u_hold_high_load_gate (
+    .clk        (clk),
+    .enable     (hold_high_load),
+    .test_enable(scan_en),
+    .gated_clk  (hold_high_clk)
+  );
+
+  always_ff @(posedge hold_high_clk) begin
+    if (arriving_type == READ_PAIR_FIRST) begin
+      hold_high <= odd_row_word;
+    end else begin
+      hold_high <= {odd_row_word[35:18], even_row_word[35:18]};
+    end
+  end
+
+  assign hold = {hold_high, hold_low};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -405,18 +496,40 @@ module coef_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (write_valid & (write_slot == bank[1])) begin
-        bank_address[bank] <= write_address;
-      end else if (issue & (feed_slot == bank[1])) begin
-        bank_address[bank] <= {bank[0] ? next_row_odd_bank[4:0] : next_row_even_bank[4:0], next_beat};
-      end
+  for (genvar index = 0; index < 2; index++) begin : g_address
+    logic       address_clk;
+    logic       write_here;
+    logic [7:0] stored_even;
+    logic [7:0] stored_odd;
+
+    assign write_here = write_valid & (write_slot == 1'(index));
+
+    clock_gate u_address_load_gate (
+      .clk        (clk),
+      .enable     (write_here | (issue & (feed_slot == 1'(index)))),
+      .test_enable(scan_en),
+      .gated_clk  (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      stored_even <= write_here ? write_address : {next_row_even_bank[4:0], next_beat};
+      stored_odd <= write_here ? write_address : {next_row_odd_bank[4:0], next_beat};
     end
-    if (write_valid) begin
-      data_even <= write_data_even;
-      data_odd <= write_data_odd;
-    end
+
+    assign bank_address[2 * index] = stored_even;
+    assign bank_address[2 * index + 1] = stored_odd;
+  end
+
+  clock_gate u_data_load_gate (
+    .clk        (clk),
+    .enable     (write_valid),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_even <= write_data_even;
+    data_odd <= write_data_odd;
   end
 
   sram_sp_256x64 u_bank0 (

@@ -103,6 +103,7 @@ module itx #(
 
   // pass 1
   logic        region_alloc_valid;
+  logic        region_alloc_slot;
   logic [15:0] region_alloc_unit;
   logic        region_alloc_ready;
   logic        pass1_cmd_valid;
@@ -315,6 +316,7 @@ module itx #(
   coef_buffer u_coef_buffer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_slot      (write_slot),
     .write_address   (write_address),
@@ -328,6 +330,7 @@ module itx #(
     .close_rows      (close_rows),
     .slot_free       (slot_free),
     .alloc_valid     (region_alloc_valid),
+    .alloc_slot      (region_alloc_slot),
     .alloc_unit      (region_alloc_unit),
     .alloc_ready     (region_alloc_ready),
     .cmd_valid       (pass1_cmd_valid),
@@ -405,7 +408,12 @@ module itx #(
   transpose_buffer u_transpose_buffer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .open_valid         (open_valid),
+    .open_slot          (open_slot),
+    .open_unit          (open_unit),
     .alloc_valid        (region_alloc_valid),
+    .alloc_slot         (region_alloc_slot),
     .alloc_unit         (region_alloc_unit),
     .alloc_ready        (region_alloc_ready),
     .out_valid          (pass1_out_valid),

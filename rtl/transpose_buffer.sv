@@ -1,7 +1,12 @@
 module transpose_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        open_valid,
+  input  logic        open_slot,
+  input  logic [15:0] open_unit,
   input  logic        alloc_valid,
+  input  logic        alloc_slot,
   input  logic [15:0] alloc_unit,
   output logic        alloc_ready,
   input  logic        out_valid,
@@ -38,12 +43,13 @@ module transpose_buffer (
 
   // regions of 32 words in every bank
   logic [15:0] region_unit [4];
-  logic [3:0]  region_two;
+  logic        region_two [4];
   logic [3:0]  region_ready;
   logic [2:0]  free_regions;
   logic [1:0]  alloc_pointer;
   logic [1:0]  writer_pointer;
   logic [1:0]  reader_pointer;
+  logic        slot_two [2];
   logic        alloc_two;
   logic        alloc_fire;
   logic        release_unit;
@@ -59,6 +65,7 @@ module transpose_buffer (
   logic [5:0]  writer_word;
   logic [2:0]  writer_rotation;
   logic        write_fire;
+  logic [7:0]  bank_write_next;
   logic [6:0]  write_mask_group_next;
   logic [7:0]  write_enable;
   logic [6:0]  write_address;
@@ -83,6 +90,8 @@ module transpose_buffer (
   logic [2:0]  next_rotation;
   logic [5:0]  next_word [4];
   logic        issue;
+  logic        unit_start;
+  logic        cursor_load;
   logic        issued_valid;
   logic [2:0]  issued_rotation;
   logic [1:0]  issued_third;
@@ -111,6 +120,13 @@ module transpose_buffer (
   logic        gathered_pop;
   logic        gathered_free;
 
+  // gated clocks
+  logic        write_clk;
+  logic        unit_clk;
+  logic        cursor_clk;
+  logic        issue_clk;
+  logic        gather_clk;
+
   function automatic logic unit_wide_lanes(logic [15:0] descriptor);
     return ((descriptor[7:6] == 2'd0) | (descriptor[7:6] == 2'd2)) & ~descriptor[15];
   endfunction
@@ -137,16 +153,37 @@ module transpose_buffer (
     return (length == 3'd0) ? 2'd0 : length[1:0] - 2'd1;
   endfunction
 
-  // region allocation, in unit order
-  assign alloc_two = unit_two(alloc_unit);
+  // region allocation, in unit order. Each coefficient-buffer slot's need is worked out when the
+  // unpacker opens the slot, which keeps it off the path to the gate enables below.
+  always_ff @(posedge clk) begin
+    if (open_valid) begin
+      slot_two[open_slot] <= unit_two(open_unit);
+    end
+  end
+
+  assign alloc_two = slot_two[alloc_slot];
   assign alloc_ready = free_regions >= (alloc_two ? 3'd2 : 3'd1);
   assign alloc_fire = alloc_valid & alloc_ready;
 
-  always_ff @(posedge clk) begin
-    if (alloc_fire) begin
-      region_unit[alloc_pointer] <= alloc_unit;
-      region_two[alloc_pointer] <= alloc_two;
+  for (genvar region = 0; region < 4; region++) begin : g_region
+    logic        region_clk;
+    logic [15:0] stored_unit;
+    logic        stored_two;
+
+    clock_gate u_region_load_gate (
+      .clk        (clk),
+      .enable     (alloc_fire & (alloc_pointer == 2'(region))),
+      .test_enable(scan_en),
+      .gated_clk  (region_clk)
+    );
+
+    always_ff @(posedge region_clk) begin
+      stored_unit <= alloc_unit;
+      stored_two <= alloc_two;
     end
+
+    assign region_unit[region] = stored_unit;
+    assign region_two[region] = stored_two;
   end
 
   always_ff @(posedge clk) begin
@@ -209,28 +246,54 @@ module transpose_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_enable <= 8'd0;
-    end else begin
-      for (int bank = 0; bank < 8; bank++) begin
-        write_enable[bank] <= write_fire & ~(3'(bank) - writer_rotation > 3'd3);
-      end
+  // four of the eight banks take each vector, and only their write data loads
+  always_comb begin
+    for (int bank = 0; bank < 8; bank++) begin
+      bank_write_next[bank] = write_fire & ~(3'(bank) - writer_rotation > 3'd3);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_fire) begin
-      write_address <= {writer_pointer, 5'd0} + {1'b0, writer_word};
-      write_mask_group <= write_mask_group_next;
-      for (int bank = 0; bank < 8; bank++) begin
-        logic [2:0] element;
-        logic [20:0] value;
-        element = 3'(bank) - writer_rotation;
-        value = out_data[21 * element[1:0] +: 21];
-        write_data[bank] <= writer_wide_lanes ? {1'b0, value, value, value} : {value[15:0], value[15:0], value[15:0], value[15:0]};
-      end
+    if (!rst_n) begin
+      write_enable <= 8'd0;
+    end else begin
+      write_enable <= bank_write_next;
     end
+  end
+
+  clock_gate u_write_load_gate (
+    .clk        (clk),
+    .enable     (write_fire),
+    .test_enable(scan_en),
+    .gated_clk  (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address <= {writer_pointer, 5'd0} + {1'b0, writer_word};
+    write_mask_group <= write_mask_group_next;
+  end
+
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    logic        bank_clk;
+    logic [2:0]  element;
+    logic [20:0] value;
+    logic [63:0] stored_data;
+
+    clock_gate u_write_data_load_gate (
+      .clk        (clk),
+      .enable     (bank_write_next[bank]),
+      .test_enable(scan_en),
+      .gated_clk  (bank_clk)
+    );
+
+    assign element = 3'(bank) - writer_rotation;
+    assign value = out_data[21 * element[1:0] +: 21];
+
+    always_ff @(posedge bank_clk) begin
+      stored_data <= writer_wide_lanes ? {1'b0, value, value, value} : {value[15:0], value[15:0], value[15:0], value[15:0]};
+    end
+
+    assign write_data[bank] = stored_data;
   end
 
   assign write_mask = {write_mask_group[6], {15{write_mask_group[5]}}, {6{write_mask_group[4]}},
@@ -243,12 +306,14 @@ module transpose_buffer (
   assign cmd_valid = cmd_pending;
   assign cmd_unit = unit;
 
+  assign unit_start = reorder_alloc_valid & reorder_alloc_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_started <= 1'b0;
       cmd_pending <= 1'b0;
     end else begin
-      if (reorder_alloc_valid & reorder_alloc_ready) begin
+      if (unit_start) begin
         head_started <= 1'b1;
         cmd_pending <= 1'b1;
       end else if (release_unit) begin
@@ -260,15 +325,20 @@ module transpose_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reorder_alloc_valid & reorder_alloc_ready) begin
-      unit <= reorder_alloc_unit;
-      wide_lanes <= unit_wide_lanes(reorder_alloc_unit);
-      shift <= word_shift(unit_length(reorder_alloc_unit));
-      vector_last <= (6'd4 << unit_length(reorder_alloc_unit)) - 6'd1;
-      group_last <= (3'd1 << unit_vectors(reorder_alloc_unit)) - 3'd1;
-      two <= region_two[reader_pointer];
-    end
+  clock_gate u_unit_load_gate (
+    .clk        (clk),
+    .enable     (unit_start),
+    .test_enable(scan_en),
+    .gated_clk  (unit_clk)
+  );
+
+  always_ff @(posedge unit_clk) begin
+    unit <= reorder_alloc_unit;
+    wide_lanes <= unit_wide_lanes(reorder_alloc_unit);
+    shift <= word_shift(unit_length(reorder_alloc_unit));
+    vector_last <= (6'd4 << unit_length(reorder_alloc_unit)) - 6'd1;
+    group_last <= (3'd1 << unit_vectors(reorder_alloc_unit)) - 3'd1;
+    two <= region_two[reader_pointer];
   end
 
   // pass 2 starts only after pass 1 has written the unit's last vector
@@ -293,12 +363,17 @@ module transpose_buffer (
   assign gathered_free = ~gathered_valid | gathered_pop;
   assign issue = data_phase & ~cursor_done & ~drop & gathered_free;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cursor_vector <= 6'd0;
-      cursor_group <= 3'd0;
-      cursor_done <= 1'b0;
-    end else if (reorder_alloc_valid & reorder_alloc_ready) begin
+  assign cursor_load = ~rst_n | unit_start | drop | issue;
+
+  clock_gate u_cursor_clock_gate (
+    .clk        (clk),
+    .enable     (cursor_load),
+    .test_enable(scan_en),
+    .gated_clk  (cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk) begin
+    if (!rst_n | unit_start) begin
       cursor_vector <= 6'd0;
       cursor_group <= 3'd0;
       cursor_done <= 1'b0;
@@ -306,15 +381,13 @@ module transpose_buffer (
       cursor_vector <= arriving_vector;
       cursor_group <= arriving_group;
       cursor_done <= 1'b0;
-    end else if (issue) begin
-      if (next_last) begin
-        cursor_done <= 1'b1;
-      end else if (cursor_group == group_last) begin
-        cursor_group <= 3'd0;
-        cursor_vector <= cursor_vector + 6'd1;
-      end else begin
-        cursor_group <= cursor_group + 3'd1;
-      end
+    end else if (next_last) begin
+      cursor_done <= 1'b1;
+    end else if (cursor_group == group_last) begin
+      cursor_group <= 3'd0;
+      cursor_vector <= cursor_vector + 6'd1;
+    end else begin
+      cursor_group <= cursor_group + 3'd1;
     end
   end
 
@@ -332,20 +405,28 @@ module transpose_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      issued_rotation <= next_rotation;
-      issued_third <= 2'(cursor_group % 3'd3);
-      issued_wide_lanes <= wide_lanes;
-      issued_last <= next_last;
-      issued_vector <= cursor_vector;
-      issued_group <= cursor_group;
-      for (int bank = 0; bank < 8; bank++) begin
-        logic [2:0] element;
-        element = 3'(bank) - next_rotation;
-        read_address[bank] <= {reader_pointer, 5'd0} + {1'b0, next_word[element[1:0]]};
-      end
+  clock_gate u_issue_load_gate (
+    .clk        (clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issued_rotation <= next_rotation;
+    issued_third <= 2'(cursor_group % 3'd3);
+    issued_wide_lanes <= wide_lanes;
+    issued_last <= next_last;
+    issued_vector <= cursor_vector;
+    issued_group <= cursor_group;
+    for (int bank = 0; bank < 8; bank++) begin
+      logic [2:0] element;
+      element = 3'(bank) - next_rotation;
+      read_address[bank] <= {reader_pointer, 5'd0} + {1'b0, next_word[element[1:0]]};
     end
+  end
+
+  always_ff @(posedge clk) begin
     arriving_rotation <= issued_rotation;
     arriving_third <= issued_third;
     arriving_wide_lanes <= issued_wide_lanes;
@@ -359,14 +440,19 @@ module transpose_buffer (
   assign release_unit = accept & arriving_last;
 
   // eight-bank gather, the only logic between the banks and the capture flops
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      for (int element = 0; element < 4; element++) begin
-        gathered[element] <= read_data[3'(element) + arriving_rotation];
-      end
-      gathered_third <= arriving_third;
-      gathered_wide_lanes <= arriving_wide_lanes;
+  clock_gate u_gather_load_gate (
+    .clk        (clk),
+    .enable     (accept),
+    .test_enable(scan_en),
+    .gated_clk  (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
+    for (int element = 0; element < 4; element++) begin
+      gathered[element] <= read_data[3'(element) + arriving_rotation];
     end
+    gathered_third <= arriving_third;
+    gathered_wide_lanes <= arriving_wide_lanes;
   end
 
   always_ff @(posedge clk) begin
