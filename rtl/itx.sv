@@ -490,6 +490,7 @@ module itx #(
   reorder_buffer u_reorder_buffer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .alloc_valid     (half_alloc_valid),
     .alloc_unit      (half_alloc_unit),
     .alloc_ready     (half_alloc_ready),
@@ -537,6 +538,7 @@ module itx #(
     .clk           (clk),
     .pack_clk      (pack_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clock_enable  (pack_clock_enable),
     .head_valid    (head_valid),
     .head_unit     (head_unit),

@@ -1,6 +1,7 @@
 module reorder_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        alloc_valid,
   input  logic [15:0] alloc_unit,
   output logic        alloc_ready,
@@ -38,7 +39,7 @@ module reorder_buffer (
 
   // halves of 128 words in every bank
   logic [15:0] half_unit [2];
-  logic [1:0]  half_two;
+  logic        half_two [2];
   logic [1:0]  half_complete;
   logic [1:0]  free_halves;
   logic        alloc_pointer;
@@ -72,17 +73,32 @@ module reorder_buffer (
   logic [3:0]  bank_write;
   logic [7:0]  bank_address [4];
   logic [63:0] bank_read_data [4];
+  logic        data_clk;
 
   // half allocation in unit order, both halves only for a 64 x 64 unit
   assign alloc_two = (alloc_unit[2:0] == 3'd4) & (alloc_unit[5:3] == 3'd4);
   assign alloc_ready = free_halves >= (alloc_two ? 2'd2 : 2'd1);
   assign alloc_fire = alloc_valid & alloc_ready;
 
-  always_ff @(posedge clk) begin
-    if (alloc_fire) begin
-      half_unit[alloc_pointer] <= alloc_unit;
-      half_two[alloc_pointer] <= alloc_two;
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic        half_clk;
+    logic [15:0] stored_unit;
+    logic        stored_two;
+
+    clock_gate u_half_load_gate (
+      .clk        (clk),
+      .enable     (alloc_fire & (alloc_pointer == 1'(half))),
+      .test_enable(scan_en),
+      .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
+      stored_unit <= alloc_unit;
+      stored_two <= alloc_two;
     end
+
+    assign half_unit[half] = stored_unit;
+    assign half_two[half] = stored_two;
   end
 
   always_ff @(posedge clk) begin
@@ -156,17 +172,39 @@ module reorder_buffer (
     end
   end
 
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    logic       address_clk;
+    logic       write_here;
+    logic [7:0] stored_address;
+
+    assign write_here = write_fire & (write_bank == 2'(bank));
+
+    clock_gate u_address_load_gate (
+      .clk        (clk),
+      .enable     (write_here | read_grant),
+      .test_enable(scan_en),
+      .gated_clk  (address_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
+      stored_address <= write_here ? {writer_pointer, 7'd0} + write_word : {drain_pointer, 7'd0} + read_word;
+    end
+
+    assign bank_address[bank] = stored_address;
+  end
+
+  clock_gate u_data_load_gate (
+    .clk        (clk),
+    .enable     (write_fire),
+    .test_enable(scan_en),
+    .gated_clk  (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    write_data <= {out_data[74:63], out_data[53:42], out_data[32:21], out_data[11:0]};
+  end
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (write_fire & (write_bank == 2'(bank))) begin
-        bank_address[bank] <= {writer_pointer, 7'd0} + write_word;
-      end else if (read_grant) begin
-        bank_address[bank] <= {drain_pointer, 7'd0} + read_word;
-      end
-    end
-    if (write_fire) begin
-      write_data <= {out_data[74:63], out_data[53:42], out_data[32:21], out_data[11:0]};
-    end
     if (read_grant) begin
       issued_rows_first <= drain_rows_first;
       issued_index <= read_row[1:0];

@@ -2,6 +2,7 @@ module res_pack (
   input  logic        clk,
   input  logic        pack_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        clock_enable,
   input  logic        head_valid,
   input  logic [15:0] head_unit,
@@ -30,6 +31,7 @@ module res_pack (
   logic        next_first;
   logic        next_last;
   logic        issue;
+  logic        cursor_load;
 
   logic        issued_valid;
   logic [5:0]  issued_row;
@@ -49,6 +51,11 @@ module res_pack (
   logic        skid_valid;
   logic        output_load;
 
+  // gated clocks, below the formatter's own gate
+  logic        cursor_clk;
+  logic        issue_clk;
+  logic        skid_clk;
+
   // raster order over the declared size, where hevc rows may leave while later rows are still written
   assign rows_first = head_unit[7:6] != 2'd1;
   assign group_last = (4'd1 << head_unit[2:0]) - 4'd1;
@@ -63,12 +70,17 @@ module res_pack (
   assign read_group = cursor_group;
   assign issue = read_request & read_grant;
 
-  always_ff @(posedge pack_clk) begin
-    if (!rst_n) begin
-      cursor_row <= 6'd0;
-      cursor_group <= 4'd0;
-      cursor_done <= 1'b0;
-    end else if (drain_done) begin
+  assign cursor_load = ~rst_n | drain_done | drop | issue;
+
+  clock_gate u_cursor_clock_gate (
+    .clk        (pack_clk),
+    .enable     (cursor_load),
+    .test_enable(scan_en),
+    .gated_clk  (cursor_clk)
+  );
+
+  always_ff @(posedge cursor_clk) begin
+    if (!rst_n | drain_done) begin
       cursor_row <= 6'd0;
       cursor_group <= 4'd0;
       cursor_done <= 1'b0;
@@ -76,15 +88,13 @@ module res_pack (
       cursor_row <= arriving_row;
       cursor_group <= arriving_group;
       cursor_done <= 1'b0;
-    end else if (issue) begin
-      if (next_last) begin
-        cursor_done <= 1'b1;
-      end else if (cursor_group == group_last) begin
-        cursor_group <= 4'd0;
-        cursor_row <= cursor_row + 6'd1;
-      end else begin
-        cursor_group <= cursor_group + 4'd1;
-      end
+    end else if (next_last) begin
+      cursor_done <= 1'b1;
+    end else if (cursor_group == group_last) begin
+      cursor_group <= 4'd0;
+      cursor_row <= cursor_row + 6'd1;
+    end else begin
+      cursor_group <= cursor_group + 4'd1;
     end
   end
 
@@ -98,13 +108,21 @@ module res_pack (
     end
   end
 
+  clock_gate u_issue_load_gate (
+    .clk        (pack_clk),
+    .enable     (issue),
+    .test_enable(scan_en),
+    .gated_clk  (issue_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    issued_row <= cursor_row;
+    issued_group <= cursor_group;
+    issued_first <= next_first;
+    issued_last <= next_last;
+  end
+
   always_ff @(posedge pack_clk) begin
-    if (issue) begin
-      issued_row <= cursor_row;
-      issued_group <= cursor_group;
-      issued_first <= next_first;
-      issued_last <= next_last;
-    end
     arriving_row <= issued_row;
     arriving_group <= issued_group;
     arriving_first <= issued_first;
@@ -116,13 +134,23 @@ module res_pack (
   assign drain_done = push & arriving_last;
   assign push_data = {2'b00, arriving_last, arriving_first, arriving_group, 2'b00, arriving_row, read_beat};
 
-  // output skid buffer, res_ready reaches the load enables through one mux
+  // output skid buffer, res_ready reaches the load enables through one mux.
+  // The output register keeps its hold mux, since a gate's enable setup and early clock would come
+  // out of the res_ready budget. The skid entry loads on push alone.
   assign output_load = res_valid ? res_ready : 1'b1;
 
+  clock_gate u_skid_load_gate (
+    .clk        (pack_clk),
+    .enable     (push),
+    .test_enable(scan_en),
+    .gated_clk  (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= push_data;
+  end
+
   always_ff @(posedge pack_clk) begin
-    if (push) begin
-      skid_data <= push_data;
-    end
     if (output_load & skid_valid) begin
       res_data <= skid_data;
     end else if (output_load & push) begin
