@@ -84,7 +84,9 @@ module ahb_slave (
 
   assign response_taken = (state == STATE_RESPONSE) & response_valid & ~core_in_reset;
 
-  // protocol state and response
+  // protocol state and response. These flops and the address-phase capture below keep their hold
+  // muxes rather than clock gates, since hresetn or the address-phase decode reaches their load
+  // enables in the same cycle.
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       state <= STATE_IDLE;

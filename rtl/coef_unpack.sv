@@ -2,6 +2,7 @@ module coef_unpack (
   input  logic        clk,
   input  logic        unpack_clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        clock_enable,
   input  logic        coef_valid,
   output logic        coef_ready,
@@ -80,8 +81,16 @@ module coef_unpack (
   logic        region_end;
   logic [35:0] word_low;
   logic [35:0] word_high;
+  logic        stream_load;
+  logic        limits_load;
 
-  // input skid buffer, a two-entry fifo on the free-running clock
+  // gated clocks, below the unpacker's own gate
+  logic        stream_clk;
+  logic        limits_clk;
+
+  // input skid buffer, a two-entry fifo on the free-running clock.
+  // Its entries keep their hold muxes, since coef_valid reaches their load enables in the same cycle
+  // and a gate's enable setup and early clock would come out of the coefficient input budget.
   assign accept = coef_valid & coef_ready;
   assign head_valid = entry_valid[read_pointer];
   assign head = entry_data[read_pointer];
@@ -236,41 +245,61 @@ module coef_unpack (
 
   assign close_slot = slot;
 
-  always_ff @(posedge unpack_clk) begin
+  // a stray beat is dropped and leaves the stream state alone
+  assign stream_load = ~rst_n | do_open | do_beat | do_fill | do_truncate;
+  assign limits_load = ~rst_n | do_open;
+
+  clock_gate u_stream_clock_gate (
+    .clk        (unpack_clk),
+    .enable     (stream_load),
+    .test_enable(scan_en),
+    .gated_clk  (stream_clk)
+  );
+
+  always_ff @(posedge stream_clk) begin
     if (!rst_n) begin
       unit_open <= 1'b0;
       filling <= 1'b0;
       slot <= 1'b0;
       row <= 6'd0;
       beat <= 3'd0;
+    end else if (close_valid) begin
+      unit_open <= 1'b0;
+      filling <= 1'b0;
+      slot <= ~slot;
+      row <= 6'd0;
+      beat <= 3'd0;
+    end else if (do_truncate) begin
+      filling <= 1'b1;
+    end else begin
+      unit_open <= 1'b1;
+      if (last & ~do_fill) begin
+        filling <= 1'b1;
+      end
+      if (row_end) begin
+        beat <= 3'd0;
+        row <= do_open ? 6'd1 : row + 6'd1;
+      end else begin
+        beat <= do_open ? 3'd1 : beat + 3'd1;
+        row <= do_open ? 6'd0 : row;
+      end
+    end
+  end
+
+  clock_gate u_limits_clock_gate (
+    .clk        (unpack_clk),
+    .enable     (limits_load),
+    .test_enable(scan_en),
+    .gated_clk  (limits_clk)
+  );
+
+  always_ff @(posedge limits_clk) begin
+    if (!rst_n) begin
       last_beat <= 3'd0;
       last_row <= 5'd0;
     end else begin
-      if (do_open) begin
-        last_beat <= new_last_beat;
-        last_row <= new_last_row;
-      end
-      if (close_valid) begin
-        unit_open <= 1'b0;
-        filling <= 1'b0;
-        slot <= ~slot;
-        row <= 6'd0;
-        beat <= 3'd0;
-      end else if (do_truncate) begin
-        filling <= 1'b1;
-      end else if (do_open | do_beat | do_fill) begin
-        unit_open <= 1'b1;
-        if (last & ~do_fill) begin
-          filling <= 1'b1;
-        end
-        if (row_end) begin
-          beat <= 3'd0;
-          row <= do_open ? 6'd1 : row + 6'd1;
-        end else begin
-          beat <= do_open ? 3'd1 : beat + 3'd1;
-          row <= do_open ? 6'd0 : row;
-        end
-      end
+      last_beat <= new_last_beat;
+      last_row <= new_last_row;
     end
   end
 

@@ -1,6 +1,7 @@
 module core_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        register_write,
   input  logic [9:0]  register_address,
   input  logic [31:0] register_write_data,
@@ -39,6 +40,8 @@ module core_regs (
   logic [31:0] units_in;
   logic [31:0] units_out;
   logic [1:0]  enable_history;
+  logic        units_in_clk;
+  logic        units_out_clk;
 
   assign write_ctrl = register_write & (register_address == ADDRESS_CTRL);
   assign write_error = register_write & (register_address == ADDRESS_ERROR);
@@ -92,18 +95,32 @@ module core_regs (
   end
 
   // unit counters
-  always_ff @(posedge clk) begin
+  clock_gate u_units_in_clock_gate (
+    .clk        (clk),
+    .enable     (~rst_n | event_unit_in),
+    .test_enable(scan_en),
+    .gated_clk  (units_in_clk)
+  );
+
+  always_ff @(posedge units_in_clk) begin
     if (!rst_n) begin
       units_in <= '0;
-    end else if (event_unit_in) begin
+    end else begin
       units_in <= units_in + 32'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_units_out_clock_gate (
+    .clk        (clk),
+    .enable     (~rst_n | event_unit_out),
+    .test_enable(scan_en),
+    .gated_clk  (units_out_clk)
+  );
+
+  always_ff @(posedge units_out_clk) begin
     if (!rst_n) begin
       units_out <= '0;
-    end else if (event_unit_out) begin
+    end else begin
       units_out <= units_out + 32'd1;
     end
   end

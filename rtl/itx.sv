@@ -206,6 +206,7 @@ module itx #(
     .rst_n              (core_rst_n),
     .rst_n_async        (rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .core_in_reset      (core_in_reset),
     .request_valid      (request_valid),
     .request_ready      (request_ready),
@@ -223,6 +224,7 @@ module itx #(
   core_regs u_core_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),
@@ -253,6 +255,7 @@ module itx #(
   mbist_ctrl u_mbist_ctrl (
     .clk             (mbist_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ctrl_bist_sel   (ctrl_bist_sel),
     .mbist_start     (mbist_start),
     .mbist_busy      (mbist_busy),
@@ -288,6 +291,7 @@ module itx #(
     .clk            (clk),
     .unpack_clk     (unpack_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .clock_enable   (unpack_clock_enable),
     .coef_valid     (coef_valid),
     .coef_ready     (coef_ready),

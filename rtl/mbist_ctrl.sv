@@ -1,6 +1,7 @@
 module mbist_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        ctrl_bist_sel,
   input  logic        mbist_start,
   output logic        mbist_busy,
@@ -61,6 +62,8 @@ module mbist_ctrl (
   logic [1:0]  next_pattern;
   logic        next_inv;
   logic [1:0]  march_pattern;
+  logic        result_clk;
+  logic        cycles_clk;
 
   assign start = mbist_start & ~mbist_busy;
   assign clock_enable = mbist_start | mbist_busy;
@@ -239,26 +242,50 @@ module mbist_ctrl (
       finish_compare <= 1'b0;
       finish_settle <= 1'b0;
       finish_capture <= 1'b0;
-      mbist_busy <= 1'b0;
-      mbist_done <= 1'b0;
-      mbist_fail <= '0;
-      cycles_result <= '0;
     end else begin
       bist_clear <= start;
       finish_compare <= sequencing & run_done;
       // the collars stage the bus, so the last compare lands a cycle later
       finish_settle <= finish_compare;
       finish_capture <= finish_settle;
-      if (start) begin
-        mbist_busy <= 1'b1;
-        mbist_done <= 1'b0;
-        mbist_fail <= '0;
-      end else if (finish_capture) begin
-        mbist_busy <= 1'b0;
-        mbist_done <= 1'b1;
-        mbist_fail <= bist_fail;
-        cycles_result <= cycle_count;
-      end
+    end
+  end
+
+  clock_gate u_result_clock_gate (
+    .clk        (clk),
+    .enable     (~rst_n | start | finish_capture),
+    .test_enable(scan_en),
+    .gated_clk  (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (!rst_n) begin
+      mbist_busy <= 1'b0;
+      mbist_done <= 1'b0;
+      mbist_fail <= '0;
+    end else if (start) begin
+      mbist_busy <= 1'b1;
+      mbist_done <= 1'b0;
+      mbist_fail <= '0;
+    end else begin
+      mbist_busy <= 1'b0;
+      mbist_done <= 1'b1;
+      mbist_fail <= bist_fail;
+    end
+  end
+
+  clock_gate u_cycles_clock_gate (
+    .clk        (clk),
+    .enable     (~rst_n | (~start & finish_capture)),
+    .test_enable(scan_en),
+    .gated_clk  (cycles_clk)
+  );
+
+  always_ff @(posedge cycles_clk) begin
+    if (!rst_n) begin
+      cycles_result <= '0;
+    end else begin
+      cycles_result <= cycle_count;
     end
   end
 

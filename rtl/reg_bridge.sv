@@ -4,6 +4,7 @@ module reg_bridge (
   input  logic        rst_n,
   input  logic        rst_n_async,
   input  logic        test_mode,
+  input  logic        scan_en,
   output logic        core_in_reset,
   input  logic        request_valid,
   output logic        request_ready,
@@ -31,6 +32,11 @@ module reg_bridge (
   logic        front_reset_seen;
   logic        armed;
   logic        access_pending;
+  logic        request_taken;
+  logic        access_start;
+  logic        held_clk;
+  logic        access_clk;
+  logic        response_clk;
 
   // core reset seen from hclk
   reset_sync u_core_reset_sync (
@@ -71,20 +77,36 @@ module reg_bridge (
   assign request_ready = ~handshake_request & ~acknowledge_synced & ~core_in_reset;
   assign response_valid = handshake_request & acknowledge_synced & ~core_in_reset;
 
-  // a fabric reset never reaches these flops, so a handshake it cuts off still drains
+  // a fabric reset never reaches these flops, so a handshake it cuts off still drains.
+  // They clear on the core reset as seen in hclk, which therefore opens their gate.
+  assign request_taken = request_valid & request_ready;
+
   always_ff @(posedge hclk) begin
     if (core_in_reset) begin
       handshake_request <= 1'b0;
+    end else if (request_taken) begin
+      handshake_request <= 1'b1;
+    end else if (response_valid) begin
+      handshake_request <= 1'b0;
+    end
+  end
+
+  clock_gate u_held_clock_gate (
+    .clk        (hclk),
+    .enable     (core_in_reset | request_taken),
+    .test_enable(scan_en),
+    .gated_clk  (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    if (core_in_reset) begin
       held_write <= 1'b0;
       held_address <= '0;
       held_write_data <= '0;
-    end else if (request_valid & request_ready) begin
-      handshake_request <= 1'b1;
+    end else begin
       held_write <= request_write;
       held_address <= request_address;
       held_write_data <= request_write_data;
-    end else if (response_valid) begin
-      handshake_request <= 1'b0;
     end
   end
 
@@ -105,32 +127,60 @@ module reg_bridge (
     end
   end
 
+  assign access_start = armed & request_synced & ~handshake_acknowledge & ~access_pending;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_pending <= 1'b0;
       register_write <= 1'b0;
-      register_address <= '0;
-      register_write_data <= '0;
-    end else if (armed & request_synced & ~handshake_acknowledge & ~access_pending) begin
+    end else if (access_start) begin
       access_pending <= 1'b1;
       register_write <= held_write;
-      register_address <= held_address;
-      register_write_data <= held_write_data;
     end else begin
       access_pending <= 1'b0;
       register_write <= 1'b0;
     end
   end
 
+  clock_gate u_access_clock_gate (
+    .clk        (clk),
+    .enable     (~rst_n | access_start),
+    .test_enable(scan_en),
+    .gated_clk  (access_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
+    if (!rst_n) begin
+      register_address <= '0;
+      register_write_data <= '0;
+    end else begin
+      register_address <= held_address;
+      register_write_data <= held_write_data;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       handshake_acknowledge <= 1'b0;
-      response_read_data <= '0;
     end else if (access_pending) begin
       handshake_acknowledge <= 1'b1;
-      response_read_data <= register_read_data;
     end else if (!request_synced) begin
       handshake_acknowledge <= 1'b0;
+    end
+  end
+
+  clock_gate u_response_clock_gate (
+    .clk        (clk),
+    .enable     (~rst_n | access_pending),
+    .test_enable(scan_en),
+    .gated_clk  (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
+    if (!rst_n) begin
+      response_read_data <= '0;
+    end else begin
+      response_read_data <= register_read_data;
     end
   end
 
