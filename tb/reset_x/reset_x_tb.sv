@@ -13,8 +13,8 @@ module reset_x_tb;
   localparam int FABRIC_CHECK_CYCLES = 32;
   localparam int AHB_WAIT_LIMIT = 16;
 
-  // the RTL has five clock gates, and a resized gate in a netlist would escape the bound check
-  localparam int CLOCK_GATES = 5;
+  // the RTL has 52 clock gates, and a resized gate in a netlist would escape the bound check
+  localparam int CLOCK_GATES = 52;
 
   // register reset values
   localparam int REGISTERS = 9;
@@ -116,6 +116,9 @@ module reset_x_tb;
   // filled in by the checks bound into every clock gate cell
   int gates_checked = 0;
   int gates_failed = 0;
+  int load_gates = 0;
+  int enables_checked = 0;
+  int enables_unknown = 0;
 
   bit read_done [REGISTERS];
   bit read_okay [REGISTERS];
@@ -272,9 +275,12 @@ module reset_x_tb;
       pass &= read_pass;
     end
 
-    $display("RESET-X %s %0d checked, %0d closed in reset  %s", padded("clock gates"), gates_checked, gates_failed,
-             gates_checked == CLOCK_GATES && gates_failed == 0 ? "PASS" : "FAIL");
+    $display("RESET-X %s %0d checked, %0d of them load gates, %0d closed in reset  %s", padded("clock gates"),
+             gates_checked, load_gates, gates_failed, gates_checked == CLOCK_GATES && gates_failed == 0 ? "PASS" : "FAIL");
     pass &= gates_checked == CLOCK_GATES && gates_failed == 0;
+    $display("RESET-X %s %0d samples, %0d unknown  %s", padded("gate enables"), enables_checked, enables_unknown,
+             enables_checked > 0 && enables_unknown == 0 ? "PASS" : "FAIL");
+    pass &= enables_checked > 0 && enables_unknown == 0;
 
     // data outputs are undefined after reset
     $display("RESET-X %s %0d unknown bits (not judged)", padded("res_data"), unknown_bits(res_data));
