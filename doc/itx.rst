@@ -671,8 +671,12 @@ slave can then take a transfer in the first cycle after it ends. The
 ``reset_sync`` flops are the only flops with an asynchronous reset. They stay
 off the scan chains, and ``test_mode`` bypasses them.
 
-Every clock gate's enable is ORed with its domain's reset, so that the
-registers behind a closed gate still see the synchronous reset.
+Every clock gate's enable is ORed with every synchronous clear of the flops
+behind it, so that those flops see the clear even while their load enable is
+low. The clear is not always the domain's own reset. The register bridge's
+held address and data are clocked by ``hclk`` but cleared by the core reset as
+seen in ``hclk``, and that reset opens their gate. Gates whose flops have no
+reset, the register files' among them, do not open in reset.
 
 .. list-table::
    :header-rows: 1
@@ -727,9 +731,107 @@ the read paths, whose worst setup slack on the routed layout is about +300 ps
 at SS (``make read-path``), so it costs nothing at the block's clock. In
 functional mode ``test_mode`` is 0 and the constraints hold it there.
 
-Clock gates are one ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R`` for
-each of the unpacker, the two engines, the output formatter and the MBIST
-controller, with the test enable tied to ``scan_en``.
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``
+whose test enable is ``scan_en``, so every chain shifts on every edge and every
+gated flop stays a scan flop on its chain. The unpacker, the two engines, the
+output formatter and the MBIST controller each have a unit gate. Every group of
+eight or more flops that share a load enable which is usually low has a gate of
+its own in place of its hold multiplexers, below the unit gate where there is
+one. The flops behind such a gate load on every edge of the gated clock, so a
+wrong enable changes the stored data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Kind
+     - Instance name
+     - Enable
+   * - clock gate
+     - ``*_clock_gate``
+     - the load enable ORed with every synchronous clear of the flops behind
+       the gate, so the gate is open in reset
+   * - load gate
+     - ``*_load_gate``
+     - the load enable alone, for flops without a reset (the register-file
+       entries, buffer data and addresses), so the gate need not open in reset
+
+A gate's clock arrives one or two tree levels ahead of its flops' clock, so its
+enable has about 50 to 90 ps less time than their data inputs. Enables are
+therefore taken from flops through shallow logic. For the same reason the
+transpose buffer works out the region need of each coefficient-buffer slot when
+the unpacker opens the slot, rather than on the allocation path.
+
+.. list-table:: Gates outside the engines (synthesized flop counts)
+   :header-rows: 1
+   :widths: 20 50 10 10 10
+
+   * - Unit
+     - Gated groups
+     - Clock
+     - Load
+     - Flops
+   * - transpose buffer
+     - region descriptors, write address and mask, each bank's write data
+       (loaded only for the four banks that a vector writes), pass-2 unit,
+       read cursor, issued reads, gathered words
+     - 1
+     - 16
+     - 961
+   * - coefficient buffer
+     - slot descriptors, unit, read cursor, issued reads, engine input beat,
+       both halves of the column hold register, bank addresses of each slot,
+       write data
+     - 1
+     - 10
+     - 334
+   * - reorder buffer
+     - half descriptors, bank addresses, write data
+     - 0
+     - 7
+     - 98
+   * - output formatter
+     - read cursor, issued reads, skid entry
+     - 1
+     - 2
+     - 87
+   * - unpacker
+     - stream state, unit limits
+     - 2
+     - 0
+     - 20
+   * - core registers
+     - UNITS_IN, UNITS_OUT
+     - 2
+     - 0
+     - 64
+   * - MBIST controller
+     - run status and MBIST_FAIL, MBIST_CYCLES
+     - 2
+     - 0
+     - 34
+   * - register bridge
+     - held address and data (``hclk``), register access, read data
+     - 3
+     - 0
+     - 59
+
+The flops that an input loads in the same cycle keep their hold multiplexers:
+the unpacker's input skid buffer, loaded on ``coef_valid`` and ``coef_ready``,
+the output formatter's output register, loaded on ``res_ready``, and the AHB
+slave's flops, loaded on the address-phase decode of ``ahb_hsel``,
+``ahb_htrans`` and ``ahb_hready`` or cleared by ``hresetn``. The interface
+allows an input one level of logic before its flop, and a gate's enable setup
+and early clock, about 90 ps, would come out of the 531 ps coefficient and
+441 ps residual budgets. Two groups near the ports have gates all the same.
+The formatter's skid entry loads on a beat from the reorder buffer alone. The
+bridge's held address and data load on the slave's request, which ``hresetn``
+qualifies, and that enable has more than 1 ns to spare on the 2.5 ns ``hclk``.
+Groups of fewer than eight flops, and the MBIST sequencer and cycle counter,
+which load in every cycle of a run, also keep their multiplexers.
 
 
 Floorplan
@@ -932,8 +1034,8 @@ One tree for ``clk`` serves the registers and the 24 macro clock pins (four
 coefficient banks, eight transpose banks with ``rclk`` and ``wclk``, four
 reorder banks), and a small tree serves the 68 ``hclk`` registers. Both are
 built from LVT buffers (BUFx4 to BUFx16f, BUFx24 at the root) with wires
-estimated on M5, and the skew limit is 25 ps. The five clock gates are
-balanced against the free branches.
+estimated on M5, and the skew limit is 25 ps. The clock gates are balanced
+against the free branches.
 
 A macro clock pin loads 25 fF, as much as a whole leaf of about 40 flops. Hung
 on a leaf net it slows that leaf, and the first trial clocked the macros 60 to
@@ -1040,11 +1142,11 @@ Sign-off runs the sign-off command on the RTL, the netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in every mode and
 corner, electrical rules, the physical checks and static IR drop. The
 project's own scripts add a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, the
-SLVT share, and a check of the placed design against the floorplan and scan
-targets (utilization, keep-out, pin sides, macro orientation, chains,
-routing layers). The design review and the tests that cover each of its
-findings are listed in `Design review <design_review.rst>`_.
+four-state simulation in which no control output and no clock gate enable is
+unknown after reset, the SLVT share, and a check of the placed design against
+the floorplan and scan targets (utilization, keep-out, pin sides, macro
+orientation, chains, routing layers). The design review and the tests that
+cover each of its findings are listed in `Design review <design_review.rst>`_.
 
 The RTL is frozen at commit ``93f8b8f``. The first full pass to GDS and
 through sign-off called for no RTL change. The review of that pass did, and
@@ -1053,4 +1155,7 @@ after ENABLE has been 0 for the two cycles before a CTRL write (F1), with a
 design assertion in every collar that the collar select changes only while
 every macro enable is low, and the register files' read ports show their
 write data in test (F2). A later change needs a reason from a report, a
-review or a failing test, and is listed with it.
+review or a failing test, and is listed with it. Release 1.1 adds the clock
+gates of section Clock gating, with the function unchanged, because the power
+report of release 1.0 put the standard cells at 41.5 mW on the workload run
+against a target of 33.2 mW.
