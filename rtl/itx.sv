@@ -103,6 +103,7 @@ module itx #(
 
   // pass 1
   logic        region_alloc_valid;
+  logic        region_alloc_slot;
   logic [15:0] region_alloc_unit;
   logic        region_alloc_ready;
   logic        pass1_cmd_valid;
@@ -205,6 +206,7 @@ module itx #(
     .rst_n              (core_rst_n),
     .rst_n_async        (rst_n),
     .test_mode          (test_mode),
+    .scan_en            (scan_en),
     .core_in_reset      (core_in_reset),
     .request_valid      (request_valid),
     .request_ready      (request_ready),
@@ -222,6 +224,7 @@ module itx #(
   core_regs u_core_regs (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .register_write     (register_write),
     .register_address   (register_address),
     .register_write_data(register_write_data),
@@ -252,6 +255,7 @@ module itx #(
   mbist_ctrl u_mbist_ctrl (
     .clk             (mbist_clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .ctrl_bist_sel   (ctrl_bist_sel),
     .mbist_start     (mbist_start),
     .mbist_busy      (mbist_busy),
@@ -287,6 +291,7 @@ module itx #(
     .clk            (clk),
     .unpack_clk     (unpack_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .clock_enable   (unpack_clock_enable),
     .coef_valid     (coef_valid),
     .coef_ready     (coef_ready),
@@ -315,6 +320,7 @@ module itx #(
   coef_buffer u_coef_buffer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .write_valid     (write_valid),
     .write_slot      (write_slot),
     .write_address   (write_address),
@@ -328,6 +334,7 @@ module itx #(
     .close_rows      (close_rows),
     .slot_free       (slot_free),
     .alloc_valid     (region_alloc_valid),
+    .alloc_slot      (region_alloc_slot),
     .alloc_unit      (region_alloc_unit),
     .alloc_ready     (region_alloc_ready),
     .cmd_valid       (pass1_cmd_valid),
@@ -405,7 +412,12 @@ module itx #(
   transpose_buffer u_transpose_buffer (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
+    .open_valid         (open_valid),
+    .open_slot          (open_slot),
+    .open_unit          (open_unit),
     .alloc_valid        (region_alloc_valid),
+    .alloc_slot         (region_alloc_slot),
     .alloc_unit         (region_alloc_unit),
     .alloc_ready        (region_alloc_ready),
     .out_valid          (pass1_out_valid),
@@ -482,6 +494,7 @@ module itx #(
   reorder_buffer u_reorder_buffer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .alloc_valid     (half_alloc_valid),
     .alloc_unit      (half_alloc_unit),
     .alloc_ready     (half_alloc_ready),
@@ -529,6 +542,7 @@ module itx #(
     .clk           (clk),
     .pack_clk      (pack_clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .clock_enable  (pack_clock_enable),
     .head_valid    (head_valid),
     .head_unit     (head_unit),
