@@ -98,7 +98,9 @@ module reset_x_gate_check (
   always @(posedge clk) begin
     if (clk === 1'b1 && both_resets_held()) begin
       edges_in_reset++;
-      if (edges_in_reset == SETTLE_EDGES && !watching) begin
+      // a load gate's enable comes from registers that take their reset value on the first edge
+      // that the clock gates pass, so its output is known from one edge later
+      if (edges_in_reset == SETTLE_EDGES + (kind == LOAD_GATE) && !watching) begin
         watching = 1'b1;
         watch(run_phase());
       end
