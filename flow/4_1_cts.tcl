@@ -77,6 +77,7 @@ puts "clock tree: [llength $leaves] ungated leaf nets"
 # input net and beside it, so that it is clocked at the leaf's time without loading the leaf; the
 # macro pin's load is about that of a leaf's registers, and the long wire is on the twin's output
 set twin_count 0
+set twin_stages {}
 set twin_of {}
 set twin_places {}
 set twin_inputs {}
@@ -128,6 +129,22 @@ foreach iterm $detached {
     lassign [$leaf_driver getLocation] lx ly
     $twin setLocation $lx $ly
     $twin setPlacementStatus PLACED
+
+    # delay buffers that the twin may drive the pin through, since a macro whose registers sit
+    # behind clock gates is clocked later than any ungated leaf
+    set stages {}
+    for {set stage 1} {$stage < $twin_max_stages} {incr stage} {
+        set delay [odb::dbInst_create $block [[ord::get_db] findMaster $twin_delay_buffer] ${name}_delay_$stage]
+        set delay_net [odb::dbNet_create $block ${name}_delay_${stage}_net]
+        $delay_net setSigType CLOCK
+        foreach other [$delay getITerms] {
+            if {[$other isOutputSignal]} { $other connect $delay_net }
+        }
+        $delay setLocation $lx $ly
+        $delay setPlacementStatus PLACED
+        lappend stages [list $delay $delay_net]
+    }
+    dict set twin_stages $name [list $iterm $twin_net $stages]
     puts [format "clock tree: %s/%s on %s, a twin of %s (%s), %.1f um from it" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] $name [$leaf_driver getName] [[$leaf_driver getMaster] getName] \
         [expr {$best_distance / 1000.0}]]
@@ -156,40 +173,79 @@ proc connect_twin_input {inst net} {
         }
     }
 }
-set twin_gaps {}
-foreach level {leaf parent} {
-    foreach place {leaf middle pin} {
-        foreach master $clock_buffers {
-            dict for {pin twin} $twin_of {
-                set inst [$block findInst $twin]
-                connect_twin_input $inst [dict get $twin_inputs $twin $level]
-                $inst swapMaster [[ord::get_db] findMaster $master]
-                $inst setLocation {*}[dict get $twin_places $twin $place]
+
+# the pin hangs on the twin's net or at the end of a chain of delay buffers after it
+proc connect_twin_stages {twin count} {
+    lassign [dict get $::twin_stages $twin] pin net stages
+    set index 0
+    foreach stage $stages {
+        lassign $stage delay delay_net
+        foreach iterm [$delay getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                if {[incr index] < $count} { $iterm connect $net }
             }
-            estimate_parasitics -placement
-            foreach row [macro_clock_table $analysis_corners] {
-                lassign $row pin corner arrival count mean gap
-                set twin [dict get $twin_of $pin]
-                set worst [expr {abs($gap)}]
-                set choice "$master $place $level"
-                if {[dict exists $twin_gaps $twin $choice] && [dict get $twin_gaps $twin $choice] > $worst} {
-                    set worst [dict get $twin_gaps $twin $choice]
+        }
+        if {$index < $count} { set net $delay_net }
+    }
+    $pin disconnect
+    $pin connect $net
+}
+
+set twin_gaps {}
+for {set count 1} {$count <= $twin_max_stages} {incr count} {
+    foreach level {leaf parent} {
+        foreach place {leaf middle pin} {
+            foreach master $clock_buffers {
+                dict for {pin twin} $twin_of {
+                    set inst [$block findInst $twin]
+                    connect_twin_input $inst [dict get $twin_inputs $twin $level]
+                    connect_twin_stages $twin $count
+                    $inst swapMaster [[ord::get_db] findMaster $master]
+                    $inst setLocation {*}[dict get $twin_places $twin $place]
+                    foreach stage [lindex [dict get $twin_stages $twin] 2] {
+                        [lindex $stage 0] setLocation {*}[dict get $twin_places $twin $place]
+                    }
                 }
-                dict set twin_gaps $twin $choice $worst
+                estimate_parasitics -placement
+                foreach row [macro_clock_table $analysis_corners] {
+                    lassign $row pin corner arrival registers mean gap
+                    set twin [dict get $twin_of $pin]
+                    set worst [expr {abs($gap)}]
+                    set choice "$master $place $level $count"
+                    if {[dict exists $twin_gaps $twin $choice] && [dict get $twin_gaps $twin $choice] > $worst} {
+                        set worst [dict get $twin_gaps $twin $choice]
+                    }
+                    dict set twin_gaps $twin $choice $worst
+                }
             }
         }
     }
 }
 dict for {twin gaps} $twin_gaps {
     lassign [lsort -real -stride 2 -index 1 $gaps] best_choice best
-    lassign $best_choice best_master best_place best_level
+    lassign $best_choice best_master best_place best_level best_count
     set inst [$block findInst $twin]
     connect_twin_input $inst [dict get $twin_inputs $twin $best_level]
+    connect_twin_stages $twin $best_count
     $inst swapMaster [[ord::get_db] findMaster $best_master]
     $inst setLocation {*}[dict get $twin_places $twin $best_place]
     set_dont_touch [get_cells $twin]
-    puts [format "clock tree: %s takes %s beside its %s on the %s net, worst gap %.1f ps" $twin $best_master \
-        $best_place $best_level $best]
+
+    # the delay buffers in use stay beside the twin, the others go
+    set index 0
+    foreach stage [lindex [dict get $twin_stages $twin] 2] {
+        lassign $stage delay delay_net
+        if {[incr index] < $best_count} {
+            $delay setLocation {*}[dict get $twin_places $twin $best_place]
+            set_dont_touch [get_cells [$delay getName]]
+        } else {
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $delay_net
+        }
+    }
+    puts [format "clock tree: %s takes %s beside its %s on the %s net through %d buffers, worst gap %.1f ps" \
+        $twin $best_master $best_place $best_level $best_count $best]
 }
 estimate_parasitics -placement
 detailed_placement -max_displacement $max_displacement

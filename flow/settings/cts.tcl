@@ -9,6 +9,11 @@ set clock_max_skew 25
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_after_tree 1
 
+# a twin may drive its pin through up to two more buffers, for macros whose registers sit behind
+# clock gates and so arrive one gate later than the ungated leaves
+set twin_max_stages 3
+set twin_delay_buffer BUFx4_ASAP7_75t_L
+
 # repair after the tree, at both corners; the hold margin covers the difference between this
 # estimate and extraction
 set cts_setup_margin 10
