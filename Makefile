@@ -387,7 +387,7 @@ model-test:
 # the register files' read bypass in test, from unknown contents in the four-state simulator
 regfile-test:
 	@mkdir -p $(BUILD_DIR)/regfile
-	printf "rtl/txfm_regfile.sv\ntests/regfile/regfile_bypass_tb.sv\n" > $(BUILD_DIR)/regfile/files.f
+	printf "rtl/clock_gate.sv\nrtl/txfm_regfile.sv\ntests/regfile/regfile_bypass_tb.sv\n" > $(BUILD_DIR)/regfile/files.f
 	$(simulate_four_state) $(BUILD_DIR)/regfile $(BUILD_DIR)/regfile/files.f regfile_bypass_tb \
 		> $(BUILD_DIR)/regfile/regfile.log 2>&1; status=$$?; tail -3 $(BUILD_DIR)/regfile/regfile.log; \
 		test $$status -eq 0 && grep -q "^REGFILE BYPASS PASS" $(BUILD_DIR)/regfile/regfile.log

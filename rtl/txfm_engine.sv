@@ -4,6 +4,7 @@ module txfm_engine #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        cmd_valid,
   output logic        cmd_ready,
   input  logic        cmd_pass2,
@@ -524,6 +525,7 @@ module txfm_engine #(
   ) u_regfile (
     .clk         (clk),
     .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .read_entry  (bank_read_entry),
     .read_data   (bank_read_data),
     .write_enable(bank_write_enable),

@@ -5,6 +5,7 @@ module txfm_regfile #(
 ) (
   input  logic                                 clk,
   input  logic                                 test_mode,
+  input  logic                                 scan_en,
   input  logic [BANKS-1:0][$clog2(ENTRIES)-1:0] read_entry,
   output logic [BANKS-1:0][WIDTH-1:0]           read_data,
   input  logic [BANKS-1:0]                      write_enable,
@@ -15,9 +16,19 @@ module txfm_regfile #(
   logic [WIDTH-1:0] storage [BANKS][ENTRIES];
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    always_ff @(posedge clk) begin
-      if (write_enable[b]) begin
-        storage[b][write_entry[b]] <= write_data[b];
+    // each entry has a clock of its own, which runs only in the cycles that write it
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic entry_clk;
+
+      clock_gate u_entry_load_gate (
+        .clk        (clk),
+        .enable     (write_enable[b] && write_entry[b] == e),
+        .test_enable(scan_en),
+        .gated_clk  (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        storage[b][e] <= write_data[b];
       end
     end
 

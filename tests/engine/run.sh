@@ -23,7 +23,7 @@ status=0
 for count in $counts; do
     verilator --cc --exe --build -j 4 -O2 -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
         -GMULTIPLIERS="$count" --top-module txfm_engine -Mdir "$build/obj$count" \
-        "$root/rtl/txfm_program_pkg.sv" "$root/rtl/txfm_regfile.sv" \
+        "$root/rtl/txfm_program_pkg.sv" "$root/rtl/clock_gate.sv" "$here/icg_cell.sv" "$root/rtl/txfm_regfile.sv" \
         "$root/rtl/txfm_compressor.sv" "$root/rtl/txfm_d2u.sv" "$root/rtl/txfm_lane.sv" \
         "$root/rtl/txfm_engine.sv" "$here/tb_engine.cpp" -o tb_engine > "$build/build$count.log" 2>&1 ||
         { echo "MULTIPLIERS=$count: build failed, see $build/build$count.log"; exit 1; }
