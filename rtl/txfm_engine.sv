@@ -301,38 +301,47 @@ module txfm_engine #(
   logic        handoff;
   logic        out_start;
 
+  logic        cmd_accept;
+  logic        plan_clk;
+
   // a program pass takes the next unit's command while it drains its last results
   assign cmd_ready = !busy || (tail_allowed && !tail);
+  assign cmd_accept = cmd_valid && cmd_ready;
   assign idle = !busy;
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      mode <= next_mode;
-      length_log2 <= next_length_log2;
-      program_id <= next_program;
-      program_start <= program_base(next_program);
-      program_length <= program_count(next_program);
-      lanes_out <= (kernel == K_FLIPADST) ? reverse_lanes(stream_lanes_out(next_stream_kind))
-                                          : stream_lanes_out(next_stream_kind);
-      entry_fields <= next_entry_fields;
-      product_shift <= next_product_shift;
-      clamp_enable <= next_clamp;
-      clamp_wide <= next_clamp_wide;
-      input_narrow <= next_input_narrow;
-      final_left <= next_final_left;
-      rect <= next_rect;
-      flip <= kernel == K_FLIPADST;
-      wht_shift <= {4{!cmd_pass2}};
-      scale_16 <= next_length_log2 == 3'd4;
-      sine_codec <= cmd_codec;
-      vp9_table <= cmd_codec == VP9;
-    end
+  // settings of the unit
+  clock_gate u_plan_load_gate (
+    .clk        (clk),
+    .enable     (cmd_accept),
+    .test_enable(scan_en),
+    .gated_clk  (plan_clk)
+  );
+
+  always_ff @(posedge plan_clk) begin
+    mode <= next_mode;
+    length_log2 <= next_length_log2;
+    program_id <= next_program;
+    program_start <= program_base(next_program);
+    program_length <= program_count(next_program);
+    lanes_out <= (kernel == K_FLIPADST) ? reverse_lanes(stream_lanes_out(next_stream_kind))
+                                        : stream_lanes_out(next_stream_kind);
+    product_shift <= next_product_shift;
+    clamp_enable <= next_clamp;
+    clamp_wide <= next_clamp_wide;
+    input_narrow <= next_input_narrow;
+    final_left <= next_final_left;
+    rect <= next_rect;
+    flip <= kernel == K_FLIPADST;
+    wht_shift <= {4{!cmd_pass2}};
+    scale_16 <= next_length_log2 == 3'd4;
+    sine_codec <= cmd_codec;
+    vp9_table <= cmd_codec == VP9;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy <= 1'b0;
-    end else if (cmd_valid && cmd_ready) begin
+    end else if (cmd_accept) begin
       busy <= 1'b1;
     end else if (unit_done) begin
       busy <= 1'b0;
@@ -342,7 +351,7 @@ module txfm_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail <= 1'b0;
-    end else if (cmd_valid && cmd_ready && busy) begin
+    end else if (cmd_accept && busy) begin
       tail <= 1'b1;
     end else if (handoff) begin
       tail <= 1'b0;
@@ -369,37 +378,35 @@ module txfm_engine #(
   logic [10:0] out_total;
   logic [10:0] zero_in_total;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge plan_clk) begin
     logic [6:0] count;
     logic [3:0] beats;
     logic [3:0] group_count;
     logic [1:0] size;
     logic [3:0] rounds;
-    if (cmd_valid && cmd_ready) begin
-      count = 7'd1 << next_vectors_log2;
-      beats = 4'd1 << (next_length_log2 - 3'd2);
-      group_count = 4'd1 << next_group_log2;
-      size = 2'(next_length_log2 - 3'd3);
-      rounds = mac_rounds(UNITS, size);
-      vectors <= count;
-      vectors_last <= count - 7'd1;
-      beats_in_last <= ((next_length_log2 >= 3'd5) ? 4'd8 : beats) - 4'd1;
-      beats_out <= 5'd1 << (next_length_log2 - 3'd2);
-      beats_out_last <= (5'd1 << (next_length_log2 - 3'd2)) - 5'd1;
-      group_last <= 3'(group_count - 4'd1);
-      groups <= count >> next_group_log2;
-      mac_size <= size;
-      mac_unit_count <= mac_units(UNITS, size);
-      quarter <= beats;
-      quarter_mask <= 3'(beats - 4'd1);
-      quarter_half <= 3'(beats >> 1);
-      quarter_log2 <= 2'(next_length_log2 - 3'd2);
-      mac_cycles <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2));
-      mac_cycles_last <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2)) - 6'd1;
-      mac_last_round <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2)) - 6'(beats);
-      out_total <= 11'(count) << (next_length_log2 - 3'd2);
-      zero_in_total <= 11'(count) << (next_length_log2 >= 3'd5 ? 3'd3 : next_length_log2 - 3'd2);
-    end
+    count = 7'd1 << next_vectors_log2;
+    beats = 4'd1 << (next_length_log2 - 3'd2);
+    group_count = 4'd1 << next_group_log2;
+    size = 2'(next_length_log2 - 3'd3);
+    rounds = mac_rounds(UNITS, size);
+    vectors <= count;
+    vectors_last <= count - 7'd1;
+    beats_in_last <= ((next_length_log2 >= 3'd5) ? 4'd8 : beats) - 4'd1;
+    beats_out <= 5'd1 << (next_length_log2 - 3'd2);
+    beats_out_last <= (5'd1 << (next_length_log2 - 3'd2)) - 5'd1;
+    group_last <= 3'(group_count - 4'd1);
+    groups <= count >> next_group_log2;
+    mac_size <= size;
+    mac_unit_count <= mac_units(UNITS, size);
+    quarter <= beats;
+    quarter_mask <= 3'(beats - 4'd1);
+    quarter_half <= 3'(beats >> 1);
+    quarter_log2 <= 2'(next_length_log2 - 3'd2);
+    mac_cycles <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2));
+    mac_cycles_last <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2)) - 6'd1;
+    mac_last_round <= 6'({2'd0, rounds} << (next_length_log2 - 3'd2)) - 6'(beats);
+    out_total <= 11'(count) << (next_length_log2 - 3'd2);
+    zero_in_total <= 11'(count) << (next_length_log2 >= 3'd5 ? 3'd3 : next_length_log2 - 3'd2);
   end
 
   // settings of the unit whose results are drained and sent; they pass from
@@ -414,12 +421,20 @@ module txfm_engine #(
   logic [4:0]  drain_beats_last;
   logic [6:0]  drain_vectors_last;
   logic [10:0] drain_total;
+  logic        drain_clk;
 
-  assign out_start = (cmd_valid && cmd_ready && !busy) || handoff;
+  assign out_start = (cmd_accept && !busy) || handoff;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_drain_load_gate (
+    .clk        (clk),
+    .enable     (out_start),
+    .test_enable(scan_en),
+    .gated_clk  (drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
     logic [6:0] count;
-    if (cmd_valid && cmd_ready && !busy) begin
+    if (cmd_accept && !busy) begin
       count = 7'd1 << next_vectors_log2;
       drain_mode <= next_mode;
       drain_program_mode <= next_mode == M_PROGRAM || next_mode == M_MAC;
@@ -431,7 +446,7 @@ module txfm_engine #(
       drain_beats_last <= (5'd1 << (next_length_log2 - 3'd2)) - 5'd1;
       drain_vectors_last <= count - 7'd1;
       drain_total <= 11'(count) << (next_length_log2 - 3'd2);
-    end else if (handoff) begin
+    end else begin
       drain_mode <= mode;
       drain_program_mode <= mode == M_PROGRAM || mode == M_MAC;
       drain_stream <= mode == M_STREAM;
@@ -494,20 +509,26 @@ module txfm_engine #(
   logic [3:0][14:0]          lane_offset;
   logic [3:0]                lane_clamp_enable;
   logic [3:0]                lane_clamp_wide;
+  logic                      lane_clk;
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      lane_edge_high <= next_edge_high;
-      lane_edge_low <= next_edge_low;
-      lane_edge_low_negated <= next_edge_low_negated;
-      lane_limit_high <= next_limit_high;
-      for (int k = 0; k < 4; k++) begin
-        lane_limit_mask[k] <= next_limit_mask[VALUE_BITS-1:11];
-        lane_shift_select[k] <= 16'd1 << next_final_right;
-        lane_offset[k] <= 15'(16'd1 << next_final_right >> 1);
-        lane_clamp_enable[k] <= next_clamp;
-        lane_clamp_wide[k] <= next_clamp_wide;
-      end
+  clock_gate u_lane_load_gate (
+    .clk        (clk),
+    .enable     (cmd_accept),
+    .test_enable(scan_en),
+    .gated_clk  (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    lane_edge_high <= next_edge_high;
+    lane_edge_low <= next_edge_low;
+    lane_edge_low_negated <= next_edge_low_negated;
+    lane_limit_high <= next_limit_high;
+    for (int k = 0; k < 4; k++) begin
+      lane_limit_mask[k] <= next_limit_mask[VALUE_BITS-1:11];
+      lane_shift_select[k] <= 16'd1 << next_final_right;
+      lane_offset[k] <= 15'(16'd1 << next_final_right >> 1);
+      lane_clamp_enable[k] <= next_clamp;
+      lane_clamp_wide[k] <= next_clamp_wide;
     end
   end
 
@@ -714,7 +735,7 @@ module txfm_engine #(
     if (!rst_n) begin
       load_credit_any <= 1'b0;
       load_left_any <= 1'b0;
-    end else if (cmd_valid && cmd_ready) begin
+    end else if (cmd_accept) begin
       if (next_mode == M_MAC) begin
         credit = (next_length_log2 == 3'd5) ? 4'd4 : 4'd8 >> (next_length_log2 - 3'd3);
       end else begin
@@ -759,10 +780,7 @@ module txfm_engine #(
   // its bank's write port free of the datapath; a row of a rectangular AV1
   // unit is scaled by 2896 in a stage of its own on the way
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
-      load_group <= '0;
-      load_vector <= '0;
-      load_beat <= '0;
+    if (!rst_n || cmd_accept) begin
       hold_pending <= '0;
       hold_last <= 1'b0;
       rect_pending <= 1'b0;
@@ -786,26 +804,41 @@ module txfm_engine #(
         rect_pending <= 1'b1;
         rect_last <= load_group_end;
       end
-      if (load_accept) begin
-        if (load_beat == beats_in_last) begin
-          load_beat <= '0;
-          if (load_vector == group_last) begin
-            load_vector <= '0;
-            load_group <= load_group + 7'd1;
-          end else begin
-            load_vector <= load_vector + 3'd1;
-          end
-        end else begin
-          load_beat <= load_beat + 4'd1;
-        end
+    end
+  end
+
+  // input beat counts
+  logic load_count_clk;
+
+  clock_gate u_load_count_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || cmd_accept || load_accept),
+    .test_enable(scan_en),
+    .gated_clk  (load_count_clk)
+  );
+
+  always_ff @(posedge load_count_clk) begin
+    if (!rst_n || cmd_accept) begin
+      load_group <= '0;
+      load_vector <= '0;
+      load_beat <= '0;
+    end else if (load_beat == beats_in_last) begin
+      load_beat <= '0;
+      if (load_vector == group_last) begin
+        load_vector <= '0;
+        load_group <= load_group + 7'd1;
+      end else begin
+        load_vector <= load_vector + 3'd1;
       end
+    end else begin
+      load_beat <= load_beat + 4'd1;
     end
   end
 
   // set of banks of the next group; units that follow one another without a
   // pause go on alternating, so a unit loads while the one before drains
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready && !busy)) begin
+    if (!rst_n || (cmd_accept && !busy)) begin
       load_set <= 1'b0;
     end else if (load_accept && load_group_end) begin
       load_set <= !load_set;
@@ -828,21 +861,40 @@ module txfm_engine #(
     return REG_BITS'(scaled);
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (load_accept && rect) begin
-      for (int l = 0; l < 4; l++) begin
-        rect_data[l] <= in_data[18*l +: 18];
-        rect_select[l] <= 16'd1 << physical(load_place[l])[6:3];
-        rect_entry[l] <= load_place[l][2:0];
-      end
+  // rectangular rows and the hold register
+  logic rect_clk;
+  logic hold_clk;
+
+  clock_gate u_rect_load_gate (
+    .clk        (clk),
+    .enable     (load_accept && rect),
+    .test_enable(scan_en),
+    .gated_clk  (rect_clk)
+  );
+
+  always_ff @(posedge rect_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      rect_data[l] <= in_data[18*l +: 18];
+      rect_select[l] <= 16'd1 << physical(load_place[l])[6:3];
+      rect_entry[l] <= load_place[l][2:0];
     end
+  end
+
+  clock_gate u_hold_load_gate (
+    .clk        (clk),
+    .enable     (rect_move || (load_accept && !rect)),
+    .test_enable(scan_en),
+    .gated_clk  (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (rect_move) begin
       for (int l = 0; l < 4; l++) begin
         hold_data[l] <= rect_scale(rect_data[l], clamp_wide);
         hold_select[l] <= rect_select[l];
         hold_entry[l] <= rect_entry[l];
       end
-    end else if (load_accept && !rect) begin
+    end else begin
       for (int l = 0; l < 4; l++) begin
         hold_data[l] <= REG_BITS'(saturate_input(in_data[18*l +: 18], input_narrow));
         hold_select[l] <= 16'd1 << physical(load_place[l])[6:3];
@@ -885,7 +937,7 @@ module txfm_engine #(
   assign group_computed = landing[LATENCY-1] || (mode == M_MAC && mac_vector_done);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || cmd_accept) begin
       compute_state <= C_IDLE;
       compute_group <= '0;
       compute_vector <= '0;
@@ -914,13 +966,23 @@ module txfm_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compute_state == C_IDLE || (compute_final && compute_delay == 3'd0 && compute_vector == group_last)) begin
+  // program word, loaded while idle and after the last vector of each word
+  logic compute_clk;
+
+  clock_gate u_compute_load_gate (
+    .clk        (clk),
+    .enable     (compute_state == C_IDLE || (compute_delay == 3'd0 && compute_vector == group_last)),
+    .test_enable(scan_en),
+    .gated_clk  (compute_clk)
+  );
+
+  always_ff @(posedge compute_clk) begin
+    if (compute_state == C_IDLE || compute_final) begin
       compute_word <= rom_word;
       compute_next <= program_start + 8'd1;
       compute_remaining <= program_length;
       compute_final <= program_length == 8'd1;
-    end else if (compute_delay == 3'd0 && compute_vector == group_last) begin
+    end else begin
       compute_word <= rom_word;
       compute_next <= compute_next + 8'd1;
       compute_remaining <= compute_remaining - 8'd1;
@@ -941,7 +1003,7 @@ module txfm_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready && !busy)) begin
+    if (!rst_n || (cmd_accept && !busy)) begin
       compute_set <= 1'b0;
     end else if (compute_group_end) begin
       compute_set <= !compute_set;
@@ -1008,17 +1070,24 @@ module txfm_engine #(
                      || (mac_vector == vectors && mac_cycle >= 6'(mac_unit_count));
   assign mac_issue = mac_running && !mac_stall;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+  logic mac_count_clk;
+
+  clock_gate u_mac_count_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || cmd_accept || mac_issue),
+    .test_enable(scan_en),
+    .gated_clk  (mac_count_clk)
+  );
+
+  always_ff @(posedge mac_count_clk) begin
+    if (!rst_n || cmd_accept) begin
       mac_cycle <= '0;
       mac_vector <= '0;
-    end else if (mac_issue) begin
-      if (mac_cycle == mac_cycles_last) begin
-        mac_cycle <= '0;
-        mac_vector <= mac_vector + 7'd1;
-      end else begin
-        mac_cycle <= mac_cycle + 6'd1;
-      end
+    end else if (mac_cycle == mac_cycles_last) begin
+      mac_cycle <= '0;
+      mac_vector <= mac_vector + 7'd1;
+    end else begin
+      mac_cycle <= mac_cycle + 6'd1;
     end
   end
 
@@ -1166,12 +1235,21 @@ module txfm_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      for (int r = 0; r < 2; r++) begin
-        entry_cosine[r] <= cosine(cmd_codec == VP9, next_entry_fields.unit_angle[r]);
-        entry_sine[r] <= cosine(cmd_codec == VP9, next_entry_fields.unit_angle[r] - 8'd64);
-      end
+  // operation of an entering input beat and its cosines
+  logic entry_clk;
+
+  clock_gate u_entry_load_gate (
+    .clk        (clk),
+    .enable     (cmd_accept),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
+    entry_fields <= next_entry_fields;
+    for (int r = 0; r < 2; r++) begin
+      entry_cosine[r] <= cosine(cmd_codec == VP9, next_entry_fields.unit_angle[r]);
+      entry_sine[r] <= cosine(cmd_codec == VP9, next_entry_fields.unit_angle[r] - 8'd64);
     end
   end
 
@@ -1213,12 +1291,10 @@ module txfm_engine #(
   logic [3:0]      entry_narrow_copy;
 
   // input lane picks and saturation of an entering beat, a copy a lane
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      for (int l = 0; l < 4; l++) begin
-        entry_lane_copy[l] <= {2{next_lanes_in[2*l +: 2]}};
-        entry_narrow_copy[l] <= next_input_narrow;
-      end
+  always_ff @(posedge entry_clk) begin
+    for (int l = 0; l < 4; l++) begin
+      entry_lane_copy[l] <= {2{next_lanes_in[2*l +: 2]}};
+      entry_narrow_copy[l] <= next_input_narrow;
     end
   end
 
@@ -1778,12 +1854,13 @@ module txfm_engine #(
     // job flags, a copy for each quarter of the accumulator bits
     logic [7:0] first_copy;
     logic [7:0] minus_copy;
-    logic [3:0] active_copy;
+    logic       active;
+    logic       accumulate_clk;
 
     always_ff @(posedge clk) begin
       first_copy <= {8{x_jobs[j].first}};
       minus_copy <= {8{x_jobs[j].minus}};
-      active_copy <= {4{x_jobs[j].active}};
+      active <= x_jobs[j].active;
     end
 
     always_comb begin
@@ -1822,19 +1899,26 @@ module txfm_engine #(
       .carry(minus_carry)
     );
 
-    always_ff @(posedge clk) begin
-      logic [ACCUMULATOR_BITS-1:0] plus_next;
-      logic [ACCUMULATOR_BITS-1:0] minus_next;
-      plus_next = plus_sum + plus_carry;
-      minus_next = minus_sum + minus_carry;
-      for (int b = 0; b < ACCUMULATOR_BITS; b++) begin
-        if (active_copy[b / (ACCUMULATOR_BITS / 2)]) begin
-          accumulate_plus[j][b] <= plus_next[b];
-        end
-        if (active_copy[2 + b / (ACCUMULATOR_BITS / 2)]) begin
-          accumulate_minus[j][b] <= minus_next[b];
-        end
-      end
+    clock_gate u_accumulate_load_gate (
+      .clk        (clk),
+      .enable     (active),
+      .test_enable(scan_en),
+      .gated_clk  (accumulate_clk)
+    );
+
+    always_ff @(posedge accumulate_clk) begin
+      accumulate_plus[j] <= plus_sum + plus_carry;
+      accumulate_minus[j] <= minus_sum + minus_carry;
+    end
+  end
+
+  logic                         complete_any;
+  logic                         complete_clk;
+
+  always_comb begin
+    complete_any = 1'b0;
+    for (int j = 0; j < INSTANCES; j++) begin
+      complete_any = complete_any || (p_jobs[j].active && p_jobs[j].last);
     end
   end
 
@@ -1842,17 +1926,19 @@ module txfm_engine #(
     if (!rst_n) begin
       complete_valid <= 1'b0;
     end else begin
-      complete_valid <= 1'b0;
-      for (int j = 0; j < INSTANCES; j++) begin
-        if (p_jobs[j].active && p_jobs[j].last) begin
-          complete_valid <= 1'b1;
-        end
-      end
+      complete_valid <= complete_any;
     end
   end
 
   // the completing D2U's sums are read from its accumulators in the next cycle
-  always_ff @(posedge clk) begin
+  clock_gate u_complete_load_gate (
+    .clk        (clk),
+    .enable     (complete_any),
+    .test_enable(scan_en),
+    .gated_clk  (complete_clk)
+  );
+
+  always_ff @(posedge complete_clk) begin
     for (int j = 0; j < INSTANCES; j++) begin
       if (p_jobs[j].active && p_jobs[j].last) begin
         complete_even <= p_jobs[j].even;
@@ -1875,9 +1961,19 @@ module txfm_engine #(
     o_partner = 4'(beats_out) * 4'd2 - 4'd1 - complete_k;
   end
 
-  always_ff @(posedge clk) begin
-    if (complete_valid && !complete_even) begin
-      o_store[complete_k] <= complete_plus;
+  // odd sums, an entry at a time
+  for (genvar e = 0; e < 16; e++) begin : g_o_store
+    logic store_clk;
+
+    clock_gate u_o_store_load_gate (
+      .clk        (clk),
+      .enable     (complete_valid && !complete_even && complete_k == e),
+      .test_enable(scan_en),
+      .gated_clk  (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      o_store[e] <= complete_plus;
     end
   end
 
@@ -1889,10 +1985,8 @@ module txfm_engine #(
   // the pass mode picks the lane inputs, a copy for each half of a lane
   logic [3:0][1:0] mac_pick;
 
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready) begin
-      mac_pick <= {8{next_mode == M_MAC}};
-    end
+  always_ff @(posedge plan_clk) begin
+    mac_pick <= {8{next_mode == M_MAC}};
   end
 
   always_ff @(posedge clk) begin
@@ -2097,7 +2191,7 @@ module txfm_engine #(
   assign mac_vector_done = mac_write_done && mac_written == 5'(quarter_mask);
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || cmd_accept) begin
       mac_written <= '0;
     end else if (mac_write_done) begin
       if (mac_written == 5'(quarter_mask)) begin
@@ -2162,8 +2256,17 @@ module txfm_engine #(
 
   // the beat whose locations are loaded next, kept in registers so that the
   // location tables are read straight from flops
-  always_ff @(posedge clk) begin
-    if (cmd_valid && cmd_ready && !busy) begin
+  logic where_clk;
+
+  clock_gate u_where_load_gate (
+    .clk        (clk),
+    .enable     (out_start || drain_new || drain_move),
+    .test_enable(scan_en),
+    .gated_clk  (where_clk)
+  );
+
+  always_ff @(posedge where_clk) begin
+    if (cmd_accept && !busy) begin
       where_group <= '0;
       where_vector <= '0;
       where_beat <= '0;
@@ -2173,25 +2276,23 @@ module txfm_engine #(
       where_vector <= '0;
       where_beat <= '0;
       drain_source_beat <= flip ? beats_out_last : 5'd0;
-    end else if (drain_new || drain_move) begin
-      if (where_beat == drain_beats_last) begin
-        where_beat <= '0;
-        drain_source_beat <= drain_flip ? drain_beats_last : 5'd0;
-        if (where_vector == drain_group_last) begin
-          where_vector <= '0;
-          where_group <= where_group + 7'd1;
-        end else begin
-          where_vector <= where_vector + 3'd1;
-        end
+    end else if (where_beat == drain_beats_last) begin
+      where_beat <= '0;
+      drain_source_beat <= drain_flip ? drain_beats_last : 5'd0;
+      if (where_vector == drain_group_last) begin
+        where_vector <= '0;
+        where_group <= where_group + 7'd1;
       end else begin
-        where_beat <= where_beat + 5'd1;
-        drain_source_beat <= drain_flip ? drain_source_beat - 5'd1 : drain_source_beat + 5'd1;
+        where_vector <= where_vector + 3'd1;
       end
+    end else begin
+      where_beat <= where_beat + 5'd1;
+      drain_source_beat <= drain_flip ? drain_source_beat - 5'd1 : drain_source_beat + 5'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready && !busy)) begin
+    if (!rst_n || (cmd_accept && !busy)) begin
       where_set <= 1'b0;
     end else if ((drain_new || drain_move) && !handoff && where_beat == drain_beats_last
                  && where_vector == drain_group_last) begin
@@ -2250,24 +2351,39 @@ module txfm_engine #(
     end
   end
 
-  // the lanes of an output beat lie in different banks
-  always_ff @(posedge clk) begin
-    if (drain_new || drain_move) begin
-      drain_bank <= next_drain_bank;
-      for (int l = 0; l < 4; l++) begin
-        drain_bank_entry[next_drain_bank[l]] <= next_drain_entry[l];
-      end
+  // the lanes of an output beat lie in different banks, and the other banks
+  // keep their entries
+  logic drain_bank_clk;
+
+  clock_gate u_drain_bank_load_gate (
+    .clk        (clk),
+    .enable     (drain_new || drain_move),
+    .test_enable(scan_en),
+    .gated_clk  (drain_bank_clk)
+  );
+
+  always_ff @(posedge drain_bank_clk) begin
+    drain_bank <= next_drain_bank;
+    for (int l = 0; l < 4; l++) begin
+      drain_bank_entry[next_drain_bank[l]] <= next_drain_entry[l];
     end
   end
 
   assign drain_move = busy && drain_program_mode && drain_ready
                       && (drain_fetched | drain_reads) == 4'b1111 && (!out_valid || out_ready);
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < 4; l++) begin
-      if (drain_reads[l]) begin
-        drain_data[l] <= bank_read_data[drain_bank[l]];
-      end
+  for (genvar l = 0; l < 4; l++) begin : g_drain_lane
+    logic data_clk;
+
+    clock_gate u_drain_data_load_gate (
+      .clk        (clk),
+      .enable     (drain_reads[l]),
+      .test_enable(scan_en),
+      .gated_clk  (data_clk)
+    );
+
+    always_ff @(posedge data_clk) begin
+      drain_data[l] <= bank_read_data[drain_bank[l]];
     end
   end
 
@@ -2276,24 +2392,37 @@ module txfm_engine #(
       plan_new <= 1'b0;
       drain_new <= 1'b0;
     end else begin
-      plan_new <= cmd_valid && cmd_ready;
+      plan_new <= cmd_accept;
       drain_new <= out_start;
     end
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n || out_start || drain_move) begin
+      drain_fetched <= '0;
+    end else begin
+      drain_fetched <= drain_fetched | drain_reads;
+    end
+  end
+
+  logic drain_count_clk;
+
+  clock_gate u_drain_count_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || out_start || drain_move),
+    .test_enable(scan_en),
+    .gated_clk  (drain_count_clk)
+  );
+
+  always_ff @(posedge drain_count_clk) begin
     if (!rst_n || out_start) begin
       drain_group <= '0;
       drain_vector <= '0;
       drain_beat <= '0;
-      drain_fetched <= '0;
-    end else if (drain_move) begin
-      drain_fetched <= '0;
+    end else begin
       drain_group <= ahead_group;
       drain_vector <= ahead_vector;
       drain_beat <= ahead_beat;
-    end else begin
-      drain_fetched <= drain_fetched | drain_reads;
     end
   end
 
@@ -2313,7 +2442,7 @@ module txfm_engine #(
     if (!rst_n) begin
       stream_more <= 1'b0;
       stream_room <= 1'b0;
-    end else if (cmd_valid && cmd_ready) begin
+    end else if (cmd_accept) begin
       stream_left <= 10'(7'd1 << next_vectors_log2) << (next_length_log2 - 3'd2);
       stream_occupancy <= '0;
       stream_more <= 1'b1;
@@ -2329,7 +2458,7 @@ module txfm_engine #(
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+    if (!rst_n || cmd_accept) begin
       stream_spill_count <= '0;
       stream_spill_write <= '0;
       stream_spill_read <= '0;
@@ -2355,24 +2484,43 @@ module txfm_engine #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       zero_more <= 1'b0;
-    end else if (cmd_valid && cmd_ready) begin
+    end else if (cmd_accept) begin
       zero_more <= next_mode == M_ZERO;
     end else if (zero_move && zero_beats_out == out_total - 11'd1) begin
       zero_more <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || (cmd_valid && cmd_ready)) begin
+  logic zero_in_clk;
+  logic zero_out_clk;
+
+  clock_gate u_zero_in_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || cmd_accept || (in_valid && in_ready && mode == M_ZERO)),
+    .test_enable(scan_en),
+    .gated_clk  (zero_in_clk)
+  );
+
+  always_ff @(posedge zero_in_clk) begin
+    if (!rst_n || cmd_accept) begin
       zero_beats_in <= '0;
+    end else begin
+      zero_beats_in <= zero_beats_in + 11'd1;
+    end
+  end
+
+  clock_gate u_zero_out_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || cmd_accept || zero_move),
+    .test_enable(scan_en),
+    .gated_clk  (zero_out_clk)
+  );
+
+  always_ff @(posedge zero_out_clk) begin
+    if (!rst_n || cmd_accept) begin
       zero_beats_out <= '0;
     end else begin
-      if (in_valid && in_ready && mode == M_ZERO) begin
-        zero_beats_in <= zero_beats_in + 11'd1;
-      end
-      if (zero_move) begin
-        zero_beats_out <= zero_beats_out + 11'd1;
-      end
+      zero_beats_out <= zero_beats_out + 11'd1;
     end
   end
 
@@ -2424,33 +2572,54 @@ module txfm_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic out_count_clk;
+  logic out_clk;
+  logic out_sent_clk;
+
+  clock_gate u_out_count_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || out_start || out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_count_clk)
+  );
+
+  always_ff @(posedge out_count_clk) begin
     if (!rst_n || out_start) begin
       out_vector_count <= '0;
       out_beat_count <= '0;
-    end else if (out_load) begin
-      if (out_beat_count == drain_beats_last) begin
-        out_beat_count <= '0;
-        out_vector_count <= out_vector_count + 7'd1;
-      end else begin
-        out_beat_count <= out_beat_count + 5'd1;
-      end
+    end else if (out_beat_count == drain_beats_last) begin
+      out_beat_count <= '0;
+      out_vector_count <= out_vector_count + 7'd1;
+    end else begin
+      out_beat_count <= out_beat_count + 5'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_data <= {out_beat[3], out_beat[2], out_beat[1], out_beat[0]};
-      out_vector <= 6'(out_vector_count);
-      out_index <= {out_beat_count[3:0], 2'b00};
-      out_last <= (out_vector_count == drain_vectors_last) && (out_beat_count == drain_beats_last);
-    end
+  clock_gate u_out_load_gate (
+    .clk        (clk),
+    .enable     (out_load),
+    .test_enable(scan_en),
+    .gated_clk  (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= {out_beat[3], out_beat[2], out_beat[1], out_beat[0]};
+    out_vector <= 6'(out_vector_count);
+    out_index <= {out_beat_count[3:0], 2'b00};
+    out_last <= (out_vector_count == drain_vectors_last) && (out_beat_count == drain_beats_last);
   end
 
-  always_ff @(posedge clk) begin
+  clock_gate u_out_sent_clock_gate (
+    .clk        (clk),
+    .enable     (!rst_n || out_start || (out_valid && out_ready)),
+    .test_enable(scan_en),
+    .gated_clk  (out_sent_clk)
+  );
+
+  always_ff @(posedge out_sent_clk) begin
     if (!rst_n || out_start) begin
       out_sent <= '0;
-    end else if (out_valid && out_ready) begin
+    end else begin
       out_sent <= out_sent + 11'd1;
     end
   end
