@@ -546,7 +546,6 @@ module txfm_engine #(
   ) u_regfile (
     .clk         (clk),
     .test_mode   (test_mode),
-    .scan_en     (scan_en),
     .read_entry  (bank_read_entry),
     .read_data   (bank_read_data),
     .write_enable(bank_write_enable),

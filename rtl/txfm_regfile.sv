@@ -5,7 +5,6 @@ module txfm_regfile #(
 ) (
   input  logic                                 clk,
   input  logic                                 test_mode,
-  input  logic                                 scan_en,
   input  logic [BANKS-1:0][$clog2(ENTRIES)-1:0] read_entry,
   output logic [BANKS-1:0][WIDTH-1:0]           read_data,
   input  logic [BANKS-1:0]                      write_enable,
@@ -20,10 +19,11 @@ module txfm_regfile #(
     for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
       logic entry_clk;
 
+      // the entries are off the chains, so shift leaves their gates to the write enables
       clock_gate u_entry_load_gate (
         .clk        (clk),
         .enable     (write_enable[b] && write_entry[b] == e),
-        .test_enable(scan_en),
+        .test_enable(1'b0),
         .gated_clk  (entry_clk)
       );
 

@@ -20,7 +20,6 @@ module regfile_bypass_tb;
   ) dut (
     .clk         (clk),
     .test_mode   (test_mode),
-    .scan_en     (1'b0),
     .read_entry  (read_entry),
     .read_data   (read_data),
     .write_enable(write_enable),
