@@ -247,3 +247,122 @@ description, the scan plan and the review vectors.
      - The standards are cited by title and process name only, since no
        copy of them is held with the project.
      - the specification's Arithmetic section
+
+Release 1.1 moves the clock gating from one gate a unit to the register
+groups that have a load enable. The plan of that change was reviewed the same
+way, against the specification alone, with cases worked through scan shift and
+capture, MBIST, an enable path at SS, the macro clock twins, the reset of each
+domain alone and a core reset with a register access held in the bridge.
+Findings G1 to G4 were known before that review, and C1 to C8 came from it.
+
+.. list-table:: Review of the clock gating of release 1.1
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The power-up reset check counted exactly five clock gates and held
+       every gate to pass each clock edge in reset. With a gate per
+       register-file entry it fails on the RTL and on the final netlist.
+     - serious
+     - The check counts the gates of the design it runs on (the elaborated
+       RTL or the netlist), and holds each gate to the rule of its kind: a
+       ``*_clock_gate`` passes every edge in reset, and no gate's output is
+       unknown after reset.
+     - ``make reset-x`` on the RTL and on the final netlist
+   * - G2
+     - A mutant of an enable in front of a kept hold multiplexer changes
+       nothing at the ports, so the bench cannot catch it.
+     - moderate
+     - The gate replaces the multiplexer, and the flops behind it load on
+       every gated edge.
+     - sign-off's ``mutants``
+   * - G3
+     - A gate on a flop whose enable comes from an input port puts the gate's
+       enable setup and early clock into the port budget.
+     - moderate
+     - The flops loaded from ``coef_valid`` and ``coef_ready``, from
+       ``res_ready`` and from the AHB address phase keep their multiplexers.
+     - sign-off's port budgets in ``slack``
+   * - G4
+     - A gate whose enable is ORed only with ``hresetn`` stays shut during a
+       core reset alone. The bridge's request flops, which clear on the core
+       reset, then keep a held request, and every later access stalls.
+     - moderate
+     - Every synchronous clear of the flops behind a gate is in its enable.
+       The bridge's held address and data open on the core reset as seen in
+       ``hclk``.
+     - ``test=resets``, whose CTRL write is pending in the bridge when the
+       core reset arrives
+   * - C1
+     - CTRL.ENABLE resets to 1. Under a rule that opens a gate only on a
+       clear, a gate in front of it would stay shut in reset, so ENABLE and
+       ``coef_ready`` would stay unknown at power-up, and a core reset after a
+       write of 0 would leave ENABLE at 0.
+     - serious
+     - A gate opens during every synchronous reset of its flops, to 0 or to
+       1. Only flops without a reset value are behind a ``*_load_gate``.
+       CTRL, a group of fewer than eight flops, keeps its multiplexers.
+     - ``make reset-x`` on the RTL and on the final netlist
+   * - C2
+     - MBIST_CYCLES loads when a run ends. Sharing the gate of MBIST_FAIL,
+       which also opens on START, it would load the running count at the
+       start of the next run, and a read during that run would not return the
+       last run's count.
+     - moderate
+     - Flops share a gate only if they share the load enable and every clear.
+       MBIST_CYCLES has a gate of its own.
+     - ``make equiv-release`` against release 1.0's RTL, and ``test=mbist``
+   * - C3
+     - Once the buffers' registers sit behind gates, they are clocked a gate
+       later than the ungated leaves that the macro clock twins hang on. The
+       first layout with the gates of the buffers had 12 of 48 macro clock
+       readings more than 20 ps early, by up to 46.6 ps at SS.
+     - moderate
+     - A twin may drive its macro pin through up to two more clock buffers,
+       and the tree stage picks the count with the cell, place and level of
+       each twin. All 48 readings then came within 5.3 ps.
+     - ``make check-macro-clocks`` and ``make macro-paths``
+   * - C4
+     - A gate enable taken from a reset synchronizer's first stage asserts
+       asynchronously, so a short ``rst_n`` pulse could reach the gate's latch
+       inside its setup window.
+     - moderate
+     - Gate enables take the reset from the second-stage output that also
+       drives the flops' clear (``core_in_reset`` in the bridge).
+     - sign-off's ``crossings``
+   * - C5
+     - The plan priced a gate at about 90 ps of a path. The kit gives an
+       ICGx1 enable setup of 66 to 79 ps and a clock-to-output of 36 to 107 ps
+       at SS, so a gated port flop would lose 145 to 185 ps.
+     - minor
+     - The port flops stay ungated. Enables come from flops through shallow
+       logic, and the layout's enable paths are timed at SS.
+     - sign-off's ``slack``
+   * - C6
+     - The register-file gates with their test enable on ``scan_en`` would
+       clock all 5,376 register-file flops in every shift cycle, though none
+       of them is on a chain.
+     - minor
+     - The register-file entry gates take a test enable of 0, so they stay
+       shut in shift unless an entry is written.
+     - ``make scan-shift``, which shows every chain shifting with those gates
+       shut
+   * - C7
+     - A closed ICGx1 still switches its 2.19 fF clock pin every cycle, about
+       the load of five flop clock pins, so a gate on a small group costs more
+       than it saves.
+     - minor
+     - Groups of fewer than eight flops keep their multiplexers.
+     - ``make power-report`` on the release run
+   * - C8
+     - The scan access description counted five gates, and the integration
+       notes and the timing models carry insertion delays that the new gates
+       change.
+     - minor
+     - The documents are updated, and the views are rebuilt and committed.
+     - ``make handoff``, sign-off's ``rebuilt``, ``make notes``

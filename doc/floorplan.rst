@@ -150,18 +150,22 @@ Clock structure
 Each clock port drives a tree of its own, built by the clock tree stage from
 LVT buffers with a root buffer at the port. ``clk`` serves the core, the
 collars and the macro clock pins, and ``hclk`` serves the AHB slave and the
-front half of the register bridge. The clock gates of the unpacker, the two
-engines, the output formatter and the MBIST controller are ``ICGx1`` cells on
-``clk``. Each gate is a sink of the tree above it and the root of its own
-subtree.
+front half of the register bridge. Every clock gate is an ``ICGx1`` cell. The
+unit gates of the unpacker, the two engines, the output formatter and the
+MBIST controller hang on ``clk``, and the gates of the register groups hang
+below them or on ``clk`` (the bridge's ``hclk`` half on ``hclk``). Each gate is
+a sink of the tree above it and the root of its own subtree.
 
 A macro clock pin loads about as much as a whole leaf of registers. The macro
 clock pins are therefore taken off ``clk`` while the tree is built, and each
 is then driven by a buffer of its own (``macro_clock_twin_<n>``). Every such
 buffer hangs on the input net of the nearest ungated leaf driver or on the net
 one level up, and its cell and place were chosen to bring the macro's clock
-nearest to the registers that talk to it. These buffers are counted with the
-tree.
+nearest to the registers that talk to it. Most of those registers sit behind
+clock gates and are clocked a gate later than the ungated leaves, so a twin may
+drive its pin through one or two more clock buffers
+(``macro_clock_twin_<n>_delay_<k>``), their count chosen with the cell and the
+place. These buffers are counted with the tree.
 
 The trees are traced through the routed nets from each clock port, through
 buffers, inverters and clock gates, to the first pin of any other cell. Levels

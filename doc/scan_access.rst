@@ -250,11 +250,14 @@ every chain has parity 0. Instance names are those of the final netlist.
 Clock gates
 -----------
 
-The unpacker, the two engines, the output formatter and the MBIST controller
-each have one ``ICGx1_ASAP7_75t_R`` clock gate, and these five are the only
-clock gates in the block. Their test enable is ``scan_en``, so they pass the
-clock throughout shift. In capture they follow their functional enables,
-which scan flops drive.
+Every clock gate is an ``ICGx1_ASAP7_75t_R`` cell. The unpacker, the two
+engines, the output formatter and the MBIST controller each have a unit gate,
+and the register groups with a load enable have gates of their own below it
+(see `Plan <itx.rst>`_, section Clock gating). Every gate in front of a scan
+flop has its test enable on ``scan_en``, so it passes the clock throughout
+shift, and in capture it follows its functional enable, which scan flops
+drive. The register files' entry gates, whose flops are off the chains, have
+a test enable of 0, so in shift they open only when their entry is written.
 
 
 Resets in test
