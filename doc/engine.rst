@@ -468,7 +468,8 @@ Size and timing
 ---------------
 
 Synthesis of the engine alone for the slow corner (SS, 0.63 V, 100 C) at a
-941 ps clock, with 30 ps of uncertainty and a late derate of 5%:
+941 ps clock, with 30 ps of uncertainty and a late derate of 5%, before its
+register groups had clock gates of their own:
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +513,12 @@ are in the register file. Control registers that drive many cells (the lane
 settings of a pass, the sign controls of the lane sums, the Booth digits, the
 accumulator job flags) are kept in several copies, each driving a part of
 the word.
+
+The clock gates of the register files and of the engine's load-enable groups
+(`Plan <itx.rst>`_, section Clock gating) replace their hold multiplexers.
+With them the whole block synthesizes to 107,105 cells and 17,931 registers at
+10 multipliers, against 121,173 and 17,959 before, and the estimate meets
+941 ps with 7 ps to spare.
 
 
 Verification

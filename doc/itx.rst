@@ -734,9 +734,10 @@ functional mode ``test_mode`` is 0 and the constraints hold it there.
 Clock gating
 ~~~~~~~~~~~~
 
-Every clock gate is a ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``
-whose test enable is ``scan_en``, so every chain shifts on every edge and every
-gated flop stays a scan flop on its chain. The unpacker, the two engines, the
+Every clock gate is a ``clock_gate`` wrapper around ``ICGx1_ASAP7_75t_R``.
+Its test enable is ``scan_en``, so every chain shifts on every edge and every
+gated flop stays a scan flop on its chain. The register files' entry gates are
+the exception: their flops are off the chains, so their test enable is 0. The unpacker, the two engines, the
 output formatter and the MBIST controller each have a unit gate. Every group of
 eight or more flops that share a load enable which is usually low has a gate of
 its own in place of its hold multiplexers, below the unit gate where there is
@@ -752,18 +753,76 @@ wrong enable changes the stored data.
      - Enable
    * - clock gate
      - ``*_clock_gate``
-     - the load enable ORed with every synchronous clear of the flops behind
-       the gate, so the gate is open in reset
+     - the load enable ORed with every synchronous reset or clear of the
+       flops behind the gate, to 0 or to 1, so the gate is open in reset
    * - load gate
      - ``*_load_gate``
      - the load enable alone, for flops without a reset (the register-file
        entries, buffer data and addresses), so the gate need not open in reset
 
-A gate's clock arrives one or two tree levels ahead of its flops' clock, so its
-enable has about 50 to 90 ps less time than their data inputs. Enables are
+A gate's clock arrives one or two tree levels ahead of its flops' clock, and
+the ICGx1 cell's enable setup is 66 to 79 ps at SS, so a gated flop's enable
+has 145 to 185 ps less time than an ungated flop's data input. Enables are
 therefore taken from flops through shallow logic. For the same reason the
 transpose buffer works out the region need of each coefficient-buffer slot when
 the unpacker opens the slot, rather than on the allocation path.
+
+Each engine has 171 gates of its own below its unit gate.
+
+.. list-table:: Gates of one engine
+   :header-rows: 1
+   :widths: 34 36 10 10 10
+
+   * - Group
+     - Enable
+     - Clock
+     - Load
+     - Flops
+   * - register-file entries, 16 banks of 8
+     - the bank's write enable and the entry's decode
+     - 0
+     - 128
+     - 2,688
+   * - odd-part store, one gate an entry
+     - an odd-part result completes for that entry
+     - 0
+     - 16
+     - 448
+   * - accumulators, one gate a unit
+     - the unit is active
+     - 0
+     - 5
+     - 280
+   * - lane settings, plan, program entry
+     - a unit command is taken
+     - 0
+     - 3
+     - 569
+   * - drain settings, drain position, drain banks, drain data, output
+       register
+     - a pass starts draining, a drain read or move, an output load
+     - 0
+     - 8
+     - 297 (pass 1)
+   * - input hold and rectangular hold registers
+     - an input beat is taken or moved on
+     - 0
+     - 2
+     - 308
+   * - compute word and completion
+     - the compute sequencer starts a vector, a result completes
+     - 0
+     - 2
+     - 103
+   * - load, MAC, drain and output counters, sent count, zero counts
+     - the counter moves, a unit command or the reset
+     - 7
+     - 0
+     - 76
+
+The compute word's gate is open in about 90% of an engine's busy cycles, so
+it saves little. The free-running pipeline flops of the datapath (about 2,900
+an engine) have no load enable and no gate.
 
 .. list-table:: Gates outside the engines (synthesized flop counts)
    :header-rows: 1
@@ -825,8 +884,8 @@ the output formatter's output register, loaded on ``res_ready``, and the AHB
 slave's flops, loaded on the address-phase decode of ``ahb_hsel``,
 ``ahb_htrans`` and ``ahb_hready`` or cleared by ``hresetn``. The interface
 allows an input one level of logic before its flop, and a gate's enable setup
-and early clock, about 90 ps, would come out of the 531 ps coefficient and
-441 ps residual budgets. Two groups near the ports have gates all the same.
+and early clock, 145 to 185 ps at SS, would come out of the 531 ps coefficient
+and 441 ps residual budgets. Two groups near the ports have gates all the same.
 The formatter's skid entry loads on a beat from the reorder buffer alone. The
 bridge's held address and data load on the slave's request, which ``hresetn``
 qualifies, and that enable has more than 1 ns to spare on the 2.5 ns ``hclk``.
