@@ -99,3 +99,8 @@ reason = "held in hclk until the acknowledge returns, and taken in clk only on t
 scheme = "qualified"
 from = ["u_reg_bridge.response_read_data"]
 reason = "held in clk until the request falls, and taken in hclk only on the synchronized acknowledge"
+
+# release 1.1: release 1.0's 136.3 mW less the 8.3 mW that clock gating is to take off the cells
+[[goal]]
+figure = "power_mw"
+max = 128.0
