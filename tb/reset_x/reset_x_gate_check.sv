@@ -98,9 +98,9 @@ module reset_x_gate_check (
   always @(posedge clk) begin
     if (clk === 1'b1 && both_resets_held()) begin
       edges_in_reset++;
-      // a load gate's enable comes from registers that take their reset value on the first edge
-      // that the clock gates pass, so its output is known from one edge later
-      if (edges_in_reset == SETTLE_EDGES + (kind == LOAD_GATE) && !watching) begin
+      // a load gate's enable may come through pipeline flops without a reset, which flush to
+      // known values within a few edges of reset, so it is watched from the end of reset
+      if (edges_in_reset == SETTLE_EDGES && kind != LOAD_GATE && !watching) begin
         watching = 1'b1;
         watch(run_phase());
       end
@@ -112,7 +112,8 @@ module reset_x_gate_check (
     end
   end
 
-  // a gate whose clock is held in reset is watched from the release of the core reset
+  // a load gate, and a gate whose clock is held in reset, is watched from the release of the
+  // core reset
   always @(posedge reset_x_tb.rst_n) begin
     if (!watching) begin
       watching = 1'b1;
