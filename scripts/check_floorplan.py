@@ -297,7 +297,7 @@ def check_macros(design, settings, core, checker):
                 checker.faults.append(f"macros: {name} overlaps {other}")
 
 
-def clock_port(design, net, depth=12):
+def clock_port(design, net, depth=64):
     for _ in range(depth):
         found = design.driver(net)
         if found is None:
