@@ -40,13 +40,18 @@ tree to them.
      - TT
      - FF
    * - ``clk``
-     - 283 ps
-     - 212 ps
-     - 172 ps
+     - 336 ps
+     - 252 ps
+     - 204 ps
    * - ``hclk``
-     - 68 ps
-     - 50 ps
-     - 40 ps
+     - 120 ps
+     - 87 ps
+     - 69 ps
+
+Release 1.1 put most registers behind gates of their own, one gate and its
+subtree below the unit gates, so both insertion delays grew from release 1.0
+(283, 212 and 172 ps on ``clk``, 68, 50 and 40 ps on ``hclk``). A parent
+balanced to release 1.0 must be balanced again.
 
 Both clocks enter at their own pins and are asynchronous to each other. The
 block generates no clock of its own apart from its gated clocks, and every
