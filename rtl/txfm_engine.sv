@@ -1839,7 +1839,7 @@ module txfm_engine #(
   logic [UNIT_BITS-1:0]         complete_unit;
   accumulator_t                 complete_plus;
   accumulator_t                 complete_minus;
-  accumulator_t                 o_store [16];
+  accumulator_t [15:0]          o_store;
   logic [3:0]                   o_partner;
 
   for (genvar j = 0; j < INSTANCES; j++) begin : g_accumulator

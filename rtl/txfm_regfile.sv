@@ -12,7 +12,9 @@ module txfm_regfile #(
   input  logic [BANKS-1:0][WIDTH-1:0]           write_data
 );
 
-  logic [WIDTH-1:0] storage [BANKS][ENTRIES];
+  // packed, because each entry is written on a clock of its own; as an unpacked array it would
+  // read as one memory with 128 write clocks, which the mutant prover cannot map to flops
+  logic [BANKS-1:0][ENTRIES-1:0][WIDTH-1:0] storage;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     // each entry has a clock of its own, which runs only in the cycles that write it
