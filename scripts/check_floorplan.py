@@ -235,8 +235,8 @@ def check_outline(design, settings, checker):
     utilization = (cell_area + macro_area) / core_area
     checker.note(f"core {core_area:.0f} um2, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, utilization {100 * utilization:.1f}%")
     ceiling = float(settings.get("max_placed_utilization", ["0.65"])[0])
-    target = STARTING_UTILIZATION
-    checker.expect(target - 0.02 <= utilization <= ceiling, f"utilization {100 * utilization:.1f}% outside {100 * (target - 0.02):.0f} to {100 * ceiling:.0f}%")
+    floor = float(settings.get("min_placed_utilization", [str(STARTING_UTILIZATION - 0.02)])[0])
+    checker.expect(floor <= utilization <= ceiling, f"utilization {100 * utilization:.1f}% outside {100 * floor:.0f} to {100 * ceiling:.0f}%")
     return core
 
 

@@ -6,6 +6,11 @@ set core_margin 2.16
 # cells and macros may fill the placed core up to this share, to leave room for the tree and repairs
 set max_placed_utilization 0.62
 
+# The outline stays frozen at the die sized for release 1.0's netlist. The clock gates of
+# release 1.1 took about 14,000 hold multiplexers out, so the same outline is filled to about
+# 49.5% at placement, below the 52% that sized it.
+set min_placed_utilization 0.48
+
 # keep-out for the SoC's process and temperature monitor, at the north-east corner of the die
 set keepout_size 12.0
 set keepout_layers {M1 M2 M3 M4}
