@@ -9,9 +9,10 @@ set clock_max_skew 25
 set macro_clock_pins {clk wclk rclk}
 set macro_clock_after_tree 1
 
-# a twin may drive its pin through up to two more buffers, for macros whose registers sit behind
-# clock gates and so arrive one gate later than the ungated leaves
-set twin_max_stages 3
+# a twin may drive its pin through up to three more buffers, for macros whose registers sit behind
+# clock gates and so arrive one gate later than the ungated leaves; the far transpose banks needed
+# all three on one layout, where two left them 18 ps early at the tree and 21 ps after routing
+set twin_max_stages 4
 set twin_delay_buffer BUFx4_ASAP7_75t_L
 
 # repair after the tree, at both corners; the hold margin covers the difference between this
