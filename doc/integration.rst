@@ -40,13 +40,13 @@ tree to them.
      - TT
      - FF
    * - ``clk``
-     - 336 ps
-     - 252 ps
-     - 204 ps
+     - 346 ps
+     - 258 ps
+     - 209 ps
    * - ``hclk``
-     - 120 ps
-     - 87 ps
-     - 69 ps
+     - 100 ps
+     - 73 ps
+     - 57 ps
 
 Release 1.1 put most registers behind gates of their own, one gate and its
 subtree below the unit gates, so both insertion delays grew from release 1.0
