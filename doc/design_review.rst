@@ -323,9 +323,10 @@ Findings G1 to G4 were known before that review, and C1 to C8 came from it.
        first layout with the gates of the buffers had 12 of 48 macro clock
        readings more than 20 ps early, by up to 46.6 ps at SS.
      - moderate
-     - A twin may drive its macro pin through up to two more clock buffers,
-       and the tree stage picks the count with the cell, place and level of
-       each twin. All 48 readings then came within 5.3 ps.
+     - A twin may drive its macro pin through up to three more clock
+       buffers, and the tree stage picks the count with the cell, place and
+       level of each twin. On the release candidate all 48 readings came
+       within 11.7 ps after routing.
      - ``make check-macro-clocks`` and ``make macro-paths``
    * - C4
      - A gate enable taken from a reset synchronizer's first stage asserts

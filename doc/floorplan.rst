@@ -163,7 +163,7 @@ buffer hangs on the input net of the nearest ungated leaf driver or on the net
 one level up, and its cell and place were chosen to bring the macro's clock
 nearest to the registers that talk to it. Most of those registers sit behind
 clock gates and are clocked a gate later than the ungated leaves, so a twin may
-drive its pin through one or two more clock buffers
+drive its pin through up to three more clock buffers
 (``macro_clock_twin_<n>_delay_<k>``), their count chosen with the cell and the
 place. These buffers are counted with the tree.
 
