@@ -161,12 +161,49 @@ its synthesized size.
      - 0
      - 51,470 (53.8%)
 
+   * - `clock_gating <clock_gating.rst>`_
+     - 119,522 cells, gates in the buffers and small units (52 gates)
+     - GDS, sign-off's power
+     - +19.0 (routed)
+     - 0
+     - 10.9
+     - 0
+     - 0
+     - 51,470
+   * - `clock_gating <clock_gating.rst>`_
+     - 113,661 cells, register-file entry gates (308 gates)
+     - GDS, sign-off's power
+     - +26.7 (routed)
+     - 0
+     - 11.9
+     - 0
+     - 0
+     - 51,470
+   * - `clock_gating <clock_gating.rst>`_
+     - 107,105 cells, engine group gates (394 gates)
+     - GDS, sign-off's power, slack and electrical
+     - +20.9 (routed); sign-off +25.5
+     - 0
+     - 7.9; sign-off +10.1
+     - 0
+     - 0
+     - 51,470 (51.4%)
+   * - `clock_gating <clock_gating.rst>`_
+     - 107,105 cells, packed register arrays, third twin stage (commit ``cc1b2fb``)
+     - GDS
+     - +27.5 (routed)
+     - 0
+     - 13.0
+     - 0
+     - 0
+     - 51,470
+
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
 
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
 (`checks_on_bad_input <checks_on_bad_input.rst>`_). The picture ``itx_placed.png`` shows the
-placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit ``fec6834``, whose DEF the release run
-(``cab1799``) rebuilt with the same SHA-256 (drawn from the identical DEF of the working copy), both without the supply mesh, and ``congestion_before.png`` and ``congestion_after.png`` the
-global router's overflow over the placed cells, before and after the closure.
+placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit ``cc1b2fb``, the release 1.1
+candidate with its clock gates, both without the supply mesh, and ``congestion_before.png`` and ``congestion_after.png`` the
+global router's overflow over the placed cells, before and after the closure of release 1.0.
