@@ -1,5 +1,5 @@
 .. written by scripts/macro_path_table.py (make macro-path-table) from the macro path
-.. reports of commit cab1799; not edited by hand
+.. reports of commit 7f99eac; not edited by hand
 
 .. list-table:: Worst slack (ps) of the paths into and out of each macro group, ``func``
    :header-rows: 1
@@ -12,40 +12,40 @@
      - Hold, FF
    * - coefficient banks (4 x fakeram_256x64)
      - into
-     - 491.6
-     - 92.0
-     - 665.1
-     - 17.6
+     - 408.8
+     - 108.1
+     - 654.4
+     - 23.0
    * - coefficient banks (4 x fakeram_256x64)
      - out of
-     - 225.3
-     - 241.7
-     - 440.4
-     - 213.4
+     - 200.3
+     - 233.0
+     - 429.6
+     - 210.9
    * - transpose banks (8 x fakeregfile_128x64)
      - into
-     - 433.0
-     - 92.9
-     - 642.8
+     - 362.8
+     - 103.2
+     - 626.1
      - 19.9
    * - transpose banks (8 x fakeregfile_128x64)
      - out of
-     - 224.8
-     - 206.7
-     - 445.4
-     - 191.0
+     - 199.2
+     - 198.6
+     - 428.9
+     - 188.6
    * - reorder banks (4 x fakeram_256x64)
      - into
-     - 517.9
-     - 92.7
-     - 679.3
-     - 18.5
+     - 418.7
+     - 103.6
+     - 657.6
+     - 25.2
    * - reorder banks (4 x fakeram_256x64)
      - out of
-     - 221.4
-     - 208.0
-     - 438.6
-     - 197.1
+     - 215.9
+     - 190.9
+     - 433.8
+     - 195.5
 
 .. list-table:: Worst slack (ps) of the paths into and out of each macro group, ``mbist``
    :header-rows: 1
@@ -58,37 +58,37 @@
      - Hold, FF
    * - coefficient banks (4 x fakeram_256x64)
      - into
-     - 501.5
-     - 90.3
-     - 671.6
-     - 17.6
+     - 467.7
+     - 93.9
+     - 672.1
+     - 19.3
    * - coefficient banks (4 x fakeram_256x64)
      - out of
-     - 225.3
-     - 241.7
-     - 440.4
-     - 213.4
+     - 200.3
+     - 233.0
+     - 429.6
+     - 210.9
    * - transpose banks (8 x fakeregfile_128x64)
      - into
-     - 535.9
-     - 100.5
-     - 707.3
-     - 19.9
+     - 309.5
+     - 100.1
+     - 601.3
+     - 20.1
    * - transpose banks (8 x fakeregfile_128x64)
      - out of
-     - 224.8
-     - 206.7
-     - 445.4
-     - 191.0
+     - 199.2
+     - 198.6
+     - 428.9
+     - 188.6
    * - reorder banks (4 x fakeram_256x64)
      - into
-     - 529.0
-     - 95.9
-     - 681.6
-     - 18.6
+     - 435.1
+     - 91.0
+     - 659.8
+     - 20.5
    * - reorder banks (4 x fakeram_256x64)
      - out of
-     - 221.4
-     - 208.0
-     - 438.6
-     - 197.1
+     - 215.9
+     - 190.9
+     - 433.8
+     - 195.5
