@@ -184,11 +184,13 @@ shift and capture are given in `Scan access <scan_access.rst>`_.
 Power and IR drop
 -----------------
 
-Sign-off gives 136.3 mW at TT on the sustained workload at 941 ps, of which
-the 16 macros take 94.8 mW and leakage 2.4 mW. The macro share rests on their
-typical-only views, so the total is an estimate. The static drop from the
-block's M9 pins is 1.67% (11.7 mV) on the worse rail, with 1.5 mW for each
-macro. Both figures come from the sign-off run named in the README.
+Sign-off gives 124.3 mW at TT on the sustained workload at 941 ps, of which
+the 16 macros take 94.8 mW, the standard cells 29.6 mW and leakage 2.4 mW. The
+macro share rests on their typical-only views, so the total is an estimate.
+The static drop from the block's M9 pins is 1.46% (10.2 mV) on the worse rail,
+with 1.5 mW for each macro. Both figures come from the sign-off run named in
+the README. Release 1.0 drew 136.3 mW, 41.5 mW of it in the standard cells;
+the clock gates of release 1.1 account for the difference.
 
 
 Hand-off views
