@@ -197,6 +197,15 @@ its synthesized size.
      - 0
      - 0
      - 51,470
+   * - `full_run_1_1 <full_run_1_1.rst>`_
+     - 107,089 cells, clean checkout of ``cc1b2fb``
+     - GDS, sign-off (record written) and hand-off
+     - +27.5 (routed); sign-off +38.7
+     - 0
+     - 13.0; sign-off +12.3
+     - 0
+     - 0
+     - 51,470 (51.6%)
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
