@@ -412,7 +412,7 @@ function-bench:
 
 function-placed: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,placement,goals \
-		-D layout_def=$(PLACED_DEF) -j 4 --out $(BUILD_DIR)/signoff/placed
+		-D layout_def=$(PLACED_DEF) -D stage=placed -j 4 --out $(BUILD_DIR)/signoff/placed
 
 # one bench run in the simulator, e.g. make sim TEST=unit4
 TEST ?= workload

@@ -1,9 +1,12 @@
-include = "signoff/itx.limits.toml"
+# the goals that need the routed layout stand in a file of their own, which CI's run on the
+# placed design leaves out (-D stage=placed)
+include = ["signoff/itx.limits.toml", "signoff/itx.$stage.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
 layout_def = "build/flow/6_final.def"
+stage = "routed"
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -99,8 +102,3 @@ reason = "held in hclk until the acknowledge returns, and taken in clk only on t
 scheme = "qualified"
 from = ["u_reg_bridge.response_read_data"]
 reason = "held in clk until the request falls, and taken in hclk only on the synchronized acknowledge"
-
-# release 1.1: release 1.0's 136.3 mW less the 8.3 mW that clock gating is to take off the cells
-[[goal]]
-figure = "power_mw"
-max = 128.0
