@@ -37,6 +37,17 @@ a sign-off power run and work on other branches shared the machine::
 
 A clean clone of the gated RTL (commit ``747399a``) then failed two checks, both mended since: the
 mutant check at 25 of 30 (see the testbench notes) and the floorplan check's utilization floor of
-50%, which the smaller netlist fell under in the frozen outline (49.5%). The time on a clean clone
-with the machine to itself was not measured again, because sign-off's full run held the machine
-from then on.
+50%, which the smaller netlist fell under in the frozen outline (49.5%). A clean clone of commit
+``3f9258b`` then failed the goals check, which stopped on the new power goal because CI measures
+no power; that goal now stands in a file that only runs on the routed layout include.
+
+A clean clone of commit ``6cc2c1e`` passed in 503 s with an empty HOME, with one equivalence run
+of two threads on the machine beside it::
+
+    ci-flow: 128 s, exit 0
+    PASS  mutants      2 of 2 items passed, 500 s
+    PASS  sdc          33 of 33 items passed, 366 s
+    ci: 503 s, exit 0
+
+The mutant check, which starts at once, is now the longest part, and the flow with the early
+checks after it (about 500 s) runs beside it.
