@@ -36,7 +36,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 	write-rates power-report
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
-	timing check-layout check-floorplan equiv ci-flow picture picture-routed clean-flow FORCE
+	timing check-layout check-floorplan equiv equiv-release ci-flow picture picture-routed clean-flow FORCE
 
 all: place
 
@@ -350,6 +350,19 @@ check-floorplan: $(FLOW_DIR)/3_3_detail_place.odb
 # the placed netlist against the RTL
 equiv: $(FLOW_DIR)/3_3_detail_place.odb
 	$(prove_equal) $(FLOW_DIR)/equiv $(FLOW_DIR)/3_3_detail_place.v $(SYNTH_DIR)/stages $(RTL_FILES)
+
+# the working tree's RTL against release 1.0's, which is taken from git
+RELEASE_COMMIT := cab1799
+RELEASE_DIR := $(BUILD_DIR)/release
+equiv-release:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(RELEASE_DIR)
+	@start=$$(date +%s); \
+	$(prove_release_equal) $(BUILD_DIR)/equiv-release $(RELEASE_DIR) $(RTL_FILES); \
+	status=$$?; \
+	echo "equiv-release: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
 
 # every check runs even when an earlier one fails
 ci-flow:
