@@ -23,7 +23,7 @@ The second proof is the one that relates a group behind a new gate to the hold m
 the gate replaces. Both proofs hold ``scan_en`` at 0, take ``scan_out`` off both sides and relate
 the registers from ``rst_n`` and ``hresetn`` low, as the equivalence job of the CI flow does, and
 the run passes only if both pass. Because ``scan_en`` is held, the run also fails if the test
-enable of any clock gate in the netlist is not ``scan_en``. The tool settings are given in the
+enable of any clock gate in the netlist is neither ``scan_en`` nor tied low. The tool settings are given in the
 tools' README, under Files.
 
 Runs
@@ -180,10 +180,9 @@ ties the test enable of the register files' entry gates low, which the job accep
 What the proofs do not cover
 ----------------------------
 
-* Scan. With ``scan_en`` at 0 nothing of shift or capture is compared. In shift every gate whose
-  test enable is ``scan_en`` is open on every edge, so the register files, which are off the
-  chains, would load on every shift cycle where release 1.0 loaded them only when written. The
-  run checks only that each gate's test enable is ``scan_en``.
+* Scan. With ``scan_en`` at 0 nothing of shift or capture is compared. The run checks only that
+  each gate's test enable is ``scan_en`` or, for the register files' entry gates, whose flops are
+  off the chains, tied low.
 * Pulses and timing. Glitches on the gated clocks, the gates' setup and hold, and the crossings
   between ``clk`` and ``hclk`` are not checked, as in the CI flow's job.
 * Power-up. The proofs are one-way: every run of the new design from the reset is one that
