@@ -316,7 +316,8 @@ Findings G1 to G4 were known before that review, and C1 to C8 came from it.
      - moderate
      - Flops share a gate only if they share the load enable and every clear.
        MBIST_CYCLES has a gate of its own.
-     - ``make equiv-release`` against release 1.0's RTL, and ``test=mbist``
+     - ``test=mbist``; ``make equiv-release`` against release 1.0's RTL
+       found no answer on the gated RTL within its budget
    * - C3
      - Once the buffers' registers sit behind gates, they are clocked a gate
        later than the ungated leaves that the macro clock twins hang on. The

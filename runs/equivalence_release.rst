@@ -157,6 +157,9 @@ The summary lines of the first and the last::
     equiv_release: 8 clock gates in the netlist, 5 in the release
     equiv_release: 1 clock gates whose test enable is not scan_en: \u_core_regs.u_units_out_clock_gate.u_icg
 
+The test-enable rule was also run on the netlist of the gated engines with one entry gate's test
+enable moved from its tie cell to an enable net, and named that gate alone.
+
 A real difference thus ends without an answer at the design's size, as the run out of time
 does, rather than with a counterexample. Both fail the run.
 
