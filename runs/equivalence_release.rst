@@ -110,7 +110,7 @@ The other entries of the register file keep their multiplexers, each written by 
 own. The entry gates take the engine's gated clock, so each sits behind a unit gate, as the
 register-file gates of the change do.
 
-The first run of this copy found no answer in 25 minutes. The release reads each bank of the
+The first run of this copy found no answer in 15 minutes. The release reads each bank of the
 register file as a memory and numbers its bits along the bank (``storage[0][147]`` for bit 0 of
 entry 0), while an array written entry by entry is numbered by element (``storage[0][0][0]``), so
 the 42 bits behind the new gates had no partner by name, and the checker did not find them by
