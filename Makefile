@@ -36,7 +36,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 	write-rates power-report
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
-	timing check-layout check-floorplan equiv equiv-release ci-flow picture picture-routed clean-flow FORCE
+	timing check-layout check-floorplan equiv equiv-release drc-windows ci-flow picture picture-routed clean-flow FORCE
 
 all: place
 
@@ -441,6 +441,13 @@ sim:
 POWER_RUN ?= $(BUILD_DIR)/signoff/$(TOP)
 power-report:
 	python3 scripts/power_report.py --run $(POWER_RUN)
+
+# the windows that DRC draws of sign-off runs checked, e.g. DRC_DRAWS="own=build/signoff/itx/drc"
+# the die is cut into 28 by 19 windows
+DRC_WINDOWS ?= $(BUILD_DIR)/drc_windows.txt
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py --columns 28 --rows 19 $(foreach draw,$(DRC_DRAWS),--draw $(draw)) \
+		--out $(DRC_WINDOWS)
 
 # how often the register files, the engines and each clock gate take an edge in the workload
 write-rates:
