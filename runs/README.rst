@@ -206,6 +206,15 @@ its synthesized size.
      - 0
      - 0
      - 51,470 (51.6%)
+   * - `release_1_1 <release_1_1.rst>`_
+     - 107,089 cells, the candidate's RTL and flow, clean checkout of ``319ce14``
+     - GDS, sign-off (release bars), hand-off and two more DRC draws
+     - +27.5 (routed); sign-off +38.7
+     - 0
+     - 13.0; sign-off +12.3
+     - 0
+     - 0
+     - 51,470 (51.6%)
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
