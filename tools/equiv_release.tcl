@@ -17,9 +17,28 @@ if {[info exists env(EQUIV_NAMES)]} {
 set_keep_registers
 set_design_rules -same_polarity
 
+# top, parameters and black boxes, the whole design by default
+set top itx
+if {[info exists env(EQUIV_TOP)]} {
+    set top $env(EQUIV_TOP)
+}
+set options [list -parameter MULTIPLIERS=$env(MULTIPLIERS)]
+if {[info exists env(EQUIV_PARAMETERS)]} {
+    set options {}
+    foreach parameter $env(EQUIV_PARAMETERS) {
+        lappend options -parameter $parameter
+    }
+}
+if {[info exists env(EQUIV_BOXES)] && [llength $env(EQUIV_BOXES)]} {
+    lappend options -boxes_by_parameters
+    foreach box $env(EQUIV_BOXES) {
+        lappend options -blackbox $box
+    }
+}
+
 # array bits are numbered over the whole array, as the references name them, so that an
 # array written entry by entry keeps the names of one written at a run-time index
-read_rtl -top itx -arrays registers -parameter MULTIPLIERS=$env(MULTIPLIERS) {*}$argv
+read_rtl -top $top -arrays registers {*}$options {*}$argv
 
 # no constraints, since the netlist serves only the proof
 synthesize -effort low -stages $out/stages

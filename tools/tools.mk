@@ -16,6 +16,7 @@ synthesize = $(SYNTH) tools/synth.tcl
 place_and_route = $(PNR) -exit
 prove_equal = tools/equiv.sh
 prove_release_equal = tools/equiv_release.sh
+prove_modules_equal = tools/equiv_modules.sh
 
 # one bench run in the four-state simulator; the kit's sequential cell models supply the clock gate
 simulate = $(SIM) sim --timescale 1ns/1ps --top itx_tb --seed 1

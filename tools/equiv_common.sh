@@ -1,0 +1,66 @@
+# shell functions of the proofs against release 1.0, read by equiv_release.sh and equiv_modules.sh
+
+# libraries, unpacked into one folder
+equiv_libraries() {
+    mkdir -p "$1"
+    for lib in $(printf '%s\n' $LIBERTY_FILES); do
+        case $lib in
+            *.gz) gzip -dc "$lib" > "$1/$(basename "$lib" .gz)" ;;
+            *) cp "$lib" "$1/" ;;
+        esac
+    done
+}
+
+# clock gates of a netlist whose test enable is neither scan_en nor tied low
+equiv_gate_check() {
+    awk '
+        FNR == NR && /^ *TIELOx1_ASAP7_75t_R / { tie = 1; next }
+        FNR == NR && tie && /\.L\(/ { net = $0; sub(/.*\.L\(/, "", net); sub(/\).*/, "", net); low[net] = 1; tie = 0; next }
+        FNR == NR { next }
+        /^ *ICGx1_ASAP7_75t_R / { name = $2 }
+        name && /\.SE\(/ { net = $0; sub(/.*\.SE\(/, "", net); sub(/\).*/, "", net); if (net != "scan_en" && !(net in low)) print name; name = "" }
+    ' "$1" "$1"
+}
+
+equiv_gate_count() {
+    grep -c '^ *ICGx1_ASAP7_75t_R ' "$1" || true
+}
+
+# An x of a reference (a read past an array's end) may take any value in the netlist.
+# Registers are free and related from reset.
+# usage: equiv_write_job JOB_FILE GOLDEN TOP CLOCKS RESETS CONSTANTS CLOCK_GATES BUDGET_S
+# (GOLDEN is a name under in/, CLOCKS a comma list, RESETS and CONSTANTS lists of name=value or -)
+equiv_write_job() {
+    golden_x=free
+    if grep -qE '^(x|undriven|full_case|parallel_case) ' "$(dirname "$1")/in/$2_findings.txt"; then
+        golden_x=dont_care
+    fi
+    libs=$(cd "$(dirname "$1")" && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)
+    clocks=$(echo "$4" | sed "s/[^,][^,]*/'&'/g; s/,/, /g")
+    {
+        echo "input_paths:"
+        echo "  - ['in/$2.v', 'in/$2.v.boxes']"
+        echo "  - ['in/net.v', 'in/$2.v.boxes']"
+        echo "verilog_design1_top: '$3'"
+        echo "verilog_design2_top: '$3'"
+        echo "liberty_files: [$libs]"
+        echo "mode: replace"
+        if [ "$5" != - ]; then
+            echo "reset: {$(echo "$5" | sed 's/=/: /g; s/,/, /g')}"
+            echo "reset_cycles: 6"
+        fi
+        echo "golden_x: $golden_x"
+        echo "coarse_cells: true"
+        echo "clock: [$clocks]"
+        echo "control_rule: off"
+        echo "clock_gates: $7"
+        if [ "$6" != - ]; then
+            echo "constants: {$(echo "$6" | sed 's/=/: /g; s/,/, /g')}"
+        fi
+        echo "hints: ['in/stages']"
+        echo "threads: $EQUIV_THREADS"
+        echo "budget_wall_s: $8"
+        echo "report_json: '$(basename "$1" .yaml).json'"
+        echo "log_file: '$(basename "$1" .yaml).log'"
+    } > "$1"
+}

@@ -1,0 +1,168 @@
+#!/bin/sh
+# usage: tools/equiv_modules.sh WORK_DIR RELEASE_DIR RTL_FILES...
+# EQUIV_MODULES names the proofs to run, all of them by default
+set -e
+. "$(dirname "$0")/equiv_common.sh"
+work=$(realpath -m "$1")
+release=$(realpath "$2")
+shift 2
+test -f "$release/design.json" || { echo "equiv_modules: no design.json in $release" >&2; exit 2; }
+release_files=$(python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" "$release/design.json")
+synthesis=$(realpath tools/equiv_release.tcl)
+drop_port=$(realpath tools/drop_port.py)
+drop_pin=$(realpath tools/drop_pin.py)
+
+datapath=txfm_regfile,txfm_lane,txfm_d2u,txfm_compressor
+srams=sram_sp_256x64,sram_1r1w_128x64
+units=ahb_slave,reg_bridge,core_regs,mbist_ctrl,coef_unpack,coef_buffer,transpose_buffer,txfm_engine,reorder_buffer,res_pack
+new_pins=u_coef_buffer.alloc_slot,u_transpose_buffer.alloc_slot,u_transpose_buffer.open_valid,u_transpose_buffer.open_slot,u_transpose_buffer.open_unit
+proofs() {
+    cat <<TABLE
+txfm_regfile     txfm_regfile     BANKS=16,ENTRIES=8,WIDTH=21  -          clk             -                      -           900
+txfm_engine      txfm_engine      MULTIPLIERS=$MULTIPLIERS     $datapath  clk             rst_n=0                -           1800
+coef_buffer      coef_buffer      -                            $srams     clk             rst_n=0                alloc_slot  900
+reorder_buffer   reorder_buffer   -                            $srams     clk             rst_n=0                -           900
+coef_unpack      coef_unpack      -                            -          clk,unpack_clk  rst_n=0                -           900
+res_pack         res_pack         -                            -          clk,pack_clk    rst_n=0                -           900
+core_regs        core_regs        -                            -          clk             rst_n=0                -           900
+reg_bridge       reg_bridge       -                            -          clk,hclk        rst_n=0,rst_n_async=0  -           900
+mbist_ctrl       mbist_ctrl       -                            -          clk             rst_n=0                -           900
+ahb_slave        ahb_slave        -                            -          hclk            hresetn=0              -           900
+itx              itx              MULTIPLIERS=$MULTIPLIERS     $units     clk,hclk        rst_n=0,hresetn=0      scan_out,$new_pins  900
+TABLE
+}
+
+rm -rf "$work"
+equiv_libraries "$work/lib"
+
+# wait for memory, since a proof can take several gigabytes
+wait_for_memory() {
+    while [ $(awk '/^MemAvailable:/ { print int($2 / 1048576) }' /proc/meminfo) -lt ${EQUIV_FREE_GB:-8} ]; do
+        sleep 60
+    done
+}
+
+# usage: prove NAME TOP PARAMETERS BOXES CLOCKS RESETS DROPPED_PORTS BUDGET_S RTL_FILES...
+prove() {
+    name=$1 top=$2 parameters=$3 boxes=$4 clocks=$5 resets=$6 dropped=$7 budget=$8
+    shift 8
+    dir=$work/$name
+    mkdir -p "$dir/in/lib" "$dir/synth" "$dir/release_synth"
+    cp -l "$work"/lib/*.lib "$dir/in/lib/"
+    lib_options=$(for lib in "$dir"/in/lib/*.lib; do printf -- '--lib %s ' "$lib"; done)
+
+    ref_options=
+    synth_parameters=
+    for parameter in $(echo "$parameters" | tr , ' '); do
+        [ "$parameter" = - ] && continue
+        ref_options="$ref_options -G $parameter"
+        synth_parameters="$synth_parameters $parameter"
+    done
+    synth_boxes=
+    if [ "$boxes" != - ]; then
+        ref_options="$ref_options --boxes-by-parameters"
+        for box in $(echo "$boxes" | tr , ' '); do
+            ref_options="$ref_options --blackbox $box"
+            synth_boxes="$synth_boxes $box"
+        done
+    fi
+
+    # reference of the release's module, and both modules in cells
+    (cd "$release" && $SYNTH ref --top $top $ref_options --names flat --threads $EQUIV_THREADS $lib_options \
+        -o "$dir/in/release.v" --findings "$dir/in/release_findings.txt" $release_files) \
+        > "$dir/release_ref.log" 2>&1 || { tail -20 "$dir/release_ref.log"; return 4; }
+    (cd "$release" && EQUIV_LIB_DIR=$dir/in/lib EQUIV_SYNTH_DIR=$dir/release_synth EQUIV_TOP=$top \
+        EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" $release_files) \
+        > "$dir/release_synth.log" 2>&1 || { tail -20 "$dir/release_synth.log"; return 4; }
+    EQUIV_LIB_DIR=$dir/in/lib EQUIV_SYNTH_DIR=$dir/synth EQUIV_NAMES=$dir/release_synth/net.v EQUIV_TOP=$top \
+        EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" "$@" \
+        > "$dir/synth/synth.log" 2>&1 || { tail -20 "$dir/synth/synth.log"; return 4; }
+    cp "$dir/synth/net.v" "$dir/in/net.v"
+    cp -r "$dir/synth/stages" "$dir/in/stages"
+    gates=$(equiv_gate_count "$dir/in/net.v")
+    bad_gates=$(equiv_gate_check "$dir/in/net.v")
+    if [ -n "$bad_gates" ]; then
+        echo "equiv_modules: $name: $(echo $bad_gates | wc -w) clock gates whose test enable is neither scan_en nor tied low:" \
+            $(echo $bad_gates | cut -d' ' -f1-4)
+        return 1
+    fi
+
+    # Outputs that the proof leaves out are taken off both sides, and box pins that only the
+    # netlist has (INSTANCE.PIN) off the netlist. The release's modules have no scan_en, so where
+    # the reference lacks it the netlist's is tied low in place of the constant that the
+    # whole-design proof holds, and box pins named scan_en leave the netlist once they are found
+    # on the top's scan_en. The stages get the same edits, where they apply, so that their hints
+    # can be read.
+    constants=-
+    if grep -qE '^ *input +scan_en *;' "$dir/in/release.v"; then
+        constants=scan_en=0
+    fi
+    for port in $(echo "$dropped" | tr , ' ' | tr ' ' '\n' | grep -v '[-.]'); do
+        if grep -qE "^ *output( +\[[^]]*\])? +$port *;" "$dir/in/release.v"; then
+            python3 "$drop_port" $port < "$dir/in/release.v" > "$dir/in/release_dropped.v"
+            mv "$dir/in/release_dropped.v" "$dir/in/release.v"
+        fi
+    done
+
+    # A box of a module that changed takes another name by parameters in each release, so the
+    # netlist's take the reference's names for the same module and values.
+    touch "$dir/in/release.v.boxes"
+    sed -n 's/^\/\/ \([^ ]*\): \(.*\)$/\2|\1/p' "$dir/in/release.v.boxes" | sort > "$dir/release_boxes.txt"
+    renames=$(sed -n 's/.*\[SV-071\] [^ ]* \([^ ]*\) stands for \(.*\)$/\2|\1/p' "$dir/synth/synth.log" | sort -u \
+        | join -t '|' - "$dir/release_boxes.txt" | awk -F '|' '$2 != $3 { printf "s/\\<%s\\>/%s/g;", $2, $3 }')
+    for netlist in "$dir/in/net.v" "$dir"/in/stages/*.v; do
+        if [ -n "$renames" ]; then
+            sed -i "$renames" "$netlist"
+        fi
+        edits=$(echo "$dropped" | tr , ' ' | sed 's/^-$//')
+        if [ $constants = - ] && grep -qE '^ *input +scan_en *;' "$netlist"; then
+            edits="$edits scan_en=1'b0"
+        fi
+        for edit in $edits; do
+            case $edit in
+                *.*) tool=$drop_pin ;;
+                *) tool=$drop_port ;;
+            esac
+            if python3 "$tool" $(echo "$edit" | tr = ' ') < "$netlist" > "$netlist.new"; then
+                mv "$netlist.new" "$netlist"
+            else
+                rm -f "$netlist.new"
+                [ "$netlist" != "$dir/in/net.v" ] || return 4
+            fi
+        done
+        if ! grep -q 'scan_en' "$dir/in/release.v.boxes" 2>/dev/null; then
+            if python3 "$drop_pin" scan_en scan_en < "$netlist" > "$netlist.new"; then
+                mv "$netlist.new" "$netlist"
+            else
+                rm -f "$netlist.new"
+                [ "$netlist" != "$dir/in/net.v" ] || return 1
+            fi
+        fi
+    done
+    equiv_write_job "$dir/release.yaml" release $top $clocks $resets $constants as_enables $budget
+    (cd "$dir" && $EQUIV --config release.yaml > release.out 2>&1)
+}
+
+proofs | while read name top parameters boxes clocks resets dropped budget; do
+    if [ -n "$EQUIV_MODULES" ] && ! echo " $EQUIV_MODULES " | grep -q " $name "; then
+        continue
+    fi
+    wait_for_memory
+    start=$(date +%s)
+    gates=0
+    proof_status=0
+    prove $name $top $parameters $boxes $clocks $resets $dropped $budget "$@" || proof_status=$?
+    summary=$(python3 -c "
+import json, sys
+report = json.load(open(sys.argv[1]))
+print(f\"{report['verdict']}, {report.get('comparison', {}).get('compare_points_compared', 0)} points\")" \
+        "$work/$name/release.json" 2>/dev/null || echo "no report")
+    different=$(grep -ho 'points that differ[^(]*([0-9]*)' "$work/$name/release.out" 2>/dev/null | tail -1 | grep -o '[0-9]*)$' | tr -d ')')
+    echo "equiv_modules: $name, $gates gates, exit $proof_status, $summary, ${different:-none} listed as different, $(( $(date +%s) - start )) s"
+    echo $proof_status >> "$work/status"
+done
+for name in $EQUIV_MODULES; do
+    test -f "$work/$name/release.yaml" || { echo "equiv_modules: $name, no such proof or no job"; echo 2 >> "$work/status"; }
+done
+test -s "$work/status" || { echo "equiv_modules: no proof ran"; exit 2; }
+! grep -qv '^0$' "$work/status"
