@@ -36,7 +36,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 	write-rates power-report
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
-	timing check-layout check-floorplan equiv equiv-release drc-windows ci-flow picture picture-routed clean-flow FORCE
+	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed clean-flow FORCE
 
 all: place
 
@@ -362,6 +362,17 @@ equiv-release:
 	$(prove_release_equal) $(BUILD_DIR)/equiv-release $(RELEASE_DIR) $(RTL_FILES); \
 	status=$$?; \
 	echo "equiv-release: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	exit $$status
+
+# each changed module against its counterpart in release 1.0, one proof at a time
+equiv-modules:
+	rm -rf $(RELEASE_DIR)
+	mkdir -p $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT) rtl design.json | tar -x -C $(RELEASE_DIR)
+	@start=$$(date +%s); \
+	$(prove_modules_equal) $(BUILD_DIR)/equiv-modules $(RELEASE_DIR) $(RTL_FILES); \
+	status=$$?; \
+	echo "equiv-modules: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
 # every check runs even when an earlier one fails
