@@ -155,7 +155,8 @@ proofs | while read name top parameters boxes clocks resets dropped budget; do
     summary=$(python3 -c "
 import json, sys
 report = json.load(open(sys.argv[1]))
-print(f\"{report['verdict']}, {report.get('comparison', {}).get('compare_points_compared', 0)} points\")" \
+counted = report.get('counted', {})
+print(f\"{report['verdict']}, {counted.get('outputs_compared', 0) + counted.get('box_pins_compared', 0)} points\")" \
         "$work/$name/release.json" 2>/dev/null || echo "no report")
     different=$(grep -ho 'points that differ[^(]*([0-9]*)' "$work/$name/release.out" 2>/dev/null | tail -1 | grep -o '[0-9]*)$' | tr -d ')')
     echo "equiv_modules: $name, $gates gates, exit $proof_status, $summary, ${different:-none} listed as different, $(( $(date +%s) - start )) s"
