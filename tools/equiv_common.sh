@@ -28,36 +28,42 @@ equiv_gate_count() {
 
 # An x of a reference (a read past an array's end) may take any value in the netlist.
 # Registers are free and related from reset.
-# usage: equiv_write_job JOB_FILE GOLDEN TOP CLOCKS RESETS CONSTANTS CLOCK_GATES BUDGET_S
-# (GOLDEN is a name under in/, CLOCKS a comma list, RESETS and CONSTANTS lists of name=value or -)
+# usage: equiv_write_job JOB_FILE GOLDEN TOP CLOCKS RESETS CONSTANTS CLOCK_GATES BUDGET_S [CANDIDATE]
+# (GOLDEN and CANDIDATE are names under in/, CLOCKS a comma list, RESETS and CONSTANTS lists of
+# name=value or -). A golden without findings is a netlist.
 equiv_write_job() {
-    golden_x=free
-    if grep -qE '^(x|undriven|full_case|parallel_case) ' "$(dirname "$1")/in/$2_findings.txt"; then
-        golden_x=dont_care
+    job_golden_x=free
+    job_coarse_cells=false
+    if [ -f "$(dirname "$1")/in/$2_findings.txt" ]; then
+        job_coarse_cells=true
+        if grep -qE '^(x|undriven|full_case|parallel_case) ' "$(dirname "$1")/in/$2_findings.txt"; then
+            job_golden_x=dont_care
+        fi
     fi
-    libs=$(cd "$(dirname "$1")" && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)
-    clocks=$(echo "$4" | sed "s/[^,][^,]*/'&'/g; s/,/, /g")
+    job_candidate=${9:-net}
+    job_libs=$(cd "$(dirname "$1")" && ls in/lib/*.lib | sed "s/.*/'&'/" | paste -sd, -)
+    job_clocks=$(echo "$4" | sed "s/[^,][^,]*/'&'/g; s/,/, /g")
     {
         echo "input_paths:"
         echo "  - ['in/$2.v', 'in/$2.v.boxes']"
-        echo "  - ['in/net.v', 'in/$2.v.boxes']"
+        echo "  - ['in/$job_candidate.v', 'in/$2.v.boxes']"
         echo "verilog_design1_top: '$3'"
         echo "verilog_design2_top: '$3'"
-        echo "liberty_files: [$libs]"
+        echo "liberty_files: [$job_libs]"
         echo "mode: replace"
         if [ "$5" != - ]; then
             echo "reset: {$(echo "$5" | sed 's/=/: /g; s/,/, /g')}"
             echo "reset_cycles: 6"
         fi
-        echo "golden_x: $golden_x"
-        echo "coarse_cells: true"
-        echo "clock: [$clocks]"
+        echo "golden_x: $job_golden_x"
+        echo "coarse_cells: $job_coarse_cells"
+        echo "clock: [$job_clocks]"
         echo "control_rule: off"
         echo "clock_gates: $7"
         if [ "$6" != - ]; then
             echo "constants: {$(echo "$6" | sed 's/=/: /g; s/,/, /g')}"
         fi
-        echo "hints: ['in/stages']"
+        echo "hints: ['in/${job_candidate}_stages']"
         echo "threads: $EQUIV_THREADS"
         echo "budget_wall_s: $8"
         echo "report_json: '$(basename "$1" .yaml).json'"

@@ -18,17 +18,17 @@ units=ahb_slave,reg_bridge,core_regs,mbist_ctrl,coef_unpack,coef_buffer,transpos
 new_pins=u_coef_buffer.alloc_slot,u_transpose_buffer.alloc_slot,u_transpose_buffer.open_valid,u_transpose_buffer.open_slot,u_transpose_buffer.open_unit
 proofs() {
     cat <<TABLE
-txfm_regfile     txfm_regfile     BANKS=16,ENTRIES=8,WIDTH=21  -          clk             -                      -           900
-txfm_engine      txfm_engine      MULTIPLIERS=$MULTIPLIERS     $datapath  clk             rst_n=0                -           1800
-coef_buffer      coef_buffer      -                            $srams     clk             rst_n=0                alloc_slot  900
-reorder_buffer   reorder_buffer   -                            $srams     clk             rst_n=0                -           900
-coef_unpack      coef_unpack      -                            -          clk,unpack_clk  rst_n=0                -           900
-res_pack         res_pack         -                            -          clk,pack_clk    rst_n=0                -           900
-core_regs        core_regs        -                            -          clk             rst_n=0                -           900
-reg_bridge       reg_bridge       -                            -          clk,hclk        rst_n=0,rst_n_async=0  -           900
-mbist_ctrl       mbist_ctrl       -                            -          clk             rst_n=0                -           900
-ahb_slave        ahb_slave        -                            -          hclk            hresetn=0              -           900
-itx              itx              MULTIPLIERS=$MULTIPLIERS     $units     clk,hclk        rst_n=0,hresetn=0      scan_out,$new_pins  900
+txfm_regfile     txfm_regfile     BANKS=16,ENTRIES=8,WIDTH=21  -          clk             -                      -           ref   900
+txfm_engine      txfm_engine      MULTIPLIERS=$MULTIPLIERS     $datapath  clk             rst_n=0                -           net   1800
+coef_buffer      coef_buffer      -                            $srams     clk             rst_n=0                alloc_slot  ref   900
+reorder_buffer   reorder_buffer   -                            $srams     clk             rst_n=0                -           ref   900
+coef_unpack      coef_unpack      -                            -          clk,unpack_clk  rst_n=0                -           ref   900
+res_pack         res_pack         -                            -          clk,pack_clk    rst_n=0                -           ref   900
+core_regs        core_regs        -                            -          clk             rst_n=0                -           ref   900
+reg_bridge       reg_bridge       -                            -          clk,hclk        rst_n=0,rst_n_async=0  -           ref   900
+mbist_ctrl       mbist_ctrl       -                            -          clk             rst_n=0                -           ref   900
+ahb_slave        ahb_slave        -                            -          hclk            hresetn=0              -           ref   900
+itx              itx              MULTIPLIERS=$MULTIPLIERS     $units     clk,hclk        rst_n=0,hresetn=0      scan_out,$new_pins ref   900
 TABLE
 }
 
@@ -42,10 +42,10 @@ wait_for_memory() {
     done
 }
 
-# usage: prove NAME TOP PARAMETERS BOXES CLOCKS RESETS DROPPED_PORTS BUDGET_S RTL_FILES...
+# usage: prove NAME TOP PARAMETERS BOXES CLOCKS RESETS DROPPED ROUTE BUDGET_S RTL_FILES...
 prove() {
-    name=$1 top=$2 parameters=$3 boxes=$4 clocks=$5 resets=$6 dropped=$7 budget=$8
-    shift 8
+    name=$1 top=$2 parameters=$3 boxes=$4 clocks=$5 resets=$6 dropped=$7 route=$8 budget=$9
+    shift 9
     dir=$work/$name
     mkdir -p "$dir/in/lib" "$dir/synth" "$dir/release_synth"
     cp -l "$work"/lib/*.lib "$dir/in/lib/"
@@ -78,7 +78,7 @@ prove() {
         EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" "$@" \
         > "$dir/synth/synth.log" 2>&1 || { tail -20 "$dir/synth/synth.log"; return 4; }
     cp "$dir/synth/net.v" "$dir/in/net.v"
-    cp -r "$dir/synth/stages" "$dir/in/stages"
+    cp -r "$dir/synth/stages" "$dir/in/net_stages"
     gates=$(equiv_gate_count "$dir/in/net.v")
     bad_gates=$(equiv_gate_check "$dir/in/net.v")
     if [ -n "$bad_gates" ]; then
@@ -110,7 +110,7 @@ prove() {
     sed -n 's/^\/\/ \([^ ]*\): \(.*\)$/\2|\1/p' "$dir/in/release.v.boxes" | sort > "$dir/release_boxes.txt"
     renames=$(sed -n 's/.*\[SV-071\] [^ ]* \([^ ]*\) stands for \(.*\)$/\2|\1/p' "$dir/synth/synth.log" | sort -u \
         | join -t '|' - "$dir/release_boxes.txt" | awk -F '|' '$2 != $3 { printf "s/\\<%s\\>/%s/g;", $2, $3 }')
-    for netlist in "$dir/in/net.v" "$dir"/in/stages/*.v; do
+    for netlist in "$dir/in/net.v" "$dir"/in/net_stages/*.v; do
         if [ -n "$renames" ]; then
             sed -i "$renames" "$netlist"
         fi
@@ -139,11 +139,31 @@ prove() {
             fi
         fi
     done
-    equiv_write_job "$dir/release.yaml" release $top $clocks $resets $constants as_enables $budget
+    # The engine is proved through the release's netlist: the release's RTL against its
+    # netlist, and that netlist against the RTL under test with the gates as enables. Straight
+    # from the release's RTL the search found no relation between the registers in 1,629 s,
+    # and through the netlist both proofs take seconds.
+    if [ $route = ref ]; then
+        equiv_write_job "$dir/release.yaml" release $top $clocks $resets $constants as_enables $budget
+        (cd "$dir" && $EQUIV --config release.yaml > release.out 2>&1)
+        return
+    fi
+    cp "$dir/release_synth/net.v" "$dir/in/release_net.v"
+    for port in $(echo "$dropped" | tr , ' ' | tr ' ' '\n' | grep -v '[-.]'); do
+        if grep -qE "^ *output( +\[[^]]*\])? +$port *;" "$dir/in/release_net.v"; then
+            python3 "$drop_port" $port < "$dir/in/release_net.v" > "$dir/in/release_net_dropped.v"
+            mv "$dir/in/release_net_dropped.v" "$dir/in/release_net.v"
+        fi
+    done
+    cp "$dir/in/release.v.boxes" "$dir/in/release_net.v.boxes"
+    cp -r "$dir/release_synth/stages" "$dir/in/release_net_stages"
+    equiv_write_job "$dir/own.yaml" release $top $clocks $resets $constants as_cells $budget release_net
+    equiv_write_job "$dir/release.yaml" release_net $top $clocks $resets $constants as_enables $budget
+    (cd "$dir" && $EQUIV --config own.yaml > own.out 2>&1) || return
     (cd "$dir" && $EQUIV --config release.yaml > release.out 2>&1)
 }
 
-proofs | while read name top parameters boxes clocks resets dropped budget; do
+proofs | while read name top parameters boxes clocks resets dropped route budget; do
     if [ -n "$EQUIV_MODULES" ] && ! echo " $EQUIV_MODULES " | grep -q " $name "; then
         continue
     fi
@@ -151,7 +171,7 @@ proofs | while read name top parameters boxes clocks resets dropped budget; do
     start=$(date +%s)
     gates=0
     proof_status=0
-    prove $name $top $parameters $boxes $clocks $resets $dropped $budget "$@" || proof_status=$?
+    prove $name $top $parameters $boxes $clocks $resets $dropped $route $budget "$@" || proof_status=$?
     summary=$(python3 -c "
 import json, sys
 report = json.load(open(sys.argv[1]))
@@ -159,6 +179,9 @@ counted = report.get('counted', {})
 print(f\"{report['verdict']}, {counted.get('outputs_compared', 0) + counted.get('box_pins_compared', 0)} points\")" \
         "$work/$name/release.json" 2>/dev/null || echo "no report")
     different=$(grep -ho 'points that differ[^(]*([0-9]*)' "$work/$name/release.out" 2>/dev/null | tail -1 | grep -o '[0-9]*)$' | tr -d ')')
+    if [ $route = net ]; then
+        summary="through the release's netlist ($(grep -ho 'Verdict: [A-Z-]*' "$work/$name/own.out" 2>/dev/null | cut -d' ' -f2 || echo "no verdict") against its RTL), $summary"
+    fi
     echo "equiv_modules: $name, $gates gates, exit $proof_status, $summary, ${different:-none} listed as different, $(( $(date +%s) - start )) s"
     echo $proof_status >> "$work/status"
 done

@@ -30,7 +30,7 @@ EQUIV_LIB_DIR=$work/in/lib EQUIV_SYNTH_DIR=$work/synth EQUIV_NAMES=$work/release
     $SYNTH tools/equiv_release.tcl "$@" > "$work/synth/synth.log" 2>&1 \
     || { tail -20 "$work/synth/synth.log"; exit 1; }
 python3 tools/drop_port.py scan_out < "$work/synth/net.v" > "$work/in/net.v"
-cp -r "$work/synth/stages" "$work/in/stages"
+cp -r "$work/synth/stages" "$work/in/net_stages"
 
 # scan_en is held at 0 in the proofs, so each gate's test enable is checked here: scan_en, or
 # tied low (the register files' entry gates, whose flops are off the chains)
