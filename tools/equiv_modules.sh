@@ -15,12 +15,15 @@ drop_pin=$(realpath tools/drop_pin.py)
 datapath=txfm_regfile,txfm_lane,txfm_d2u,txfm_compressor
 srams=sram_sp_256x64,sram_1r1w_128x64
 units=ahb_slave,reg_bridge,core_regs,mbist_ctrl,coef_unpack,coef_buffer,transpose_buffer,txfm_engine,reorder_buffer,res_pack
+pair=ahb_slave,reg_bridge,core_regs,mbist_ctrl,coef_unpack,txfm_engine,reorder_buffer,res_pack,sram_sp_256x64
 new_pins=u_coef_buffer.alloc_slot,u_transpose_buffer.alloc_slot,u_transpose_buffer.open_valid,u_transpose_buffer.open_slot,u_transpose_buffer.open_unit
+# name, top, parameters, boxes, clocks, resets, ports and box pins left out, route, budget
 proofs() {
     cat <<TABLE
 txfm_regfile     txfm_regfile     BANKS=16,ENTRIES=8,WIDTH=21  -          clk             -                      -           ref   900
 txfm_engine      txfm_engine      MULTIPLIERS=$MULTIPLIERS     $datapath  clk             rst_n=0                -           net   1800
 coef_buffer      coef_buffer      -                            $srams     clk             rst_n=0                alloc_slot  ref   900
+transpose_buffer itx              MULTIPLIERS=$MULTIPLIERS     $pair      clk,hclk        rst_n=0,hresetn=0      scan_out    net,masked 900
 reorder_buffer   reorder_buffer   -                            $srams     clk             rst_n=0                -           ref   900
 coef_unpack      coef_unpack      -                            -          clk,unpack_clk  rst_n=0                -           ref   900
 res_pack         res_pack         -                            -          clk,pack_clk    rst_n=0                -           ref   900
@@ -67,15 +70,32 @@ prove() {
         done
     fi
 
+    # Under the route masked, the register file macros' write data is masked by their write
+    # enable on both sides: the macro reads those pins only in a write, and the transpose buffer
+    # now loads the write data of the four banks that take a vector, not of all eight.
+    release_sources=$release_files
+    sources="$*"
+    if echo ",$route," | grep -q ',masked,'; then
+        mkdir -p "$dir/masked/release" "$dir/masked/rtl"
+        for side in release rtl; do
+            if [ $side = release ]; then original=$release/rtl/sram_1r1w_128x64.sv; else original=rtl/sram_1r1w_128x64.sv; fi
+            sed 's/^\( *assign macro_write_data = \)\(bist_sel ? bist_word : write_data\);/\1(\2) \& {64{macro_write_enable}};/' \
+                "$original" > "$dir/masked/$side/sram_1r1w_128x64.sv"
+            grep -q '{64{macro_write_enable}}' "$dir/masked/$side/sram_1r1w_128x64.sv" || return 4
+        done
+        release_sources=$(echo " $release_files " | sed "s| rtl/sram_1r1w_128x64.sv | $dir/masked/release/sram_1r1w_128x64.sv |")
+        sources=$(echo " $* " | sed "s| rtl/sram_1r1w_128x64.sv | $dir/masked/rtl/sram_1r1w_128x64.sv |")
+    fi
+
     # reference of the release's module, and both modules in cells
     (cd "$release" && $SYNTH ref --top $top $ref_options --names flat --threads $EQUIV_THREADS $lib_options \
-        -o "$dir/in/release.v" --findings "$dir/in/release_findings.txt" $release_files) \
+        -o "$dir/in/release.v" --findings "$dir/in/release_findings.txt" $release_sources) \
         > "$dir/release_ref.log" 2>&1 || { tail -20 "$dir/release_ref.log"; return 4; }
     (cd "$release" && EQUIV_LIB_DIR=$dir/in/lib EQUIV_SYNTH_DIR=$dir/release_synth EQUIV_TOP=$top \
-        EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" $release_files) \
+        EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" $release_sources) \
         > "$dir/release_synth.log" 2>&1 || { tail -20 "$dir/release_synth.log"; return 4; }
     EQUIV_LIB_DIR=$dir/in/lib EQUIV_SYNTH_DIR=$dir/synth EQUIV_NAMES=$dir/release_synth/net.v EQUIV_TOP=$top \
-        EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" "$@" \
+        EQUIV_PARAMETERS="$synth_parameters" EQUIV_BOXES="$synth_boxes" $SYNTH "$synthesis" $sources \
         > "$dir/synth/synth.log" 2>&1 || { tail -20 "$dir/synth/synth.log"; return 4; }
     cp "$dir/synth/net.v" "$dir/in/net.v"
     cp -r "$dir/synth/stages" "$dir/in/net_stages"
@@ -139,11 +159,12 @@ prove() {
             fi
         fi
     done
-    # The engine is proved through the release's netlist: the release's RTL against its
-    # netlist, and that netlist against the RTL under test with the gates as enables. Straight
-    # from the release's RTL the search found no relation between the registers in 1,629 s,
-    # and through the netlist both proofs take seconds.
-    if [ $route = ref ]; then
+
+    # Under the route net, the release's RTL is proved against its netlist, and that netlist
+    # against the RTL under test with the gates as enables. Straight from the release's RTL the
+    # search found no relation between the engine's registers in 1,629 s, and through the
+    # netlist both proofs take seconds.
+    if ! echo ",$route," | grep -q ',net,'; then
         equiv_write_job "$dir/release.yaml" release $top $clocks $resets $constants as_enables $budget
         (cd "$dir" && $EQUIV --config release.yaml > release.out 2>&1)
         return
@@ -179,7 +200,7 @@ counted = report.get('counted', {})
 print(f\"{report['verdict']}, {counted.get('outputs_compared', 0) + counted.get('box_pins_compared', 0)} points\")" \
         "$work/$name/release.json" 2>/dev/null || echo "no report")
     different=$(grep -ho 'points that differ[^(]*([0-9]*)' "$work/$name/release.out" 2>/dev/null | tail -1 | grep -o '[0-9]*)$' | tr -d ')')
-    if [ $route = net ]; then
+    if echo ",$route," | grep -q ',net,'; then
         summary="through the release's netlist ($(grep -ho 'Verdict: [A-Z-]*' "$work/$name/own.out" 2>/dev/null | cut -d' ' -f2 || echo "no verdict") against its RTL), $summary"
     fi
     echo "equiv_modules: $name, $gates gates, exit $proof_status, $summary, ${different:-none} listed as different, $(( $(date +%s) - start )) s"
