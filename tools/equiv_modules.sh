@@ -193,17 +193,24 @@ proofs | while read name top parameters boxes clocks resets dropped route budget
     gates=0
     proof_status=0
     prove $name $top $parameters $boxes $clocks $resets $dropped $route $budget "$@" || proof_status=$?
-    summary=$(python3 -c "
-import json, sys
-report = json.load(open(sys.argv[1]))
-counted = report.get('counted', {})
-print(f\"{report['verdict']}, {counted.get('outputs_compared', 0) + counted.get('box_pins_compared', 0)} points\")" \
-        "$work/$name/release.json" 2>/dev/null || echo "no report")
-    different=$(grep -ho 'points that differ[^(]*([0-9]*)' "$work/$name/release.out" 2>/dev/null | tail -1 | grep -o '[0-9]*)$' | tr -d ')')
+    case $proof_status in
+        0) result=proved ;;
+        1) result="not equal" ;;
+        2) result="no answer" ;;
+        *) result="no proof" ;;
+    esac
     if echo ",$route," | grep -q ',net,'; then
-        summary="through the release's netlist ($(grep -ho 'Verdict: [A-Z-]*' "$work/$name/own.out" 2>/dev/null | cut -d' ' -f2 || echo "no verdict") against its RTL), $summary"
+        result="$result through the release's netlist"
+        if ! grep -q 'Verdict: EQUIVALENT' "$work/$name/own.out" 2>/dev/null; then
+            result="$result, which is not proved against the release's RTL"
+        fi
     fi
-    echo "equiv_modules: $name, $gates gates, exit $proof_status, $summary, ${different:-none} listed as different, $(( $(date +%s) - start )) s"
+    points=$(python3 -c "
+import json, sys
+counted = json.load(open(sys.argv[1])).get('counted', {})
+print(counted.get('outputs_compared', 0) + counted.get('box_pins_compared', 0))" "$work/$name/release.json" 2>/dev/null || echo 0)
+    different=$(grep -ho 'points that differ[^(]*([0-9]*)' "$work/$name/release.out" 2>/dev/null | tail -1 | grep -o '[0-9]*)$' | tr -d ')')
+    echo "equiv_modules: $name, $gates gates, exit $proof_status, $result, $points points, ${different:-none} listed as different, $(( $(date +%s) - start )) s"
     echo $proof_status >> "$work/status"
 done
 for name in $EQUIV_MODULES; do
