@@ -180,3 +180,21 @@ map below has the die's top row first, each window marked with the first draw th
     ..133.13223.....1.31..11....
     ....3.....2.3......133..11..
 
+
+Equivalence with release 1.0
+----------------------------
+
+Release 1.1's RTL was proved against release 1.0's module by module (``make equiv-modules``),
+with the gates read as load enables. Every changed module and the top with its modules boxed were
+proved, 377 of the 394 gates, and the transpose buffer's 17 gates found no answer, so the target
+fails and the RTL as a whole is not proved equal to release 1.0's. The run on the commit that
+added the target gave the same lines as the development run, in 623 s::
+
+    equiv_modules: transpose_buffer, 33 gates, exit 2, no answer through the release's netlist, 2467 points, 515 listed as different, 451 s
+    equiv_modules: itx, 5 gates, exit 0, proved, 1187 points, none listed as different, 15 s
+    equiv-modules: 623 s, exit 1
+
+ The runs, and what a proof by
+module leaves out, are in `equivalence_release <equivalence_release.rst>`_. This proof is not
+part of sign-off, whose ``equiv`` and ``rtl`` checks proved the final netlist against the RTL of
+release 1.1 in the release run.
