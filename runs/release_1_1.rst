@@ -180,7 +180,6 @@ map below has the die's top row first, each window marked with the first draw th
     ..133.13223.....1.31..11....
     ....3.....2.3......133..11..
 
-
 Equivalence with release 1.0
 ----------------------------
 
@@ -194,7 +193,6 @@ added the target gave the same lines as the development run, in 623 s::
     equiv_modules: itx, 5 gates, exit 0, proved, 1187 points, none listed as different, 15 s
     equiv-modules: 623 s, exit 1
 
- The runs, and what a proof by
-module leaves out, are in `equivalence_release <equivalence_release.rst>`_. This proof is not
+The runs, and what a proof by module leaves out, are in `equivalence_release <equivalence_release.rst>`_. This proof is not
 part of sign-off, whose ``equiv`` and ``rtl`` checks proved the final netlist against the RTL of
 release 1.1 in the release run.
