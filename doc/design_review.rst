@@ -316,8 +316,8 @@ Findings G1 to G4 were known before that review, and C1 to C8 came from it.
      - moderate
      - Flops share a gate only if they share the load enable and every clear.
        MBIST_CYCLES has a gate of its own.
-     - ``test=mbist``; ``make equiv-release`` against release 1.0's RTL
-       found no answer on the gated RTL within its budget
+     - ``test=mbist``; ``make equiv-modules``, which proves the MBIST
+       controller with both gates equal to release 1.0's
    * - C3
      - Once the buffers' registers sit behind gates, they are clocked a gate
        later than the ungated leaves that the macro clock twins hang on. The
