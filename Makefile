@@ -438,13 +438,17 @@ function-placed: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --only lock,design,bench,placement,goals \
 		-D layout_def=$(PLACED_DEF) -D stage=placed -j 4 --out $(BUILD_DIR)/signoff/placed
 
+# the kit's models of the clock gate and of the revision bits' tie cells
+CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
+
 # one bench run in the simulator, e.g. make sim TEST=unit4
 TEST ?= workload
 sim:
 	@mkdir -p $(BUILD_DIR)/sim
 	python3 -c "import json; d = json.load(open('design.json')); print('\\n'.join(d['files'] + d['bench']['files']))" \
 		> $(BUILD_DIR)/sim/files.f
-	echo $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v >> $(BUILD_DIR)/sim/files.f
+	printf "%s\n" $(CELL_MODELS) >> $(BUILD_DIR)/sim/files.f
 	$(simulate) -f $(BUILD_DIR)/sim/files.f +test=$(TEST) > $(BUILD_DIR)/sim/$(TEST).log 2>&1; \
 		status=$$?; tail -2 $(BUILD_DIR)/sim/$(TEST).log; exit $$status
 
@@ -463,7 +467,7 @@ drc-windows:
 # how often the register files, the engines and each clock gate take an edge in the workload
 write-rates:
 	python3 scripts/write_rates.py --sim "$(simulate)" \
-		--cell-model $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v --out $(BUILD_DIR)/write-rates
+		$(foreach model,$(CELL_MODELS),--cell-model $(model)) --out $(BUILD_DIR)/write-rates
 
 # sign-off's constraint and tap checks on the placed design
 early: $(FLOW_DIR)/3_3_detail_place.odb

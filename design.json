@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/revision_bit.sv",
     "rtl/sram_sp_256x64.sv",
     "rtl/sram_1r1w_128x64.sv",
     "rtl/txfm_regfile.sv",

@@ -30,7 +30,8 @@ module core_regs (
   localparam logic [9:0] ADDRESS_MBIST_CTRL = 10'h008;
   localparam logic [9:0] ADDRESS_MBIST_FAIL = 10'h009;
   localparam logic [9:0] ADDRESS_MBIST_CYCLES = 10'h00A;
-  localparam logic [31:0] IDENTIFIER = 32'h4954_5801;
+  localparam logic [23:0] IDENTIFIER = 24'h49_5458;
+  localparam logic [7:0] REVISION = 8'h01;
 
   logic        write_ctrl;
   logic        write_error;
@@ -42,6 +43,7 @@ module core_regs (
   logic [1:0]  enable_history;
   logic        units_in_clk;
   logic        units_out_clk;
+  logic [7:0]  revision;
 
   assign write_ctrl = register_write & (register_address == ADDRESS_CTRL);
   assign write_error = register_write & (register_address == ADDRESS_ERROR);
@@ -125,10 +127,21 @@ module core_regs (
     end
   end
 
+
+  // revision byte, one bit cell a bit so that a metal revision can change it
+  revision_bit #(.VALUE(REVISION[0])) u_revision_bit_0 (.value(revision[0]));
+  revision_bit #(.VALUE(REVISION[1])) u_revision_bit_1 (.value(revision[1]));
+  revision_bit #(.VALUE(REVISION[2])) u_revision_bit_2 (.value(revision[2]));
+  revision_bit #(.VALUE(REVISION[3])) u_revision_bit_3 (.value(revision[3]));
+  revision_bit #(.VALUE(REVISION[4])) u_revision_bit_4 (.value(revision[4]));
+  revision_bit #(.VALUE(REVISION[5])) u_revision_bit_5 (.value(revision[5]));
+  revision_bit #(.VALUE(REVISION[6])) u_revision_bit_6 (.value(revision[6]));
+  revision_bit #(.VALUE(REVISION[7])) u_revision_bit_7 (.value(revision[7]));
+
   // read mux
   always_comb begin
     case (register_address)
-      ADDRESS_ID: register_read_data = IDENTIFIER;
+      ADDRESS_ID: register_read_data = {IDENTIFIER, revision};
       ADDRESS_CTRL: register_read_data = {30'd0, ctrl_bist_sel, ctrl_enable};
       ADDRESS_STATUS: register_read_data = {29'd0, mbist_done, mbist_busy, datapath_busy};
       ADDRESS_ERROR: register_read_data = {29'd0, error_flags};

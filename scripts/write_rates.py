@@ -23,7 +23,8 @@ def group_name(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--sim", required=True, help="simulator command that takes -f FILES and plusargs")
-    parser.add_argument("--cell-model", required=True, help="the kit's sequential cell model, for the clock gate cell")
+    parser.add_argument("--cell-model", required=True, action="append",
+                        help="a kit cell model, for the clock gate and the revision bit cells; repeat for each")
     parser.add_argument("--test", default="workload")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -32,7 +33,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     design = json.loads((root / "design.json").read_text())
-    files = design["files"] + design["bench"]["files"] + [PROBE, args.cell_model]
+    files = design["files"] + design["bench"]["files"] + [PROBE] + args.cell_model
     (out / "files.f").write_text("".join(f"{name}\n" for name in files))
     log = out / f"{args.test}.log"
     with open(log, "w") as handle:
