@@ -66,11 +66,11 @@ STAGE_COMMON := flow/setup.tcl flow/settings/common.tcl
 2_1_floorplan_inputs := flow/2_1_floorplan.tcl flow/settings/floorplan.tcl flow/settings/pins.tcl flow/settings/scan.tcl $(NETLIST) $(SDC_FILES)
 2_2_power_inputs := flow/2_2_power.tcl flow/settings/power.tcl $(FLOW_DIR)/2_1_floorplan.odb
 2_3_scan_swap_inputs := flow/2_3_scan_swap.tcl flow/settings/scan.tcl $(FLOW_DIR)/2_2_power.odb
-3_1_global_place_inputs := flow/3_1_global_place.tcl flow/settings/place.tcl $(FLOW_DIR)/2_3_scan_swap.odb $(SDC_FILES)
+3_1_global_place_inputs := flow/3_1_global_place.tcl flow/settings/place.tcl flow/place_spares.tcl flow/settings/spares.tcl $(FLOW_DIR)/2_3_scan_swap.odb $(SDC_FILES)
 3_2_scan_stitch_inputs := flow/3_2_scan_stitch.tcl flow/settings/scan.tcl flow/settings/place.tcl $(FLOW_DIR)/3_1_global_place.odb
-3_3_detail_place_inputs := flow/3_3_detail_place.tcl flow/settings/place.tcl $(FLOW_DIR)/3_2_scan_stitch.odb $(SDC_FILES)
+3_3_detail_place_inputs := flow/3_3_detail_place.tcl flow/settings/place.tcl flow/report_spares.tcl flow/settings/spares.tcl $(FLOW_DIR)/3_2_scan_stitch.odb $(SDC_FILES)
 CORNER_COMMON := flow/corners.tcl flow/itx_flow.sdc $(SDC_FILES)
-4_1_cts_inputs := flow/4_1_cts.tcl flow/settings/cts.tcl flow/report_macro_clocks.tcl $(CORNER_COMMON) \
+4_1_cts_inputs := flow/4_1_cts.tcl flow/settings/cts.tcl flow/settings/spares.tcl flow/report_macro_clocks.tcl $(CORNER_COMMON) \
 	$(FLOW_DIR)/3_3_detail_place.odb
 5_1_global_route_inputs := flow/5_1_global_route.tcl flow/settings/route.tcl $(CORNER_COMMON) $(FLOW_DIR)/4_1_cts.odb
 5_2_detail_route_inputs := flow/5_2_detail_route.tcl flow/settings/route.tcl $(CORNER_COMMON) \
@@ -125,7 +125,7 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 CELL_GDS := $(foreach flavor,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(FLOW_DIR)/6_final.hash: FORCE
-	$(call content_hash,$(STAGE_COMMON) flow/6_2_final.tcl flow/report_macro_clocks.tcl $(CORNER_COMMON) \
+	$(call content_hash,$(STAGE_COMMON) flow/6_2_final.tcl flow/report_macro_clocks.tcl flow/report_spares.tcl flow/settings/spares.tcl $(CORNER_COMMON) \
 		$(FLOW_DIR)/6_1_fill.odb,)
 $(FLOW_DIR)/6_final.hash: $(FLOW_DIR)/6_1_fill.odb
 

@@ -26,4 +26,6 @@ report_worst_slack -min
 report_tns
 report_design_area
 save_stage 3_3_detail_place
+source flow/report_spares.tcl
+write_spare_tables $flow_dir/3_3_detail_place_spares.tsv $flow_dir/3_3_detail_place_revision_bits.tsv
 write_verilog -remove_cells {TAPCELL*} $flow_dir/3_3_detail_place.v

@@ -262,4 +262,16 @@ report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1
 report_design_area
 source flow/report_macro_clocks.tcl
 report_macro_clocks $analysis_corners
+
+# spare flops and clock gates take dont_touch only now, since the tree builder stops at a
+# dont_touch register (ODB-0370)
+source flow/settings/spares.tcl
+set held 0
+foreach inst [$block getInsts] {
+    if {![string match ${spare_prefix}* [$inst getName]]} continue
+    if {[$inst isDoNotTouch]} continue
+    $inst setDoNotTouch true
+    incr held
+}
+puts "spares: dont_touch on $held spare flops and clock gates"
 save_stage 4_1_cts

@@ -11,4 +11,6 @@ report_macro_clocks $analysis_corners
 report_design_area
 
 write_def $flow_dir/6_final.def
+source flow/report_spares.tcl
+write_spare_tables $flow_dir/6_final_spares.tsv $flow_dir/6_final_revision_bits.tsv
 write_verilog -remove_cells {TAPCELL* FILLER*} $flow_dir/6_final.v
