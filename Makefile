@@ -203,6 +203,27 @@ $(REPORT_DIR)/macro_paths_%.txt: $(FINAL_DEF) flow/report_macro_paths.tcl $(SDC_
 	@grep "^macro paths" $(FLOW_DIR)/macro_paths_$*.log > $@
 	@grep -q "^macro paths check" $@ || { echo "macro paths: no result for $*"; exit 1; }
 
+# numbers of the spare-cell plan from a signed-off build (this one unless SPARE_PLAN_BUILD names
+# another); it only reads that build and writes into this one's reports
+SPARE_PLAN_BUILD ?= $(BUILD_DIR)
+SPARE_PLAN_DIR := $(REPORT_DIR)/spare_plan
+SPARE_PLAN_LIBS := $(foreach group,SIMPLE AO,--slow-lib $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_SS_nldm_*.lib.gz)) \
+	$(foreach group,SIMPLE AO INVBUF,--typical-lib $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_RVT_TT_nldm_*.lib.gz)) \
+	--typical-lib $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib)
+
+.PHONY: spare-plan
+spare-plan:
+	@mkdir -p $(SPARE_PLAN_DIR)
+	FLOW_DIR=$(SPARE_PLAN_BUILD)/flow SPEF_SS=$(SPARE_PLAN_BUILD)/signoff/itx/parasitics/SS.spef \
+		SPEF_FF=$(SPARE_PLAN_BUILD)/signoff/itx/parasitics/FF.spef SPARE_REGISTERS=$(SPARE_PLAN_DIR)/registers_SS.tsv \
+		$(place_and_route) flow/report_spare_plan.tcl > $(SPARE_PLAN_DIR)/registers_SS.log 2>&1 \
+		|| { tail -20 $(SPARE_PLAN_DIR)/registers_SS.log; exit 1; }
+	@grep "^spare plan" $(SPARE_PLAN_DIR)/registers_SS.log
+	$(PYTHON_EXE) scripts/spare_plan.py --registers $(SPARE_PLAN_DIR)/registers_SS.tsv \
+		--def $(SPARE_PLAN_BUILD)/flow/6_final.def $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+		$(SPARE_PLAN_LIBS) --layer-rc $(PLATFORM_DIR)/setRC.tcl --out $(SPARE_PLAN_DIR)/spare_plan.rst \
+		> $(SPARE_PLAN_DIR)/spare_plan.log
+
 # hand-off views from the routed layout: the SPEF at each corner, the standalone SDC of each
 # mode and corner, the LEF abstract, the timing model of func at SS and FF, the netlists and the GDS
 HANDOFF_DIR := $(BUILD_DIR)/handoff
