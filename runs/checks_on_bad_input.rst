@@ -59,3 +59,14 @@ Equivalence
 The equivalence job was run on a placed netlist in which one AND2 had been changed into an OR2, and
 the checker found the netlists different (exit code 1). That run was made on an earlier, smaller
 netlist whose engine was a development stand-in.
+
+Spare plan
+----------
+
+``scripts/spare_plan.py`` stops when a control group finds no register or when the register
+table is not the one that ``flow/report_spare_plan.tcl`` writes. On release 1.1's table with the
+MBIST controller's rows taken out, and on the same table with its last column renamed, exit
+code 1 both times::
+
+    spare plan: no registers in the group MBIST controller
+    spare plan: build/spare_plan/bad_header.tsv has the header ['name', 'master', 'x_um', 'y_um', 'slack']

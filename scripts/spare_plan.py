@@ -407,7 +407,8 @@ def main():
         if not slacks:
             sys.exit(f"spare plan: no timed endpoint in the group {label}")
         pooled.extend(slacks)
-        rows.append([label, f"``{units}``", len(members), len(slacks),
+        shown = "u_*_buffer.u_bank<n>" if "|" in units else units
+        rows.append([label, f"``{shown}``", len(members), len(slacks),
                      f"{min(xs):.1f}-{max(xs):.1f} x {min(ys):.1f}-{max(ys):.1f}",
                      f"{statistics.mean(xs):.1f}, {statistics.mean(ys):.1f}",
                      f"{min(slacks):.1f}", f"{percentile(slacks, 0.10):.1f}", f"{statistics.median(slacks):.1f}"])
