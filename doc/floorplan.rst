@@ -178,3 +178,217 @@ insertion delays that the parent balances to are given in `Integration
 .. include:: floorplan_tables.rst
    :start-after: .. clock tables
    :end-before: .. end of clock tables
+
+
+Spare cells
+-----------
+
+From release 1.2 on, the layout carries groups of unused standard cells spread
+over the rows, so that a late fix of the logic can be made by a change of the
+metal layers only. The layout flow creates the groups right after global
+placement, with the numbers of the plan in its settings, and the detailed
+placement legalizes them with the other cells. Every spare is named
+``spare_<GGG>_<kind>_<k>``, with a three-digit group number, and every group
+has one tie-low cell ``spare_<GGG>_tie``. A DEF does not carry dont_touch, so
+the flow writes a table of the spares with their place and dont_touch from the
+database at the end of detailed placement and of the final stage. The tables
+of this section are not written from the DEF. Their numbers are from the run
+record `Spare-cell plan from release 1.1 <../runs/spare_plan_1_1.rst>`_, taken
+on release 1.1's signed-off layout.
+
+.. list-table:: Group
+   :header-rows: 1
+   :widths: 12 30 10 48
+
+   * - Kind
+     - Master
+     - Count
+     - Use in a fix
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - any function with ``inv``, a qualified enable
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - any function with ``inv``, a combined clear
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - a polarity fix
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - a repeater on a long detour, a split load
+   * - ``aoi22``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 select or two decode terms in one level
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - the same without inversion
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - a compare, a parity or a counter bit
+   * - ``dff``
+     - ``DFFHQNx1_ASAP7_75t_R``
+     - 1
+     - a new state bit or a retiming stage
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - holds every input of the group
+   * - ``icg``
+     - ``ICGx1_ASAP7_75t_R``
+     - in every fourth group
+     - a new gated register group
+
+The mix follows the logic that a late fix most often touches, which is the
+control of the units (state and handshake registers, counters, their decodes
+and enables) rather than the datapath. Two-input gates and an inverter build
+any function, the AND-OR cells give a select or a qualified enable in one
+level, and the flop adds a state bit. Every spare is an RVT x1 cell (the
+buffer x2), which keeps the area and leakage small and still fits the control
+logic's slack, as derived below. A new clock gate is rarely needed, and a
+spare flop can take its clock from an existing leaf net, so only every fourth
+group has one.
+
+Distance
+~~~~~~~~
+
+A fix runs the net out to a group and back, a detour of 2 x d for a group at
+Manhattan distance d, through one or two spares. The plan distance D is the
+largest d for which a two-level fix fits inside the setup slack that 90% of
+the control registers have at SS in ``func``. The control registers are those
+of the core registers, the register bridge, the AHB slave and the MBIST
+controller, the unpacker's, the engines' job and completion control, the
+buffers' control, the output packer's and the collars'. On release 1.1 their
+1,723 timed endpoints have a 10th-percentile slack of 211.2 ps.
+
+The fix is taken as an AOI22x1 level inside the group and a second x1 level
+that drives the whole detour and a load of two gate inputs, from the kit's SS
+Liberty files and the mean resistance and capacitance of M2 to M4. The margin
+is 5% on the fix's delay, as sign-off derates late paths, and 20 ps for a
+detour that is not a straight route and for its coupling.
+
+.. list-table:: Two-level fix at SS
+   :header-rows: 1
+
+   * - d (um)
+     - Detour (um)
+     - Fix (ps)
+     - With margin (ps)
+   * - 10
+     - 20
+     - 110.6
+     - 136.1
+   * - 20
+     - 40
+     - 138.4
+     - 165.4
+   * - 30
+     - 60
+     - 168.7
+     - 197.1
+   * - 40
+     - 80
+     - 201.3
+     - 231.4
+   * - 60
+     - 120
+     - 273.8
+     - 307.5
+
+D is therefore 30 um. It is limited by the slack of the tightest control
+registers and by the drive of an x1 spare, whose delay grows by about 2.3 ps
+for every micron of d, while the wire's own delay is 15.8 ps at 30 um. The
+spare's output transition at 30 um is 195 ps, well inside the libraries' limit
+of 320 ps. Free space does not limit the plan, because every 30 x 30 um window
+that is at least a quarter rows is at least 43% free of logic. The 18 control
+endpoints whose slack allows less than 10 um, half of them in the first
+engine's control, need a one-level fix or a resized cell instead.
+
+Spread
+~~~~~~
+
+The groups stand on a staggered lattice of pitch D, on alternate points of a
+30 x 30 um grid. Every point of the rows is then within Manhattan distance D
+of a group, with half the groups of a square grid. A lattice point that falls
+on a macro, its pin-edge blockage or the keep-out moves to the nearest free
+row. The control registers whose own slack allows a reach shorter than the
+lattice gives get an extra group beside them, placed tightest first: two in
+each engine's control, three in the transpose buffer's control, and one each
+in the reorder buffer's control, the MBIST controller and the core registers.
+
+.. list-table:: Plan
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Item
+     - Value
+   * - plan distance D
+     - 30 um
+   * - lattice groups, extra groups
+     - 51, 10
+   * - groups in all
+     - 61
+   * - clock gates
+     - 16
+   * - spare cells, ties included
+     - 748
+   * - share of release 1.0's 121,157 cells after synthesis
+     - 0.62%
+   * - share of release 1.1's 122,079 final standard cells
+     - 0.61%
+   * - area
+     - 83.4 um2, 0.39% of the free row area
+   * - leakage at TT
+     - 86.5 nW
+   * - control endpoints with a group within their reach
+     - 1,710 of 1,723
+
+The count stays under the customary 1% of the cells because reach, not
+count, decides which endpoints a fix can serve. A 15 um lattice with 138
+groups and 1.4% of the cells serves fewer control endpoints than the plan. The
+spares' leakage leaves the standard cells at 29.57 mW against their target of
+33.2 mW and the block at 124.34 mW against 128.0 mW, and the spares draw no
+dynamic power while they are unused.
+
+Tie-offs
+~~~~~~~~
+
+Every input and clock pin of a group's spares is on the net of the group's
+own tie-low cell (``spare_<GGG>_low``): the gates' inputs, the flop's D and
+CLK, and the clock gate's CLK, ENA and SE. Outputs are left open. A tied
+input never floats, so an unused cell neither draws crossbar current nor
+switches, and its gate is never joined to a supply rail directly. One tie
+cell a group keeps the tie net short and local, so a fix that lifts one pin
+off it disturbs no other group. With the clock pins low, an unused flop and
+clock gate never toggle. Open outputs load no net of the design, so the
+spares change no timing of the base layout.
+
+A spare flop is a plain ``DFFHQNx1`` with a QN output and no reset. It is
+never swapped to a scan flop and is on no scan chain, since its clock is tied
+and using it must not require a chain to be stitched again. Once used, it is
+tested by functional patterns only.
+
+A spare flop gets a clock in metal only. Its CLK is lifted off the tie net
+and joined by a new wire to the nearest ungated leaf net of its domain. The
+clock tree's cells and its other wires stay as they are. In the base layout
+no spare flop is on a clock net, so the tree is built and balanced without
+them and gains no load or skew from them. The leaf that a fix joins gains one
+CLK pin and the new wire, which the fix's own timing run counts.
+
+The kit's only flop with a reset has asynchronous set and clear, which the
+specification allows only in the reset synchronizers. A spare flop that needs
+a reset therefore gets a synchronous clear from a logic spare of its group,
+which ANDs its D with the synchronized reset of its domain (``core_rst_n`` in
+the core domain). Its clock comes from an ungated leaf, so no clock gate has
+to open for the clear.
+
+Logic spares and tie cells are marked dont_touch when they are created, so
+that no repair of the flow resizes, buffers or removes them. Spare flops and
+clock gates are marked only in the clock tree stage, after the tree is built,
+because the tree builder stops on a register marked dont_touch (ODB-0370).
