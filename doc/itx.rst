@@ -1059,6 +1059,21 @@ their edges, and the frozen pin map keeps them there. The
 floorplan, pin, power grid and clock tree scripts find objects by query,
 never by coordinates typed per instance.
 
+Metal revisions
+~~~~~~~~~~~~~~~
+
+The revision byte of the ID register (bits 7:0) comes from eight bit cells in
+the core registers (``u_core_regs.u_revision_bit_<k>``, k = 0 to 7), so that a
+revision made in metal only can be read back. Each bit cell holds a tie-high
+cell (``u_high``, ``TIEHIx1``) and a tie-low cell (``u_low``, ``TIELOx1``) side
+by side. The bit's net is on the output of exactly one of them, H for a 1 and
+L for a 0, and the other output is left open. The base layout reads 0x01, so
+ID reads 0x49545801. A metal revision moves the connection of every bit that
+changes to the other cell and increments the byte, so the first one reads
+0x02 (ID 0x49545802). No other function changes with the revision byte. The
+spare cells that such a revision uses are described in the floorplan note
+(`Floorplan note <floorplan.rst>`_, section Spare cells).
+
 
 Power
 -----
