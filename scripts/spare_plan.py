@@ -108,7 +108,7 @@ def control_groups(registers):
     return groups
 
 
-# Liberty
+# liberty tables
 
 def liberty_text(path):
     opener = gzip.open if str(path).endswith(".gz") else open
@@ -222,7 +222,7 @@ def layer_rc(path, layers):
     return resistance, capacitance
 
 
-# DEF and LEF
+# layout
 
 def lef_sizes(paths):
     sizes = {}
