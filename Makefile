@@ -134,6 +134,14 @@ $(FINAL_DEF): $(FLOW_DIR)/6_final.hash
 		$(place_and_route) flow/6_2_final.tcl > $(FLOW_DIR)/6_final.log 2>&1 || { tail -30 $(FLOW_DIR)/6_final.log; exit 1; }
 $(FINAL_NETLIST): $(FINAL_DEF) ;
 
+# the spare cells and revision bit cells with their dont_touch, which a DEF does not carry
+PLACED_SPARES := $(FLOW_DIR)/3_3_detail_place_spares.tsv
+PLACED_REVISION_BITS := $(FLOW_DIR)/3_3_detail_place_revision_bits.tsv
+FINAL_SPARES := $(FLOW_DIR)/6_final_spares.tsv
+FINAL_REVISION_BITS := $(FLOW_DIR)/6_final_revision_bits.tsv
+$(PLACED_SPARES) $(PLACED_REVISION_BITS): $(FLOW_DIR)/3_3_detail_place.odb ;
+$(FINAL_SPARES) $(FINAL_REVISION_BITS): $(FINAL_DEF) ;
+
 $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
@@ -164,10 +172,10 @@ macro-path-table: $(foreach mode,func mbist,$(REPORT_DIR)/macro_paths_$(mode).tx
 # the documents' tables written from the signed-off layout
 notes: scan-chains floorplan-note macro-path-table
 
-reset-x: $(FINAL_NETLIST)
+reset-x: $(FINAL_NETLIST) $(FINAL_SPARES)
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/rtl
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/final \
-		--netlist $(FINAL_NETLIST)
+		--netlist $(FINAL_NETLIST) --spares $(FINAL_SPARES)
 
 check-final: $(FINAL_DEF)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow/settings \

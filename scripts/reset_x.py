@@ -11,11 +11,14 @@ import sys
 import time
 from pathlib import Path
 
+from spare_table import SPARE_PREFIX, TableError, read_spares
+
 BENCH = "tb/reset_x/reset_x_tb.sv"
 GATE_CHECK = "tb/reset_x/reset_x_gate_check.sv"
 BENCH_TOP = "reset_x_tb"
 MODELS = ["sim/itx_fault_pkg.sv", "sim/fakeram_256x64.sv", "sim/fakeregfile_128x64.sv"]
 GATE_LIBERTY = "lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
+TIE_LIBERTY = "lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
 GATE_CELL = re.compile(r"ICG\w*$")
 TIME_LIMIT_S = 1800
 
@@ -67,12 +70,12 @@ def netlist_gates(netlist, top):
 
 
 def rtl_gates(top, macros, files, platform, yosys, out):
-    libraries = [platform / GATE_LIBERTY] + [platform / "lib/NLDM" / f"{macro}.lib" for macro in macros]
+    libraries = [platform / GATE_LIBERTY, platform / TIE_LIBERTY] + [platform / "lib/NLDM" / f"{macro}.lib" for macro in macros]
     missing = [str(path) for path in libraries + files if not path.is_file()]
     if missing:
         raise ValueError("missing " + ", ".join(missing))
 
-    # the gate cell and the macros are black boxes from their Liberty views
+    # the gate cell, the revision bits' tie cells and the macros are black boxes from their Liberty views
     gate_list = out / "gates.txt"
     script = out / "gates.ys"
     script.write_text("".join(f"read_liberty -lib {path}\n" for path in libraries) +
@@ -100,6 +103,7 @@ def main():
                         os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"),
                         help="ASAP7 platform folder (default: $PLATFORM_DIR or $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--yosys", default="yosys", help="elaborates the RTL to count its clock gates")
+    parser.add_argument("--spares", help="spare table of the netlist's layout, whose clock gates are spares")
     parser.add_argument("--out", required=True, help="build folder of this run")
     args = parser.parse_args()
 
@@ -140,10 +144,27 @@ def main():
         print(f"reset-x: FAIL on {label}, no clock gate found")
         return 1
 
+    # Spare clock gates sit in the top under their own names, with every input tied low. They are
+    # held to the spare table one for one, and the bench holds every gate named so to its rule.
+    try:
+        listed = {row["name"] for row in read_spares(args.spares) if row["kind"] == "icg"} if args.spares else set()
+    except (OSError, TableError) as error:
+        print(f"reset-x: spare table: {error}")
+        print(f"reset-x: FAIL on {label}")
+        return 1
+    spares = {gate for gate in gates if gate.startswith(SPARE_PREFIX)}
+    table_faults = [f"spare clock gate {name} of the table is not in the design" for name in sorted(listed - spares)]
+    table_faults += [f"spare clock gate {name} is not in the spare table" for name in sorted(spares - listed)]
+    print(f"reset-x: {len(spares)} spare clock gates in the design, {len(listed)} in the spare table"
+          + (f" {args.spares}" if args.spares else ""))
+    for fault in table_faults:
+        print(f"reset-x: {fault}")
+
     file_list = out / "files.f"
     file_list.write_text("".join(f"{path}\n" for path in files))
     log = out / "reset_x.log"
-    command = shlex.split(args.sim) + [str(out / "work"), str(file_list), BENCH_TOP, f"+gate_count={len(gates)}"]
+    command = shlex.split(args.sim) + [str(out / "work"), str(file_list), BENCH_TOP, f"+gate_count={len(gates)}",
+                                        f"+spare_gate_count={len(listed)}"]
     start = time.monotonic()
     with open(log, "w") as handle:
         try:
@@ -164,7 +185,7 @@ def main():
     if not verdicts:
         print("\n".join(lines[-20:]))
         print("reset-x: no verdict line")
-    passed = status == 0 and verdicts[-1:] == ["RESET-X PASS"]
+    passed = status == 0 and verdicts[-1:] == ["RESET-X PASS"] and not table_faults
     print(f"reset-x: {'PASS' if passed else 'FAIL'} on {label}, simulator exit {status}, {seconds:.1f} s, log {log}")
     return 0 if passed else 1
 

@@ -5,8 +5,9 @@ module reset_x_gate_check (
 
   localparam int SETTLE_EDGES = 3;
   localparam realtime SAMPLE_DELAY = 10ps;
+  localparam string SPARE_PREFIX = "spare_";
 
-  typedef enum int {OTHER_GATE, CLOCK_GATE, LOAD_GATE} gate_kind_t;
+  typedef enum int {OTHER_GATE, CLOCK_GATE, LOAD_GATE, SPARE_GATE} gate_kind_t;
 
   string gate_name;
   gate_kind_t kind;
@@ -19,6 +20,9 @@ module reset_x_gate_check (
   int unknown_samples = 0;
   realtime first_unknown = -1.0;
   string first_unknown_phase;
+  int spare_samples = 0;
+  int spare_faults = 0;
+  realtime first_spare_fault = -1.0;
 
   // escapes and their closing spaces are dropped, so that a flat netlist's escaped cell name
   // splits like the RTL hierarchy
@@ -64,12 +68,21 @@ module reset_x_gate_check (
     return text.len() >= suffix.len() && text.substr(text.len() - suffix.len(), text.len() - 1) == suffix;
   endfunction
 
-  // the kind is taken from the wrapper instance just above the cell
+  function automatic bit starts_with(string text, string prefix);
+    return text.len() >= prefix.len() && text.substr(0, prefix.len() - 1) == prefix;
+  endfunction
+
+  // The kind is taken from the wrapper instance just above the cell. A spare gate is a cell of the
+  // top itself whose name has the spare prefix.
   initial begin
     string wrapper;
     gate_name = parent(plain($sformatf("%m")));
     wrapper = leaf(parent(gate_name));
-    kind = ends_with(wrapper, "_clock_gate") ? CLOCK_GATE : ends_with(wrapper, "_load_gate") ? LOAD_GATE : OTHER_GATE;
+    if (parent(gate_name) == "reset_x_tb.dut" && starts_with(leaf(gate_name), SPARE_PREFIX)) begin
+      kind = SPARE_GATE;
+    end else begin
+      kind = ends_with(wrapper, "_clock_gate") ? CLOCK_GATE : ends_with(wrapper, "_load_gate") ? LOAD_GATE : OTHER_GATE;
+    end
   end
 
   function automatic bit both_resets_held();
@@ -125,12 +138,31 @@ module reset_x_gate_check (
     watch(run_phase());
   end
 
+  // a spare gate's inputs are tied low, so its gated clock must be 0 from the fall of rst_n on
+  function automatic void watch_spare();
+    if (kind != SPARE_GATE || reset_x_tb.rst_n === 1'bx) return;
+    spare_samples++;
+    if (gated_clk !== 1'b0) begin
+      spare_faults++;
+      if (first_spare_fault < 0) first_spare_fault = $realtime;
+    end
+  endfunction
+
+  always @(gated_clk or negedge reset_x_tb.rst_n) begin
+    watch_spare();
+  end
+
+  always @(posedge reset_x_tb.clk) begin
+    watch_spare();
+  end
+
   always @(reset_x_tb.report_gates) begin
     bit open_pass;
     bit known_pass;
     bit pass;
     string result;
     watch("end of run");
+    watch_spare();
     open_pass = checked_edges > 0 && closed_edges == 0;
     known_pass = watching && unknown_samples == 0;
     case (kind)
@@ -144,6 +176,11 @@ module reset_x_gate_check (
         reset_x_tb.load_gates_checked++;
         reset_x_tb.load_gates_failed += !pass;
       end
+      SPARE_GATE: begin
+        pass = spare_samples > 0 && spare_faults == 0;
+        reset_x_tb.spare_gates_checked++;
+        reset_x_tb.spare_gates_failed += !pass;
+      end
       default: begin
         pass = 1'b0;
         reset_x_tb.other_gates++;
@@ -154,11 +191,19 @@ module reset_x_gate_check (
         CLOCK_GATE: result = $sformatf("clock gate, passed %0d of %0d edges in reset, ", checked_edges - closed_edges,
                                        checked_edges);
         LOAD_GATE: result = "load gate, ";
+        SPARE_GATE: result = $sformatf("spare gate, not 0 in %0d of %0d samples from the fall of rst_n", spare_faults,
+                                       spare_samples);
         default: result = "named neither *_clock_gate nor *_load_gate, ";
       endcase
-      result = {result, $sformatf("unknown in %0d of %0d samples", unknown_samples, watched_samples)};
-      if (first_unknown >= 0) begin
-        result = {result, $sformatf(", first at %0.3f ns (%s)", first_unknown / 1ns, first_unknown_phase)};
+      if (kind == SPARE_GATE) begin
+        if (first_spare_fault >= 0) begin
+          result = {result, $sformatf(", first at %0.3f ns", first_spare_fault / 1ns)};
+        end
+      end else begin
+        result = {result, $sformatf("unknown in %0d of %0d samples", unknown_samples, watched_samples)};
+        if (first_unknown >= 0) begin
+          result = {result, $sformatf(", first at %0.3f ns (%s)", first_unknown / 1ns, first_unknown_phase)};
+        end
       end
       $display("RESET-X gate %s: %s  FAIL", gate_name, result);
     end

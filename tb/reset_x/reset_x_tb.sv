@@ -117,11 +117,14 @@ module reset_x_tb;
   int clock_gates_failed = 0;
   int load_gates_checked = 0;
   int load_gates_failed = 0;
+  int spare_gates_checked = 0;
+  int spare_gates_failed = 0;
   int other_gates = 0;
 
   // a resized or swapped cell in a netlist escapes the bound check, so the design's own count
   // comes from the script
   int design_gates = -1;
+  int table_spare_gates = -1;
 
   bit read_done [REGISTERS];
   bit read_okay [REGISTERS];
@@ -254,6 +257,7 @@ module reset_x_tb;
     bit pass;
     int gates_found;
     bit count_pass;
+    bit spare_pass;
     pass = four_state;
     $display("RESET-X %s %s  %s", padded("simulator"),
              four_state ? "four-state, outputs unknown before the first edge" : "outputs known before the first edge",
@@ -280,18 +284,22 @@ module reset_x_tb;
       pass &= read_pass;
     end
 
-    gates_found = clock_gates_checked + load_gates_checked + other_gates;
+    gates_found = clock_gates_checked + load_gates_checked + spare_gates_checked + other_gates;
     count_pass = gates_found > 0 && gates_found == design_gates;
     $display("RESET-X %s %0d checked, %0d failed  %s", padded("clock gates"), clock_gates_checked,
              clock_gates_failed, clock_gates_failed == 0 ? "PASS" : "FAIL");
     $display("RESET-X %s %0d checked, %0d failed  %s", padded("load gates"), load_gates_checked,
              load_gates_failed, load_gates_failed == 0 ? "PASS" : "FAIL");
+    spare_pass = spare_gates_failed == 0 && spare_gates_checked == table_spare_gates;
+    $display("RESET-X %s %0d checked, %0d failed, %s  %s", padded("spare gates"), spare_gates_checked,
+             spare_gates_failed, table_spare_gates < 0 ? "no count of the spare table given (+spare_gate_count)" :
+             $sformatf("%0d in the spare table", table_spare_gates), spare_pass ? "PASS" : "FAIL");
     $display("RESET-X %s %0d named neither *_clock_gate nor *_load_gate  %s", padded("other gates"), other_gates,
              other_gates == 0 ? "PASS" : "FAIL");
     $display("RESET-X %s %0d checked, %s  %s", padded("gate count"), gates_found,
              design_gates < 0 ? "no count of the design given (+gate_count)" :
              $sformatf("%0d in the design", design_gates), count_pass ? "PASS" : "FAIL");
-    pass &= clock_gates_failed == 0 && load_gates_failed == 0 && other_gates == 0 && count_pass;
+    pass &= clock_gates_failed == 0 && load_gates_failed == 0 && spare_pass && other_gates == 0 && count_pass;
 
     // data outputs are undefined after reset
     $display("RESET-X %s %0d unknown bits (not judged)", padded("res_data"), unknown_bits(res_data));
@@ -304,6 +312,7 @@ module reset_x_tb;
       first_unknown[index] = -1.0;
     end
     void'($value$plusargs("gate_count=%d", design_gates));
+    void'($value$plusargs("spare_gate_count=%d", table_spare_gates));
     #(START_SAMPLE);
     four_state = 1'b1;
     for (int index = 0; index < CONTROLS; index++) begin
