@@ -317,13 +317,13 @@ HANDOFF_FILES := $(VIEWS) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/itx_fina
 HANDOFF_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/port_slack_model_$(corner).txt)
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS)
+handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(FINAL_SPARES)
 	@test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report at $(SIGNOFF_REPORT); run make signoff first"; exit 1; }
 	@status=0; \
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		python3 scripts/check_handoff.py sdc --log $(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log \
 			--report $(SIGNOFF_REPORT) --mode $(mode) --corner $(corner) \
-			--period-ps $(PERIOD_PS_$(mode)) || status=1; \
+			--period-ps $(PERIOD_PS_$(mode)) --spares $(FINAL_SPARES) || status=1; \
 	)) \
 	for corner in $(HANDOFF_CORNERS); do \
 		python3 scripts/check_handoff.py model --flat $(HANDOFF_DIR)/port_slack_flat_$$corner.txt \
@@ -357,11 +357,16 @@ $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/3_3_detail_place.v: $(FLOW_DIR)/3_3
 timing: $(foreach mode,$(MODES),$(REPORT_DIR)/timing_$(mode).txt)
 	@cat $^
 
-$(REPORT_DIR)/timing_%.txt: $(FLOW_DIR)/3_3_detail_place.odb flow/report_timing.tcl $(SDC_FILES)
+# the summary stays only if check_setup warns of nothing but the spare table's clock pins
+$(REPORT_DIR)/timing_%.txt: $(FLOW_DIR)/3_3_detail_place.odb $(PLACED_SPARES) flow/report_timing.tcl \
+		scripts/check_setup.py scripts/spare_table.py $(SDC_FILES)
 	@mkdir -p $(REPORT_DIR)
+	@rm -f $@ $(REPORT_DIR)/check_setup_$*.txt
 	MODE=$* STAGE=3_3_detail_place SDC_FILE=constraints/$(TOP)_$*.sdc \
 		$(place_and_route) flow/report_timing.tcl > $(REPORT_DIR)/timing_$*.log 2>&1 \
-		|| { tail -30 $(REPORT_DIR)/timing_$*.log; exit 1; }
+		|| { rm -f $@; tail -30 $(REPORT_DIR)/timing_$*.log; exit 1; }
+	python3 scripts/check_setup.py --report $(REPORT_DIR)/check_setup_$*.txt --spares $(PLACED_SPARES) \
+		--label "timing $*" || { rm -f $@; exit 1; }
 
 check-layout: $(FLOW_DIR)/3_3_detail_place.odb
 	@mkdir -p $(REPORT_DIR)

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+from spare_table import TableError, check_setup_faults, read_spares
+
 # a Liberty arc can't leave out the clock latency, so the model is pessimistic on these bounds
 MODEL_PESSIMISTIC = {
     ("rst_n", "from", "max"): "rst_n is bounded by a set_max_delay -ignore_clock_latency, which an arc "
@@ -24,17 +26,27 @@ def check_sdc(args):
     if "== slack" not in log_text:
         errors.append("the session did not reach its slack report")
 
-    # every warning is a constraint that matches nothing or a file that does not load
-    for line in log_text.splitlines():
-        if re.search(r"\[(WARNING|ERROR)\b|^(Error|Warning)\b", line):
-            errors.append(f"message: {line.strip()}")
-
-    # check_setup prints nothing when every endpoint is constrained and no clock is missing
+    # check_setup prints nothing when every endpoint is constrained and no clock is missing, but
+    # for the tied clock pins of the spare flops and clock gates, which the final table lists
     setup = re.search(r"^== check_setup\n(.*?)^== slack", log_text, re.MULTILINE | re.DOTALL)
+    outside = log_text
     if setup is None:
         errors.append("no check_setup section")
-    elif setup.group(1).strip():
-        errors.append("check_setup: " + " | ".join(setup.group(1).strip().splitlines()[:5]))
+    else:
+        outside = log_text[:setup.start(1)] + log_text[setup.end(1):]
+        try:
+            spares = read_spares(args.spares) if args.spares else None
+        except (OSError, TableError) as error:
+            errors.append(f"spare table: {error}")
+        else:
+            faults, accepted = check_setup_faults(setup.group(1), spares)
+            errors += faults
+            print(f"handoff sdc: {args.mode} {args.corner}: {accepted} unclocked spare clock pins of the table accepted")
+
+    # every other warning is a constraint that matches nothing or a file that does not load
+    for line in outside.splitlines():
+        if re.search(r"\[(WARNING|ERROR)\b|^(Error|Warning)\b", line):
+            errors.append(f"message: {line.strip()}")
 
     # a hundredth of the mode's core period
     tolerance = args.period_ps / 100.0
@@ -118,6 +130,7 @@ def main():
     sdc.add_argument("--mode", required=True)
     sdc.add_argument("--corner", required=True)
     sdc.add_argument("--period-ps", type=float, required=True)
+    sdc.add_argument("--spares", help="spare table of the final layout, whose clock pins are unclocked")
     model = commands.add_parser("model")
     model.add_argument("--flat", required=True)
     model.add_argument("--model", required=True)

@@ -7,6 +7,13 @@ REVISION_COLUMNS = ("name", "master", "side", "bit", "x_um", "y_um", "dont_touch
 SPARE_PREFIX = "spare_"
 SPARE_NAME = re.compile(r"^spare_(\d{3})_(tie|[a-z0-9]+_\d+)$")
 
+# the clock pin of each clocked spare kind, which no clock reaches
+CLOCK_PINS = {"dff": "CLK", "icg": "CLK"}
+
+# The timer reports a flop's tied clock pin as an unclocked register pin, but not a clock gate's,
+# whose latch it times as a gating check. A clock gate's pin is accepted but not required.
+REQUIRED_CLOCK_PINS = {"dff"}
+
 
 class TableError(ValueError):
     pass
@@ -45,3 +52,49 @@ def read_spares(path):
 
 def read_revision_bits(path):
     return read_table(path, REVISION_COLUMNS, "bit")
+
+
+def clock_pins(rows, kinds=CLOCK_PINS):
+    """Clock pins of the spares of the given kinds, as instance/pin."""
+    return {f"{row['name']}/{CLOCK_PINS[row['kind']]}" for row in rows if row["kind"] in kinds}
+
+
+def check_setup_faults(text, spares):
+    """Faults in check_setup -verbose output, where only the table's spare clock pins may be unclocked.
+
+    Returns the faults and the count of spare clock pins accepted.
+    """
+    allowed = clock_pins(spares) if spares is not None else set()
+    required = clock_pins(spares, REQUIRED_CLOCK_PINS) if spares is not None else set()
+    faults = []
+    unclocked = None
+    warning = None
+    for line in text.splitlines():
+        if not line.strip():
+            continue
+        if line.startswith("Warning"):
+            warning = line.strip()
+            if re.match(r"Warning: There (is|are) \d+ unclocked register/latch pins?\.$", warning):
+                if unclocked is not None:
+                    faults.append("check_setup: unclocked register pins reported twice")
+                unclocked = []
+            else:
+                faults.append(f"check_setup: {warning}")
+        elif line.startswith((" ", "\t")) and warning is not None:
+            if unclocked is not None and "unclocked" in warning:
+                unclocked.append(line.strip())
+            else:
+                faults.append(f"check_setup:   {line.strip()}")
+        else:
+            faults.append(f"check_setup: unparsed line '{line.strip()}'")
+
+    found = set(unclocked or [])
+    extra = sorted(found - allowed)
+    missing = sorted(required - found)
+    if extra:
+        faults.append(f"check_setup: {len(extra)} unclocked register pins not in the spare table, "
+                      f"such as {', '.join(extra[:5])}")
+    if missing:
+        faults.append(f"check_setup: {len(missing)} spare flop clock pins of the table not reported unclocked, "
+                      f"such as {', '.join(missing[:5])}")
+    return faults, len(found & allowed)
