@@ -177,8 +177,9 @@ reset-x: $(FINAL_NETLIST) $(FINAL_SPARES)
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/final \
 		--netlist $(FINAL_NETLIST) --spares $(FINAL_SPARES)
 
-check-final: $(FINAL_DEF)
+check-final: $(FINAL_DEF) $(FINAL_SPARES) $(FINAL_REVISION_BITS)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow/settings \
+		--spares $(FINAL_SPARES) --revision-bits $(FINAL_REVISION_BITS) --stage final \
 		$(foreach lef,$(CELL_LEFS),--lef $(lef))
 
 # every macro clock pin within 20 ps of the registers that launch into it or capture from it
@@ -375,8 +376,9 @@ check-layout: $(FLOW_DIR)/3_3_detail_place.odb
 		|| { tail -30 $(REPORT_DIR)/check_layout.log; exit 1; }
 	@grep "layout check" $(REPORT_DIR)/check_layout.log
 
-check-floorplan: $(FLOW_DIR)/3_3_detail_place.odb
+check-floorplan: $(FLOW_DIR)/3_3_detail_place.odb $(PLACED_SPARES) $(PLACED_REVISION_BITS)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/3_3_detail_place.def --flow flow/settings \
+		--spares $(PLACED_SPARES) --revision-bits $(PLACED_REVISION_BITS) --stage placed \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach flavor,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
 		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

@@ -4,13 +4,17 @@ import argparse
 import fnmatch
 import re
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 from pathlib import Path
+
+from spare_table import SPARE_NAME, TableError, read_revision_bits, read_spares
 
 DEF_ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 ALLOWED_ORIENTS = {"R0", "R180", "MY", "MX"}
 LAYER_ORDER = [f"M{number}" for number in range(1, 10)]
 CHAINED_CELLS = ("BUF", "INV", "HB")
+REGISTER_CELLS = re.compile(r"^(S?DFF|SDF|ASYNC_DFF)")
+ROW_HEIGHT_UM = 0.27
 
 
 # the outline as frozen, and the starting utilization that gave it
@@ -20,11 +24,33 @@ STARTING_UTILIZATION = 0.52
 def read_settings(folder):
     settings = {}
     for path in sorted(Path(folder).glob("*.tcl")):
-        for line in path.read_text().splitlines():
+        lines = iter(path.read_text().splitlines())
+        for line in lines:
             match = re.match(r"^set (\w+) (.+)$", line.strip())
-            if match and "$" not in match.group(2) and "[" not in match.group(2):
-                settings[match.group(1)] = match.group(2).strip("{}").split()
+            if not match or "$" in match.group(2) or "[" in match.group(2):
+                continue
+            value = match.group(2)
+            # a braced list may run over several lines
+            while value.count("{") > value.count("}"):
+                value += " " + next(lines, "}").strip()
+            words = value.replace("{", " { ").replace("}", " } ").split()
+            settings[match.group(1)] = words[1:-1] if words[:1] == ["{"] and words[-1:] == ["}"] else words
     return settings
+
+
+def sublists(words):
+    """The braced sublists of a list setting, as lists of words."""
+    found = []
+    current = None
+    for word in words:
+        if word == "{":
+            current = []
+        elif word == "}":
+            found.append(current)
+            current = None
+        elif current is not None:
+            current.append(word)
+    return found
 
 
 def read_lef(paths):
@@ -37,7 +63,7 @@ def read_lef(paths):
                 continue
             if words[0] == "MACRO":
                 name = words[1]
-                masters[name] = {"size": (0.0, 0.0), "pins": {}, "block": False}
+                masters[name] = {"size": (0.0, 0.0), "pins": {}, "supplies": set(), "block": False}
             elif name and words[0] == "CLASS" and words[1] == "BLOCK":
                 masters[name]["block"] = True
             elif name and words[0] == "SIZE":
@@ -46,6 +72,8 @@ def read_lef(paths):
                 pin = words[1]
             elif name and pin and words[0] == "DIRECTION":
                 masters[name]["pins"][pin] = words[1]
+            elif name and pin and words[0] == "USE" and words[1].rstrip(";") in ("POWER", "GROUND"):
+                masters[name]["supplies"].add(pin)
             elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                 name = pin = None
     return masters
@@ -91,18 +119,23 @@ class Design:
         die = [int(value) for value in re.search(r"^DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text, re.M).groups()]
         self.die = tuple(die)
         self.rows = []
-        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
-            x, y, count, step = (int(value) for value in match.groups())
+        self.row_sites = []
+        for match in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY 1 STEP (\d+)", text, re.M):
+            x, y, count, step = (int(match.group(index)) for index in (1, 2, 4, 5))
             self.rows.append((x, y, x + count * step, y))
+            self.row_sites.append((DEF_ORIENTS[match.group(3)], step))
         sections = def_sections(text)
 
         self.components = {}
+        self.fixed = set()
         for words in sections.get("COMPONENTS", []):
             name, master = unescape(words[0]), words[1]
             status = next((word for word in words if word in ("PLACED", "FIXED", "FIRM", "COVER")), None)
             if status is None:
                 self.components[name] = (master, None, None)
                 continue
+            if status != "PLACED":
+                self.fixed.add(name)
             index = words.index(status)
             location = (int(words[index + 2]), int(words[index + 3]))
             self.components[name] = (master, location, DEF_ORIENTS[words[index + 5]])
@@ -138,10 +171,13 @@ class Design:
             self.nets[name + " wiring"] = [word for word in words[index:] if word in LAYER_ORDER]
 
         self.blockages = []
+        self.soft_blockages = []
         for words in sections.get("BLOCKAGES", []):
             kind = words[1] if words[0] == "LAYER" else words[0]
             box, _ = points(words, words.index("RECT") + 1)
             self.blockages.append((kind, box[0] + box[1]))
+            if kind == "PLACEMENT" and "SOFT" in words:
+                self.soft_blockages.append(box[0] + box[1])
 
         self.special_shapes = []
         for words in sections.get("SPECIALNETS", []):
@@ -169,6 +205,13 @@ class Design:
         if orient in ("R90", "R270", "MX90", "MY90"):
             width, height = height, width
         return (location[0], location[1], location[0] + round(width * self.units), location[1] + round(height * self.units))
+
+    def pins_of(self, instance, direction):
+        master = self.masters[self.components[instance][0]]
+        return [pin for pin, way in master["pins"].items() if way == direction and pin not in master["supplies"]]
+
+    def loads(self, net, driver):
+        return [connection for connection in self.nets.get(net, []) if connection != driver]
 
     def driver(self, net):
         for instance, pin in self.nets.get(net, []):
@@ -346,7 +389,7 @@ def next_in_chain(design, net, seen):
     return found
 
 
-def check_chains(design, settings, checker):
+def check_chains(design, settings, checker, spare_flops=frozenset()):
     flops = [name for name, (master, _, _) in design.components.items() if "SI" in design.masters[master]["pins"]]
     domains = {name: clock_port(design, design.net_of.get((name, "CLK"))) for name in flops}
     chained = {}
@@ -394,8 +437,9 @@ def check_chains(design, settings, checker):
         checker.expect(any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for name in outside),
                        f"scan: the exclusion {pattern} matches no flop")
     checker.note(f"{len(outside)} flops off the chains by scan_exclude")
-    plain = [name for name in plain if name not in outside]
+    plain = [name for name in plain if name not in outside and name not in spare_flops]
     checker.expect(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:3]}")
+    return chained
 
 
 def check_layers(design, checker):
@@ -418,11 +462,373 @@ def check_threshold(design, checker):
     checker.expect(share <= 0.35, f"threshold: SLVT is {100 * share:.1f}% of the cells")
 
 
+class SparePlan:
+    def __init__(self, settings):
+        words = settings["spare_mix"]
+        self.mix = [(words[index], words[index + 1], int(words[index + 2])) for index in range(0, len(words), 3)]
+        self.prefix = settings["spare_prefix"][0]
+        self.pitch = float(settings["spare_pitch"][0])
+        self.search = float(settings["spare_search"][0])
+        self.distance = float(settings["spare_distance"][0])
+        self.clock_gate = settings["spare_clock_gate"][0]
+        self.clock_gate_every = int(settings["spare_clock_gate_every"][0])
+        self.tie = settings["spare_tie"][0]
+        self.extra_groups = [(label, float(x), float(y)) for label, x, y in sublists(settings.get("spare_extra_groups", []))]
+        self.revision_pattern = settings["revision_bit_pattern"][0]
+        self.halo = float(settings["macro_halo"][0])
+
+    def kinds(self, group):
+        """Master and count of each kind in a group, by the group's number."""
+        kinds = {kind: (cell, count) for kind, cell, count in self.mix}
+        kinds["tie"] = (self.tie, 1)
+        if group % self.clock_gate_every == 0:
+            kinds["icg"] = (self.clock_gate, 1)
+        return kinds
+
+    def width(self, masters):
+        """Width of a group as the flow reserves it, with a clock gate in every group."""
+        cells = [cell for _, cell, count in self.mix for _ in range(count)] + [self.tie, self.clock_gate]
+        return sum(masters[cell]["size"][0] for cell in cells)
+
+
+def box_distance(box, x, y):
+    """Manhattan distance from a point to the nearest point of a box."""
+    return max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+
+
+def union(boxes):
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def check_spare_table(design, plan, rows, stage, checker):
+    """The table against the DEF one for one, and each group against the plan's mix."""
+    listed = {row["name"]: row for row in rows}
+    placed = {name for name in design.components if name.startswith(plan.prefix)}
+    for name in sorted(placed - set(listed))[:10]:
+        checker.faults.append(f"spares: {name} is in the DEF but not in the spare table")
+    for name in sorted(set(listed) - placed)[:10]:
+        checker.faults.append(f"spares: {name} of the spare table is not in the DEF")
+
+    groups = defaultdict(dict)
+    for name in sorted(set(listed) & placed):
+        row = listed[name]
+        master, location, _ = design.components[name]
+        match = SPARE_NAME.match(name)
+        if not match:
+            checker.faults.append(f"spares: {name} is not named spare_<group>_<kind>_<index> or spare_<group>_tie")
+            continue
+        kind = match.group(2).rsplit("_", 1)[0]
+        checker.expect(int(match.group(1)) == row["group"] and kind == row["kind"],
+                       f"spares: {name} is listed as {row['kind']} of group {row['group']}")
+        checker.expect(master == row["master"], f"spares: {name} is {master} in the DEF, {row['master']} in the table")
+        checker.expect(location is not None and abs(um(location[0], design) - row["x_um"]) < 0.0005
+                       and abs(um(location[1], design) - row["y_um"]) < 0.0005,
+                       f"spares: {name} stands elsewhere in the DEF than in the table")
+
+        # dont_touch is set on the flops and clock gates only once the clock tree is built
+        wanted = 0 if stage == "placed" and kind in ("dff", "icg") else 1
+        checker.expect(row["dont_touch"] == wanted, f"spares: {name} has dont_touch {row['dont_touch']}, wanted {wanted}")
+        groups[int(match.group(1))][match.group(2)] = master
+
+    numbers = sorted(groups)
+    checker.expect(numbers == list(range(1, len(numbers) + 1)), "spares: the group numbers are not 1 to N")
+    for group in numbers:
+        cells = groups[group]
+        for kind, (cell, count) in plan.kinds(group).items():
+            names = ["tie"] if kind == "tie" else [f"{kind}_{index}" for index in range(count)]
+            for name in names:
+                if name not in cells:
+                    checker.faults.append(f"spares: group {group:03d} lacks its {name} ({cell})")
+                else:
+                    checker.expect(cells[name] == cell, f"spares: group {group:03d} has {cells[name]} as its {name}, "
+                                   f"the plan {cell}")
+        wanted = {"tie" if kind == "tie" else f"{kind}_{index}"
+                  for kind, (_, count) in plan.kinds(group).items() for index in range(count)}
+        for name in sorted(set(cells) - wanted):
+            checker.faults.append(f"spares: group {group:03d} holds {name}, which the plan does not")
+
+    kinds = Counter(row["kind"] for row in rows)
+    checker.note(f"spares: {len(rows)} cells in {len(numbers)} groups, "
+                 + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    checker.expect(kinds["icg"] == len(numbers) // plan.clock_gate_every,
+                   f"spares: {kinds['icg']} clock gates in {len(numbers)} groups, not one in every "
+                   f"{plan.clock_gate_every}")
+    return groups
+
+
+def group_boxes(design, plan, groups, logic_only=False):
+    boxes = {}
+    for group, cells in groups.items():
+        names = [f"{plan.prefix}{group:03d}_{cell}" for cell in cells
+                 if not logic_only or cell.rsplit("_", 1)[0] not in ("tie", "dff", "icg")]
+        boxes[group] = union([design.box(name) for name in names])
+    return boxes
+
+
+def free_spans(design, plan):
+    """Row spans left by fixed cells other than spares, and by every placement blockage, each with
+    its row's origin and site width."""
+    blocked = [design.box(name) for name in design.fixed
+               if not name.startswith(plan.prefix) and design.components[name][1] is not None]
+    blocked += [box for kind, box in design.blockages if kind == "PLACEMENT"]
+    row_height = round(ROW_HEIGHT_UM * design.units)
+    spans = []
+    for (x0, y, x1, _), (_, step) in zip(design.rows, design.row_sites):
+        cuts = sorted((box[0], box[2]) for box in blocked if box[1] < y + row_height and box[3] > y
+                      and box[0] < x1 and box[2] > x0)
+        x = x0
+        for start, end in cuts:
+            if start > x:
+                spans.append((y, x, start, x0, step))
+            x = max(x, end)
+        if x < x1:
+            spans.append((y, x, x1, x0, step))
+    return spans
+
+
+def nearest_place(span, width, x):
+    """Left edge of the run of the given width on the span's sites whose centre is nearest x, or None."""
+    _, start, end, origin, step = span
+    first = origin + -(-(start - origin) // step) * step
+    last = origin + ((end - width - origin) // step) * step
+    if last < first:
+        return None
+    wanted = x - width / 2
+    return min(max(origin + round((wanted - origin) / step) * step, first), last)
+
+
+def covered_by(design, plan, macros, keepout, x, y):
+    """What keeps a grid point from having a group."""
+    for name in macros:
+        if box_distance(design.box(name), x, y) == 0:
+            return "under a macro"
+    if box_distance(keepout, x, y) == 0:
+        return "in the keep-out"
+    halo = round(plan.halo * design.units)
+    for name in macros:
+        if box_distance(grow(design.box(name), halo), x, y) == 0:
+            return "in a macro halo"
+    if any(box_distance(box, x, y) == 0 for box in design.soft_blockages):
+        return "in a pin-edge strip"
+    return "beside macros and blockages"
+
+
+def check_spare_spread(design, plan, groups, keepout, checker):
+    """Every grid point with free rows in reach has a group within the search radius."""
+    row_height = round(ROW_HEIGHT_UM * design.units)
+    core = (min(row[0] for row in design.rows), min(row[1] for row in design.rows),
+            max(row[2] for row in design.rows), max(row[1] for row in design.rows) + row_height)
+    pitch = round(plan.pitch * design.units)
+    radius = round(plan.search * design.units)
+    grid = [(x, y) for y in range(core[1] + pitch // 2, core[3], pitch)
+            for x in range(core[0] + pitch // 2, core[2], pitch)]
+    extra = [(round(x * design.units), round(y * design.units)) for _, x, y in plan.extra_groups]
+    boxes = group_boxes(design, plan, groups)
+    width = round(plan.width(design.masters) * design.units)
+    spans = free_spans(design, plan)
+    macros = [name for name, (master, _, _) in design.components.items() if design.masters[master]["block"]]
+
+    reasons = Counter()
+    covered = set()
+    for x, y in grid + extra:
+        near = [group for group, box in boxes.items() if box_distance(box, x, y) <= radius]
+        covered.update(near)
+        if near:
+            continue
+
+        # room for a group: a free run of its width on the sites, its centre within the radius
+        room = False
+        for span in spans:
+            centre_y = span[0] + row_height // 2
+            left = nearest_place(span, width, x) if abs(centre_y - y) <= radius else None
+            room = room or (left is not None and abs(left + width / 2 - x) + abs(centre_y - y) <= radius)
+        where = f"({um(x, design):.2f}, {um(y, design):.2f}) um"
+        if room:
+            checker.faults.append(f"spares: no group within {plan.search} um of the grid point at {where}, "
+                                  "which has free rows in reach")
+            reasons["with free rows in reach"] += 1
+        else:
+            reasons[covered_by(design, plan, macros, keepout, x, y)] += 1
+    unreached = sorted(set(boxes) - covered)
+    for group in unreached[:10]:
+        checker.faults.append(f"spares: group {group:03d} is more than {plan.search} um from every grid point")
+    without = sum(reasons.values())
+    checker.note(f"spares: {len(grid)} grid points at {plan.pitch} um and {len(extra)} extra, {without} without a group"
+                 + (" (" + ", ".join(f"{count} {reason}" for reason, count in sorted(reasons.items())) + ")"
+                    if without else ""))
+    checker.expect(len(boxes) == len(grid) + len(extra) - without,
+                   f"spares: {len(boxes)} groups for {len(grid) + len(extra) - without} grid points with a group")
+
+
+def check_spare_cells(design, plan, groups, chained, keepout, checker):
+    """Ties, unconnected outputs, scan, rows, keep-out and halos of every spare."""
+    halo = round(plan.halo * design.units)
+    row_height = round(ROW_HEIGHT_UM * design.units)
+    halos = [grow(design.box(name), halo) for name, (master, _, _) in design.components.items()
+             if design.masters[master]["block"]]
+    rows = defaultdict(list)
+    for row, (orient, _) in zip(design.rows, design.row_sites):
+        rows[row[1]].append((row, orient))
+    for group in sorted(groups):
+        stem = f"{plan.prefix}{group:03d}"
+        tie, net = f"{stem}_tie", f"{stem}_low"
+        expected = {(tie, pin) for pin in design.pins_of(tie, "OUTPUT")}
+        checker.expect(design.driver(net) in expected and len(expected) == 1,
+                       f"spares: {net} is not driven by {tie}")
+        for cell in groups[group]:
+            name = f"{stem}_{cell}"
+            if cell != "tie":
+                for pin in design.pins_of(name, "INPUT"):
+                    expected.add((name, pin))
+                    checker.expect(design.net_of.get((name, pin)) == net, f"spares: {name}/{pin} is not on {net}")
+                for pin in design.pins_of(name, "OUTPUT"):
+                    output = design.net_of.get((name, pin))
+                    checker.expect(output is None or not design.loads(output, (name, pin)),
+                                   f"spares: {name}/{pin} drives {output}")
+            checker.expect(name not in chained, f"spares: {name} sits on a scan chain")
+
+            box = design.box(name)
+            row = next((row for row in rows.get(box[1], []) if row[0][0] <= box[0] and box[2] <= row[0][2]), None)
+            checker.expect(row is not None and box[3] - box[1] == row_height, f"spares: {name} is not inside a core row")
+            checker.expect(row is None or design.components[name][2] == row[1],
+                           f"spares: {name} is not in its row's orientation")
+            checker.expect(not overlaps(box, keepout), f"spares: {name} is in the keep-out")
+            checker.expect(not any(overlaps(box, other) for other in halos), f"spares: {name} is in a macro halo")
+        extra = sorted(set(design.nets.get(net, [])) - expected)
+        checker.expect(not extra, f"spares: {net} also reaches {', '.join('/'.join(pin) for pin in extra[:3])}")
+
+
+def register_cone(design, net, depth):
+    """Registers and ports reached from a net through combinational cells."""
+    reached = set()
+    seen = set()
+    frontier = [net]
+    for _ in range(depth):
+        following = []
+        for current in frontier:
+            for instance, pin in design.nets.get(current, []):
+                if instance == "PIN":
+                    reached.add(pin)
+                    continue
+                master = design.components[instance][0]
+                if design.masters[master]["pins"].get(pin) != "INPUT":
+                    continue
+                if REGISTER_CELLS.match(master) or design.masters[master]["block"]:
+                    reached.add(instance)
+                elif instance not in seen:
+                    seen.add(instance)
+                    following += [design.net_of[(instance, output)] for output in design.pins_of(instance, "OUTPUT")
+                                  if (instance, output) in design.net_of]
+        frontier = following
+    return reached
+
+
+def check_revision_bits(design, plan, rows, checker):
+    """Eight tie pairs side by side, held, with exactly one output of each read as the bit."""
+    listed = {row["name"]: row for row in rows}
+    placed = {name for name in design.components if fnmatch.fnmatchcase(name, plan.revision_pattern)}
+    checker.expect(placed == set(listed), f"revision bits: the DEF holds {sorted(placed ^ set(listed))[:4]} "
+                   "and the table does not, or the other way round")
+    pairs = defaultdict(dict)
+    for name in sorted(placed & set(listed)):
+        row = listed[name]
+        master, location, _ = design.components[name]
+        checker.expect(master == row["master"], f"revision bits: {name} is {master} in the DEF, {row['master']} in the table")
+        checker.expect(abs(um(location[0], design) - row["x_um"]) < 0.0005 and abs(um(location[1], design) - row["y_um"]) < 0.0005,
+                       f"revision bits: {name} stands elsewhere in the DEF than in the table")
+        checker.expect(row["dont_touch"] == 1, f"revision bits: {name} has dont_touch {row['dont_touch']}")
+        pairs[row["bit"]][row["side"]] = name
+    checker.expect(sorted(pairs) == list(range(8)), f"revision bits: bits {sorted(pairs)}, not 0 to 7")
+
+    value = 0
+    for bit, pair in sorted(pairs.items()):
+        if set(pair) != {"high", "low"}:
+            checker.faults.append(f"revision bits: bit {bit} has {sorted(pair)} only")
+            continue
+        high, low = design.box(pair["high"]), design.box(pair["low"])
+        checker.expect(high[1] == low[1] and (high[2] == low[0] or low[2] == high[0]),
+                       f"revision bits: the cells of bit {bit} are not side by side in one row")
+        read = []
+        for side, name in sorted(pair.items()):
+            for pin in design.pins_of(name, "OUTPUT"):
+                net = design.net_of.get((name, pin))
+                if net and design.loads(net, (name, pin)):
+                    read.append((side, net))
+        if len(read) != 1:
+            checker.faults.append(f"revision bits: bit {bit} has {len(read)} outputs connected")
+            continue
+        side, net = read[0]
+        value |= (side == "high") << bit
+
+        # the bit reaches the bridge's read data register of the same bit, and nothing else
+        reached = register_cone(design, net, 12)
+        readers = {name for name in reached if re.search(rf"read_data\[{bit}\]", name)}
+        checker.expect(readers and readers == reached,
+                       f"revision bits: bit {bit} reaches {sorted(reached)[:3]}, not the read data register of bit {bit}")
+    checker.note(f"revision bits: {len(pairs)} pairs, revision byte 0x{value:02X}")
+
+
+def check_register_distance(design, plan, groups, spare_names, checker):
+    """Every register of the core logic within the plan's distance of a logic spare group's centre."""
+    centres = [((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+               for box in group_boxes(design, plan, groups, logic_only=True).values()]
+    if not centres:
+        checker.faults.append("spares: no logic spare group to measure registers against")
+        return
+    limit = plan.distance * design.units
+    worst = (0.0, None)
+    over = 0
+    registers = 0
+    for name, (master, location, _) in design.components.items():
+        if not REGISTER_CELLS.match(master) or name in spare_names or location is None:
+            continue
+        registers += 1
+        box = design.box(name)
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        over += distance > limit
+        worst = max(worst, (distance, name))
+    checker.note(f"spares: {registers} registers, the farthest {um(worst[0], design):.2f} um from a logic spare group "
+                 f"({worst[1]}), {over} beyond {plan.distance} um")
+    checker.expect(over == 0, f"spares: {over} registers beyond {plan.distance} um of a logic spare group, "
+                   f"the farthest {worst[1]} at {um(worst[0], design):.2f} um")
+
+
+def check_spares(design, settings, spare_path, revision_path, stage, chained, checker):
+    try:
+        plan = SparePlan(settings)
+    except (KeyError, IndexError, ValueError) as error:
+        checker.faults.append(f"settings: no spare plan ({error})")
+        return
+    try:
+        rows = read_spares(spare_path)
+        bits = read_revision_bits(revision_path)
+    except (OSError, TableError) as error:
+        checker.faults.append(f"spares: {error}")
+        return
+    size = round(float(settings["keepout_size"][0]) * design.units)
+    keepout = (design.die[2] - size, design.die[3] - size, design.die[2], design.die[3])
+    groups = check_spare_table(design, plan, rows, stage, checker)
+    check_spare_spread(design, plan, groups, keepout, checker)
+    check_spare_cells(design, plan, groups, chained, keepout, checker)
+    check_revision_bits(design, plan, bits, checker)
+    check_register_distance(design, plan, groups, {row["name"] for row in rows}, checker)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--flow", required=True, help="folder of the flow settings")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--spares", required=True, help="spare table of the same layout")
+    parser.add_argument("--revision-bits", required=True, help="revision bit table of the same layout")
+    parser.add_argument("--stage", required=True, choices=("placed", "final"),
+                        help="placed before the clock tree, final after it")
     args = parser.parse_args()
 
     checker = Checker()
@@ -433,7 +839,12 @@ def main():
     check_keepout(design, settings, checker)
     check_pins(design, settings, checker)
     check_macros(design, settings, core, checker)
-    check_chains(design, settings, checker)
+    try:
+        spare_flops = {row["name"] for row in read_spares(args.spares) if row["kind"] == "dff"}
+    except (OSError, TableError):
+        spare_flops = set()
+    chained = check_chains(design, settings, checker, spare_flops)
+    check_spares(design, settings, args.spares, args.revision_bits, args.stage, chained, checker)
     check_layers(design, checker)
     check_threshold(design, checker)
 
