@@ -67,28 +67,25 @@ def check_setup_faults(text, spares):
     allowed = clock_pins(spares) if spares is not None else set()
     required = clock_pins(spares, REQUIRED_CLOCK_PINS) if spares is not None else set()
     faults = []
-    unclocked = None
-    warning = None
+    warnings = []
     for line in text.splitlines():
         if not line.strip():
             continue
         if line.startswith("Warning"):
-            warning = line.strip()
-            if re.match(r"Warning: There (is|are) \d+ unclocked register/latch pins?\.$", warning):
-                if unclocked is not None:
-                    faults.append("check_setup: unclocked register pins reported twice")
-                unclocked = []
-            else:
-                faults.append(f"check_setup: {warning}")
-        elif line.startswith((" ", "\t")) and warning is not None:
-            if unclocked is not None and "unclocked" in warning:
-                unclocked.append(line.strip())
-            else:
-                faults.append(f"check_setup:   {line.strip()}")
+            warnings.append((line.strip(), []))
+        elif line.startswith((" ", "\t")) and warnings:
+            warnings[-1][1].append(line.strip())
         else:
             faults.append(f"check_setup: unparsed line '{line.strip()}'")
 
-    found = set(unclocked or [])
+    unclocked = [items for warning, items in warnings
+                 if re.match(r"Warning: There (is|are) \d+ unclocked register/latch pins?\.$", warning)]
+    for warning, items in warnings:
+        if not re.match(r"Warning: There (is|are) \d+ unclocked register/latch pins?\.$", warning):
+            faults.append(f"check_setup: {warning} {' '.join(items[:3])}{' ...' if len(items) > 3 else ''}")
+    if len(unclocked) > 1:
+        faults.append("check_setup: unclocked register pins reported twice")
+    found = set(unclocked[0]) if unclocked else set()
     extra = sorted(found - allowed)
     missing = sorted(required - found)
     if extra:
