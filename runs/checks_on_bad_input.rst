@@ -23,6 +23,118 @@ The same script with a func file that leaves out ``res_port.sdc``, exit code 1::
       res_ready
     Warning: There are 65 output ports missing set_output_delay.
 
+Since release 1.2 the script writes the check_setup report and ``scripts/check_setup.py`` judges
+it against the spare table. The same file on the first layout with spares, through ``make``, exit
+code 2::
+
+    timing bad_open: check_setup: 114 unclocked spare clock pins of the table accepted, 3 faults: fail
+      check_setup: Warning: There is 1 input port missing set_input_delay. res_ready
+      check_setup: Warning: There are 65 output ports missing set_output_delay. res_data[0] res_data[10] res_data[11] ...
+      check_setup: Warning: There are 65 unconstrained endpoints. res_data[0] res_data[10] res_data[11] ...
+
+Spare cells
+-----------
+
+The checks below were run on the first layout with spares (114 groups, 1,406 spare cells, 114
+spare flops and 38 spare clock gates), each on a copy of one of its inputs spoiled as stated. On
+the real inputs the placed timing check passes in all three modes with the 114 spare flops' clock
+pins accepted, and the power-up reset check passes on the final netlist. The floorplan check
+fails on the real layout for the three reasons given at the end of this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Spoiled input
+     - Result
+   * - ``make timing`` (func)
+     - the placed spare table without the row of ``spare_017_dff_0``
+     - exit code 2, the pin is not in the table
+   * - ``check_handoff.py sdc`` (func, SS)
+     - the final spare table without the row of ``spare_017_dff_0``
+     - exit code 1, the pin is not in the table
+   * - ``reset_x.py`` on the final netlist
+     - ``spare_003_icg_0`` renamed ``u_extra_icg``
+     - exit code 1, the table's gate is missing and the renamed one has no kind
+   * - ``reset_x.py`` on the final netlist
+     - a copy of ``spare_006_icg_0`` added as ``spare_006_icg_1``
+     - exit code 1, the gate is not in the table
+   * - ``reset_x.py`` on the final netlist
+     - ``spare_009_icg_0`` with its clock on ``clk`` and its enable on a tie-high net
+     - exit code 1, the gated clock is not 0
+   * - ``check_floorplan.py``, placed
+     - the DEF with ``spare_017_nand2_0/A`` moved onto a net of its own
+     - exit code 1, the pin is not on ``spare_017_low``
+   * - ``check_floorplan.py``, final
+     - the final table with dont_touch 0 on ``spare_042_xor2_0``
+     - exit code 1
+   * - ``check_floorplan.py``, placed
+     - the placed table without the row of ``spare_017_dff_0``
+     - exit code 1, the flop is unlisted, its group lacks a flop and the tie net reaches it
+   * - ``check_floorplan.py``, placed
+     - the DEF with the read load of revision bit 5 on both cells' outputs
+     - exit code 1, bit 5 has two outputs connected
+
+The timing checks' lines::
+
+    timing func: check_setup: 113 unclocked spare clock pins of the table accepted, 1 faults: fail
+      check_setup: 1 unclocked register pins not in the spare table, such as spare_017_dff_0/CLK
+    handoff sdc: func SS: 113 unclocked spare clock pins of the table accepted
+      check_setup: 1 unclocked register pins not in the spare table, such as spare_017_dff_0/CLK
+
+The hand-off session was run on the final netlist with a SPEF extracted from the final DEF. No
+sign-off run of this layout exists, so the slack comparison was made against release 1.1's
+sign-off report and failed in every run (17.1 ps against 38.7 ps of setup slack at SS), the real
+table's too. Only the check_setup lines above tell the runs apart.
+
+The power-up reset check's lines::
+
+    reset-x: spare clock gate spare_003_icg_0 of the table is not in the design
+    RESET-X gate reset_x_tb.dut.u_extra_icg: named neither *_clock_gate nor *_load_gate, unknown in 0 of 2 samples  FAIL
+    RESET-X spare gates    37 checked, 0 failed, 38 in the spare table  FAIL
+    reset-x: spare clock gate spare_006_icg_1 is not in the spare table
+    RESET-X spare gates    39 checked, 0 failed, 38 in the spare table  FAIL
+    RESET-X gate reset_x_tb.dut.spare_009_icg_0: spare gate, not 0 in 613 of 919 samples from the fall of rst_n, first at 0.471 ns  FAIL
+
+The floorplan check's own lines, without the three faults of the real layout::
+
+    FAIL spares: spare_017_nand2_0/A is not on spare_017_low
+    FAIL spares: spare_042_xor2_0 has dont_touch 0, wanted 1
+    FAIL scan: 1 flops without scan, such as ['spare_017_dff_0']
+    FAIL spares: spare_017_dff_0 is in the DEF but not in the spare table
+    FAIL spares: group 017 lacks its dff_0 (DFFHQNx1_ASAP7_75t_R)
+    FAIL spares: spare_017_low also reaches spare_017_dff_0/CLK, spare_017_dff_0/D
+    FAIL revision bits: bit 5 has 2 outputs connected
+
+The same read load moved from the tie-low to the tie-high cell of bit 5, as a metal revision
+would, gave no revision fault and the byte 0x21 in place of 0x01.
+
+The three faults of the real layout are the check failing on a real input. Two grid points in the
+west strip, at (12.16, 112.16) and (12.16, 152.16) um, have a free run of a group's width within
+the search radius and no group: the placement script clamps a run to the end of the span and then
+rounds it up to the site grid, past the span's end, and drops the span. The third is the target of
+the release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Registers
+     - Farthest from a logic spare group
+     - Beyond 20 um
+   * - placed
+     - 17,931
+     - 31.89 um (``u_transpose_buffer.write_enable[1]``)
+     - 254
+   * - final
+     - 17,931
+     - 32.05 um (``u_transpose_buffer.u_bank0.bist_word_stage[1]``)
+     - 249
+
+The distance is taken to the centre of a group's logic spares. To the nearest edge of the group it
+is 29.97 um for the placed layout, with 179 registers beyond 20 um.
+
 Macros and supplies
 -------------------
 
