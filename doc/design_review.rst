@@ -368,3 +368,65 @@ Findings G1 to G4 were known before that review, and C1 to C8 came from it.
      - minor
      - The documents are updated, and the views are rebuilt and committed.
      - ``make handoff``, sign-off's ``rebuilt``, ``make notes``
+
+Release 1.2 adds spare cells for metal-only fixes, a revision byte that a
+metal change can set, and a scripted metal-only ECO stage that is tried on a
+copy with one trial patch. The plan of that change was reviewed against the
+project's own checks and the layout of release 1.1. S1 to S5 came from that
+review.
+
+.. list-table:: Review of the spare cells and the metal-only ECO of release 1.2
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The power-up reset check binds into every clock gate cell and fails a
+       gate that sits under no ``clock_gate`` wrapper, so a spare clock gate
+       fails ``make reset-x`` on the final netlist.
+     - serious
+     - Spare gates are known by their prefix and counted against the spare
+       table, with a rule of their own: the gated clock is known and 0 from
+       reset on. An unlisted gate still fails.
+     - ``make reset-x`` on the final netlist, and its failing input
+   * - S2
+     - A spare flop or gate with a tied clock pin is an unclocked register pin
+       in ``check_setup``. The placed design's timing report (CI) and the
+       hand-off SDC check fail on any such warning, so every landing after the
+       spares would fail CI.
+     - serious
+     - Both accept exactly the spare pins of the table.
+     - CI's flow run and ``make handoff``, each seen to fail once on an
+       unlisted pin
+   * - S3
+     - dont_touch on a spare flop before the clock tree stops the tree builder
+       (ODB-0370), and the same flag stops the ECO's reconnection. A DEF does
+       not carry it.
+     - serious
+     - Flops and gates get it after the tree; the floorplan check reads it
+       from the database's table; the ECO clears and restores it around each
+       reconnection.
+     - the floorplan check on the database's table, and the trial ECO
+   * - S4
+     - The router moves neighbouring wires and clock trunks in an ECO, and
+       ``base_layers`` does not see it. A spare flop's clock touches a leaf net
+       of about 40 flops, while the worst macro clock reading of release 1.1 is
+       11.7 ps against 20 and FF hold is +12.3 ps.
+     - serious
+     - Held-net routing, the held layers in ``[frozen]``, ``nets_rerouted``
+       against the patch's list, and the macro clock check and FF hold on the
+       trial.
+     - the trial ECO's record
+   * - S5
+     - The bench already has its twelve runs, the trial must edit two locked
+       testbench files (the ID value and its checks), and the trial's
+       acceptance named no gate-level simulation.
+     - moderate
+     - The new test goes inside an existing run; the trial's configuration
+       leaves ``lock`` out and stays out of the release verdict, and runs
+       ``bench``, ``gatesim``, the reset check and the scan shift.
+     - the trial's sign-off run

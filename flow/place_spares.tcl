@@ -52,11 +52,13 @@ proc spares::find_place {spans px py w radius} {
         if {abs($cy - $py) > $radius || $s1 - $s0 < $w} continue
         set site [[$row getSite] getWidth]
         set origin [$box xMin]
-        set x [expr {$px - $w / 2}]
-        if {$x < $s0} { set x $s0 }
-        if {$x + $w > $s1} { set x [expr {$s1 - $w}] }
-        set x [expr {$origin + (($x - $origin + $site - 1) / $site) * $site}]
-        if {$x + $w > $s1} continue
+        # on the site grid, inside the span
+        set first [expr {$origin + (($s0 - $origin + $site - 1) / $site) * $site}]
+        set last [expr {$origin + (($s1 - $w - $origin) / $site) * $site}]
+        if {$last < $first} continue
+        set x [expr {$origin + round(double($px - $w / 2 - $origin) / $site) * $site}]
+        if {$x < $first} { set x $first }
+        if {$x > $last} { set x $last }
         set distance [expr {abs($x + $w / 2 - $px) + abs($cy - $py)}]
         if {$distance > $radius} continue
         set clash 0
@@ -177,14 +179,20 @@ proc place_spares {} {
     set pitch [expr {round($::spare_pitch * $dbu)}]
     set radius [expr {round($::spare_search * $dbu)}]
     set width [spares::group_width]
+    # alternate points of the grid, which reach every place within one pitch
     set points {}
+    set j 0
     for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
+        set i 0
         for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
-            lappend points [list grid $x $y]
+            if {($i + $j) % 2 == 0} {
+                lappend points [list lattice $x $y]
+            }
+            incr i
         }
+        incr j
     }
-    foreach extra $::spare_extra_groups {
-        lassign $extra label ex ey
+    foreach {label ex ey} $::spare_extra_groups {
         lappend points [list $label [expr {round($ex * $dbu)}] [expr {round($ey * $dbu)}]]
     }
 

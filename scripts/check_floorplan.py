@@ -473,7 +473,11 @@ class SparePlan:
         self.clock_gate = settings["spare_clock_gate"][0]
         self.clock_gate_every = int(settings["spare_clock_gate_every"][0])
         self.tie = settings["spare_tie"][0]
-        self.extra_groups = [(label, float(x), float(y)) for label, x, y in sublists(settings.get("spare_extra_groups", []))]
+        words = settings.get("spare_extra_groups", [])
+        if len(words) % 3:
+            raise ValueError(f"spare_extra_groups: {len(words)} words, not triples of unit, x and y")
+        self.extra_groups = [(words[index], float(words[index + 1]), float(words[index + 2]))
+                             for index in range(0, len(words), 3)]
         self.revision_pattern = settings["revision_bit_pattern"][0]
         self.halo = float(settings["macro_halo"][0])
 
@@ -625,8 +629,9 @@ def check_spare_spread(design, plan, groups, keepout, checker):
             max(row[2] for row in design.rows), max(row[1] for row in design.rows) + row_height)
     pitch = round(plan.pitch * design.units)
     radius = round(plan.search * design.units)
-    grid = [(x, y) for y in range(core[1] + pitch // 2, core[3], pitch)
-            for x in range(core[0] + pitch // 2, core[2], pitch)]
+    # alternate points of the grid, as the flow places them
+    grid = [(x, y) for j, y in enumerate(range(core[1] + pitch // 2, core[3], pitch))
+            for i, x in enumerate(range(core[0] + pitch // 2, core[2], pitch)) if (i + j) % 2 == 0]
     extra = [(round(x * design.units), round(y * design.units)) for _, x, y in plan.extra_groups]
     boxes = group_boxes(design, plan, groups)
     width = round(plan.width(design.masters) * design.units)
