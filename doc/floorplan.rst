@@ -313,14 +313,21 @@ engine's control, need a one-level fix or a resized cell instead.
 Spread
 ~~~~~~
 
-The groups stand on a staggered lattice of pitch D, on alternate points of a
-30 x 30 um grid. Every point of the rows is then within Manhattan distance D
-of a group, with half the groups of a square grid. A lattice point that falls
-on a macro, its pin-edge blockage or the keep-out moves to the nearest free
-row. The control registers whose own slack allows a reach shorter than the
-lattice gives get an extra group beside them, placed tightest first: two in
-each engine's control, three in the transpose buffer's control, and one each
-in the reorder buffer's control, the MBIST controller and the core registers.
+The groups stand on a staggered lattice, on alternate points of a 15 x 15 um
+grid. Its pitch is half the plan distance, so every point of the open rows has
+at least two groups within D, and a fix that needs more cells than one group
+holds, or two flops, still stays within reach; a lattice of pitch D would
+leave one group in reach at its own points. A lattice point whose rows are
+cut by a macro, its halo, the keep-out or a pin-edge strip takes the nearest
+free row span within 8 um, or none. The control registers whose own slack
+allows a reach shorter than the lattice gives get an extra group beside them,
+placed tightest first: two in each engine's control, three in the transpose
+buffer's control, and one each in the reorder buffer's control, the MBIST
+controller and the core registers. The distance and the extra groups' places
+come from release 1.1's layout; the counts below are those of the release 1.2
+layout as the flow builds it, checked by the floorplan check (``make
+check-final``), which also holds every register of the core logic within D of
+a logic spare group.
 
 .. list-table:: Plan
    :header-rows: 1
@@ -330,31 +337,33 @@ in the reorder buffer's control, the MBIST controller and the core registers.
      - Value
    * - plan distance D
      - 30 um
-   * - lattice groups, extra groups
-     - 51, 10
+   * - lattice points, extra groups
+     - 108, 10
+   * - lattice points without free rows in reach (under a macro)
+     - 8
    * - groups in all
-     - 61
+     - 110
    * - clock gates
-     - 16
+     - 27
    * - spare cells, ties included
-     - 748
-   * - share of release 1.0's 121,157 cells after synthesis
-     - 0.62%
-   * - share of release 1.1's 122,079 final standard cells
-     - 0.61%
+     - 1,347
+   * - share of the 107,943 cells after synthesis of release 1.2
+     - 1.25%
+   * - share of the 123,774 final standard cells of release 1.2
+     - 1.09%
    * - area
-     - 83.4 um2, 0.39% of the free row area
+     - 149.8 um2
    * - leakage at TT
-     - 86.5 nW
-   * - control endpoints with a group within their reach
-     - 1,710 of 1,723
+     - 155 nW
+   * - farthest register from a logic spare group's centre
+     - 24.2 um
 
-The count stays under the customary 1% of the cells because reach, not
-count, decides which endpoints a fix can serve. A 15 um lattice with 138
-groups and 1.4% of the cells serves fewer control endpoints than the plan. The
-spares' leakage leaves the standard cells at 29.57 mW against their target of
-33.2 mW and the block at 124.34 mW against 128.0 mW, and the spares draw no
-dynamic power while they are unused.
+The count is about 1% of the cells. It follows from the reach and from the
+two groups in reach everywhere, not from a share set beforehand: a lattice of
+pitch D with the same extra groups would give 0.6% of the cells and one group
+in reach at its points. The spares' leakage is a few hundred nanowatts, which
+leaves the standard cells and the block well inside their power targets, and
+the spares draw no dynamic power while they are unused.
 
 Tie-offs
 ~~~~~~~~
