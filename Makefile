@@ -36,7 +36,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 	write-rates power-report
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
-	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed clean-flow FORCE
+	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed spare-map clean-flow FORCE
 
 all: place
 
@@ -435,6 +435,15 @@ runs/itx_routed.png: $(FINAL_DEF) flow/image.tcl
 		$(OPENROAD) -no_init -exit flow/image.tcl > $(FLOW_DIR)/image_routed.log 2>&1 \
 		|| { tail -20 $(FLOW_DIR)/image_routed.log; exit 1; }
 	convert $(FLOW_DIR)/routed.png -resize 60% -colors 64 $@
+
+# map of the spare groups and revision bits of the final layout
+spare-map: runs/itx_spares.png
+
+runs/itx_spares.png: $(FINAL_DEF) scripts/spare_map.py
+	python3 scripts/spare_map.py --def $(FINAL_DEF) $(foreach lef,$(CELL_LEFS),--lef $(lef)) \
+		--spares $(FLOW_DIR)/6_final_spares.tsv --revision-bits $(FLOW_DIR)/6_final_revision_bits.tsv \
+		--out $(FLOW_DIR)/spares.svg
+	convert $(FLOW_DIR)/spares.svg -background white -flatten -colors 16 $@
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
