@@ -193,6 +193,26 @@ the README. Release 1.0 drew 136.3 mW, 41.5 mW of it in the standard cells;
 the clock gates of release 1.1 account for the difference.
 
 
+Spare cells and metal revisions
+-------------------------------
+
+From release 1.2 the block carries 110 groups of spare cells (1,347 cells:
+gates, plain flops, clock gates and a tie-low cell a group) for fixes in the
+metal layers only, described in the `Floorplan note <floorplan.rst>`_,
+section Spare cells. Their inputs and clock pins are tied low and their
+outputs are open, so they draw only leakage and take no part in the
+function. A timing session of the final netlist reports the clock pins of
+the 110 spare flops as unclocked register pins in ``check_setup``; the
+block's own checks accept exactly those pins, which the spare table lists,
+and the parent may do the same. The spare flops are on no scan chain.
+
+The revision byte of the ID register (bits 7:0) comes from eight bit cells,
+each a tie-high and a tie-low cell side by side, and reads 0x01 in this
+layout (ID 0x49545801). A metal revision sets it without a change below the
+metal layers (`Piacenza-ITX <itx.rst>`_, Metal revisions), so software can
+tell a revised die from the first.
+
+
 Hand-off views
 --------------
 
