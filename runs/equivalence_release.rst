@@ -547,3 +547,14 @@ What the proofs do not cover
 * The proofs are of ``MULTIPLIERS`` = 10 and of the unconstrained netlist, not of the flow's
   netlist, which the CI flow's job proves against the RTL. The sixteen macros are compared at
   their pins.
+
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 changes one module of the RTL: the core registers take the ID register's revision
+byte from eight bit cells (a new module, ``revision_bit``, around a tie-high and a tie-low cell)
+where the byte was a constant. ``make equiv-modules RELEASE_COMMIT=319ce14
+EQUIV_MODULES=core_regs`` proves the module equal to release 1.1's with the same job as above
+(35 points, none different, 4 s, exit 0). A copy with the revision byte set to 0x02 was refused
+in 4 s (2 points listed as different, exit 1). Every other module's source is that of release
+1.1, so the two releases' RTL differ only there.
