@@ -40,18 +40,20 @@ tree to them.
      - TT
      - FF
    * - ``clk``
-     - 346 ps
-     - 258 ps
-     - 209 ps
+     - 333 ps
+     - 247 ps
+     - 199 ps
    * - ``hclk``
-     - 100 ps
-     - 73 ps
-     - 57 ps
+     - 119 ps
+     - 87 ps
+     - 68 ps
 
-Release 1.1 put most registers behind gates of their own, one gate and its
-subtree below the unit gates, so both insertion delays grew from release 1.0
-(283, 212 and 172 ps on ``clk``, 68, 50 and 40 ps on ``hclk``). A parent
-balanced to release 1.0 must be balanced again.
+These are release 1.2's, from its sign-off run. Release 1.1 put most
+registers behind gates of their own, one gate and its subtree below the unit
+gates, so both insertion delays grew from release 1.0 (283, 212 and 172 ps on
+``clk``, 68, 50 and 40 ps on ``hclk``); release 1.1 gave 346, 258 and 209 ps
+on ``clk`` and 100, 73 and 57 ps on ``hclk``. A parent balanced to an earlier
+release must be balanced again.
 
 Both clocks enter at their own pins and are asynchronous to each other. The
 block generates no clock of its own apart from its gated clocks, and every
@@ -184,13 +186,14 @@ shift and capture are given in `Scan access <scan_access.rst>`_.
 Power and IR drop
 -----------------
 
-Sign-off gives 124.3 mW at TT on the sustained workload at 941 ps, of which
-the 16 macros take 94.8 mW, the standard cells 29.6 mW and leakage 2.4 mW. The
+Sign-off gives 124.7 mW at TT on the sustained workload at 941 ps, of which
+the 16 macros take 94.8 mW, the standard cells 29.9 mW and leakage 2.4 mW. The
 macro share rests on their typical-only views, so the total is an estimate.
-The static drop from the block's M9 pins is 1.46% (10.2 mV) on the worse rail,
+The static drop from the block's M9 pins is 1.69% (11.8 mV) on the worse rail,
 with 1.5 mW for each macro. Both figures come from the sign-off run named in
 the README. Release 1.0 drew 136.3 mW, 41.5 mW of it in the standard cells;
-the clock gates of release 1.1 account for the difference.
+the clock gates of release 1.1 account for the difference (124.3 mW in release
+1.1).
 
 
 Spare cells and metal revisions

@@ -1,5 +1,5 @@
 .. written by scripts/macro_path_table.py (make macro-path-table) from the macro path
-.. reports of commit 7f99eac; not edited by hand
+.. reports of commit b48cef9; not edited by hand
 
 .. list-table:: Worst slack (ps) of the paths into and out of each macro group, ``func``
    :header-rows: 1
@@ -12,40 +12,40 @@
      - Hold, FF
    * - coefficient banks (4 x fakeram_256x64)
      - into
-     - 408.8
-     - 108.1
-     - 654.4
-     - 23.0
+     - 474.0
+     - 108.8
+     - 669.0
+     - 23.8
    * - coefficient banks (4 x fakeram_256x64)
      - out of
-     - 200.3
-     - 233.0
-     - 429.6
-     - 210.9
+     - 200.5
+     - 211.1
+     - 425.2
+     - 200.1
    * - transpose banks (8 x fakeregfile_128x64)
      - into
-     - 362.8
-     - 103.2
-     - 626.1
-     - 19.9
+     - 278.8
+     - 97.4
+     - 587.5
+     - 18.9
    * - transpose banks (8 x fakeregfile_128x64)
      - out of
-     - 199.2
-     - 198.6
-     - 428.9
-     - 188.6
+     - 206.1
+     - 189.4
+     - 439.8
+     - 190.8
    * - reorder banks (4 x fakeram_256x64)
      - into
-     - 418.7
-     - 103.6
-     - 657.6
-     - 25.2
+     - 434.6
+     - 96.3
+     - 666.5
+     - 16.6
    * - reorder banks (4 x fakeram_256x64)
      - out of
-     - 215.9
-     - 190.9
-     - 433.8
-     - 195.5
+     - 184.8
+     - 204.7
+     - 423.0
+     - 198.4
 
 .. list-table:: Worst slack (ps) of the paths into and out of each macro group, ``mbist``
    :header-rows: 1
@@ -58,37 +58,37 @@
      - Hold, FF
    * - coefficient banks (4 x fakeram_256x64)
      - into
-     - 467.7
-     - 93.9
-     - 672.1
-     - 19.3
+     - 472.2
+     - 96.4
+     - 670.7
+     - 21.5
    * - coefficient banks (4 x fakeram_256x64)
      - out of
-     - 200.3
-     - 233.0
-     - 429.6
-     - 210.9
+     - 200.5
+     - 211.1
+     - 425.2
+     - 200.1
    * - transpose banks (8 x fakeregfile_128x64)
      - into
-     - 309.5
-     - 100.1
-     - 601.3
-     - 20.1
+     - 308.9
+     - 91.3
+     - 600.9
+     - 17.8
    * - transpose banks (8 x fakeregfile_128x64)
      - out of
-     - 199.2
-     - 198.6
-     - 428.9
-     - 188.6
+     - 206.1
+     - 189.4
+     - 439.8
+     - 190.8
    * - reorder banks (4 x fakeram_256x64)
      - into
-     - 435.1
-     - 91.0
-     - 659.8
-     - 20.5
+     - 566.7
+     - 85.6
+     - 711.4
+     - 16.4
    * - reorder banks (4 x fakeram_256x64)
      - out of
-     - 215.9
-     - 190.9
-     - 433.8
-     - 195.5
+     - 184.8
+     - 204.7
+     - 423.0
+     - 198.4
