@@ -33,7 +33,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci \
 	function-bench function-placed ci-layout \
-	write-rates power-report
+	write-rates power-report eco eco-checks eco-signoff
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed spare-map clean-flow FORCE
@@ -447,6 +447,70 @@ runs/itx_spares.png: $(FINAL_DEF) scripts/spare_map.py
 
 clean-flow:
 	rm -rf $(FLOW_DIR)
+
+# metal-only change on a routed base layout, e.g. make eco ECO=trial. The patch in eco/NAME/ goes
+# into a copy of the committed project, whose synthesis gives the reference netlist; edits.tcl
+# joins spare and revision bit cells to nets on the base database, the changed nets alone are
+# routed, and the result is a database, DEF, netlist and GDS of the copy's own.
+ECO ?= trial
+ECO_BASE ?= $(FLOW_DIR)
+ECO_BUILD := $(BUILD_DIR)/eco/$(ECO)
+ECO_PROJECT := $(ECO_BUILD)/project
+ECO_WORK := $(abspath $(ECO_BUILD))/work
+ECO_FLOW := $(ECO_PROJECT)/$(FLOW_DIR)
+ECO_BASE_FILES := 6_1_fill.odb 6_final.def 6_final.v 1_synth.v
+ECO_ENV := ECO_OUT=$(ECO_WORK) ECO_BASE_ODB=build/base/6_1_fill.odb ECO_EDITS=eco/$(ECO)/edits.tcl \
+	SDC_FILE=$(FUNC_SDC) NETLIST=$(NETLIST)
+
+eco:
+	@test -f eco/$(ECO)/edits.tcl || { echo "eco: no eco/$(ECO)/edits.tcl"; exit 1; }
+	@for file in $(ECO_BASE_FILES); do \
+		test -f $(ECO_BASE)/$$file || { echo "eco: no $(ECO_BASE)/$$file"; exit 1; }; done
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_PROJECT)/build/base $(ECO_WORK)
+	git archive HEAD | tar -x -C $(ECO_PROJECT)
+	if [ -f eco/$(ECO)/patch.diff ]; then cd $(ECO_PROJECT) && git apply --verbose $(abspath eco/$(ECO)/patch.diff); fi
+	cp $(foreach file,$(ECO_BASE_FILES),$(ECO_BASE)/$(file)) $(ECO_PROJECT)/build/base/
+	@mkdir -p $(ECO_FLOW)
+	if [ -f eco/$(ECO)/patch.diff ]; then $(MAKE) --no-print-directory -C $(ECO_PROJECT) synth; \
+		else cp $(ECO_BASE)/1_synth.v $(ECO_FLOW)/; fi
+	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/1_edit.tcl > $(ECO_WORK)/1_edit.log 2>&1 \
+		|| { tail -20 $(ECO_WORK)/1_edit.log; exit 1; }
+	@grep "^eco: " $(ECO_WORK)/1_edit.log
+	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/2_route.tcl > $(ECO_WORK)/2_route.log 2>&1 \
+		|| { tail -20 $(ECO_WORK)/2_route.log; exit 1; }
+	@grep -E "^eco: |Number of violations|check_wiring" $(ECO_WORK)/2_route.log | tail -4
+	python3 scripts/eco_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
+		--nets $(ECO_WORK)/touched_nets.txt --out $(ECO_WORK)/spliced.def
+	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/3_load.tcl > $(ECO_WORK)/3_load.log 2>&1 \
+		|| { tail -20 $(ECO_WORK)/3_load.log; exit 1; }
+	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/6_2_final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
+		|| { tail -30 $(FLOW_DIR)/6_final.log; exit 1; }
+	$(PYTHON_EXE) scripts/def_to_gds.py --def $(ECO_FLOW)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
+		--allow-empty '^fake' --out $(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_final_gds.log 2>&1 \
+		|| { tail -20 $(ECO_FLOW)/6_final_gds.log; exit 1; }
+	python3 scripts/eco_report.py --base $(ECO_BASE)/6_final.def --eco $(ECO_FLOW)/6_final.def \
+		--nets $(ECO_WORK)/touched_nets.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		--out $(ECO_BUILD)/eco_report.txt
+
+# the clock leaves that the change joined, before and after, and the own checks on the change's netlist
+eco-checks:
+	cd $(ECO_PROJECT) && FLOW_DIR=build/base $(ECO_ENV) $(place_and_route) flow/eco/report_leaves.tcl \
+		> $(ECO_WORK)/leaves_base.log 2>&1 || { tail -20 $(ECO_WORK)/leaves_base.log; exit 1; }
+	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/report_leaves.tcl \
+		> $(ECO_WORK)/leaves_eco.log 2>&1 || { tail -20 $(ECO_WORK)/leaves_eco.log; exit 1; }
+	@grep -h "^leaf" $(ECO_WORK)/leaves_base.log $(ECO_WORK)/leaves_eco.log
+	$(MAKE) --no-print-directory --keep-going -C $(ECO_PROJECT) -o $(FINAL_DEF) -o $(FINAL_NETLIST) \
+		check-macro-clocks reset-x scan-shift
+
+# sign-off of the change in its copy, one group list at a time, e.g.
+# make eco-signoff ECO_ONLY=frozen ECO_SIGNOFF_OUT=/var/cache/eco_signoff
+ECO_ONLY ?= frozen
+ECO_SIGNOFF_OUT ?= $(abspath $(ECO_BUILD))/signoff
+eco-signoff:
+	cd $(ECO_PROJECT) && signoff run eco/$(ECO)/signoff.toml --only $(ECO_ONLY) -j $(SIGNOFF_JOBS) \
+		--out $(ECO_SIGNOFF_OUT)
 
 # verification: the model and its vectors, the engine against the model, the bench through sign-off
 cases:

@@ -1,0 +1,36 @@
+source flow/settings/common.tcl
+source flow/settings/eco.tcl
+source flow/eco/procs.tcl
+set out $::env(ECO_OUT)
+file mkdir $out
+read_db $::env(ECO_BASE_ODB)
+set block [ord::get_db_block]
+
+source $::env(ECO_EDITS)
+
+# the changed nets lose their wires, which the scratch session routes again
+foreach name $eco_touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [llength $eco_touched] nets changed"
+
+set stream [open $out/touched_nets.txt w]
+puts $stream [join [lsort $eco_touched] \n]
+close $stream
+
+set stream [open $out/clock_leaves.txt w]
+puts $stream [join $eco_clock_leaves \n]
+close $stream
+
+# a DEF carries no dont_touch, so the flagged cells and nets are listed for the final database
+set stream [open $out/dont_touch.txt w]
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { puts $stream "inst [$inst getName]" }
+}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { puts $stream "net [$net getName]" }
+}
+close $stream
+
+write_def $out/patched.def

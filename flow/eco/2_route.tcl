@@ -1,0 +1,67 @@
+# A scratch session from the patched DEF: the router moves neighbouring wires and clock trunks
+# when it reroutes, whatever their wire type, so every net but the changed ones becomes special
+# with its shapes as special wires, and only the changed nets are routed. Reading the database
+# itself here was seen to crash.
+source flow/settings/common.tcl
+source flow/settings/route.tcl
+source flow/settings/eco.tcl
+set out $::env(ECO_OUT)
+set_thread_count $::env(PNR_THREADS)
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+foreach macro $macro_cells {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $out/patched.def
+set block [ord::get_db_block]
+
+set stream [open $out/touched_nets.txt]
+set touched [split [string trim [read $stream]] \n]
+close $stream
+
+# held nets
+set start [clock seconds]
+set held 0
+set shapes 0
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getName] in $touched} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        set special [odb::dbSWire_create $net ROUTED]
+        $walker begin $wire
+        while {[$walker next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set box [$via getBBox]
+                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                    [expr {[$shape yMin] - [$box yMin]}] NONE
+            } else {
+                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                    [$shape xMax] [$shape yMax] NONE
+            }
+            incr shapes
+        }
+        odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+}
+puts "eco: $held nets held with $shapes shapes, [expr {[clock seconds] - $start}] s"
+
+# the changed nets
+set_routing_layers -signal $eco_min_layer-$eco_max_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose
+detailed_route -bottom_routing_layer $eco_min_layer -top_routing_layer $eco_max_layer \
+    -droute_end_iter $eco_droute_end_iter -output_drc $out/route_drc.rpt -verbose 1
+check_wiring
+
+write_def $out/routed.def

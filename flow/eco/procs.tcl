@@ -1,0 +1,190 @@
+set eco_touched {}
+set eco_clock_leaves {}
+
+proc eco_block {} {
+    return [ord::get_db_block]
+}
+
+proc eco_touch {net} {
+    if {[$net getName] ni $::eco_touched} { lappend ::eco_touched [$net getName] }
+}
+
+proc eco_instance {name} {
+    set inst [[eco_block] findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name" }
+    foreach pattern $::eco_cell_patterns {
+        if {[string match $pattern $name]} { return $inst }
+    }
+    error "eco: $name is neither a spare nor a revision bit cell, so it keeps its connections"
+}
+
+proc eco_net {name} {
+    set net [[eco_block] findNet $name]
+    if {$net eq "NULL"} { error "eco: no net $name" }
+    return $net
+}
+
+proc eco_new_net {name} {
+    if {[[eco_block] findNet $name] ne "NULL"} { error "eco: net $name exists already" }
+    set net [odb::dbNet_create [eco_block] $name]
+    $net setSigType SIGNAL
+    eco_touch $net
+    return $name
+}
+
+# A dont_touch instance or net refuses a new connection, so the flags are cleared for the change
+# and set again after it.
+proc eco_with_flags_cleared {objects script} {
+    set flags {}
+    foreach object $objects {
+        lappend flags [$object isDoNotTouch]
+        $object setDoNotTouch 0
+    }
+    set status [catch {uplevel 1 $script} result]
+    foreach object $objects flag $flags {
+        $object setDoNotTouch $flag
+    }
+    if {$status} { error $result }
+}
+
+proc eco_disconnect {inst_name pin} {
+    set inst [eco_instance $inst_name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $inst_name has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old eq "NULL"} { return }
+    eco_with_flags_cleared [list $inst $old] { $iterm disconnect }
+    eco_touch $old
+    puts "eco: $inst_name/$pin off [$old getName]"
+}
+
+proc eco_connect {inst_name pin net_name} {
+    set inst [eco_instance $inst_name]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: $inst_name has no pin $pin" }
+    set net [eco_net $net_name]
+    set old [$iterm getNet]
+    if {$old ne "NULL" && [$old getName] eq $net_name} {
+        puts "eco: $inst_name/$pin is on $net_name already"
+        return
+    }
+    set objects [list $inst $net]
+    if {$old ne "NULL"} { lappend objects $old }
+    eco_with_flags_cleared $objects {
+        if {$old ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
+    }
+    if {$old ne "NULL"} { eco_touch $old }
+    eco_touch $net
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net_name ni $::eco_clock_leaves} {
+        lappend ::eco_clock_leaves $net_name
+    }
+    set from [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    puts "eco: $inst_name/$pin from $from to $net_name"
+}
+
+# a revision bit's net hangs on its tie-high cell for a 1 and on its tie-low cell for a 0
+proc eco_revision_bit {bit value} {
+    set cell u_core_regs.u_revision_bit_$bit
+    set high [[eco_instance $cell.u_high] findITerm H]
+    set low [[eco_instance $cell.u_low] findITerm L]
+    set high_net [$high getNet]
+    set low_net [$low getNet]
+    if {($high_net eq "NULL") == ($low_net eq "NULL")} {
+        error "eco: revision bit $bit is on both or neither of its tie cells"
+    }
+    set net [expr {$high_net ne "NULL" ? $high_net : $low_net}]
+    if {$value} {
+        eco_disconnect $cell.u_low L
+        eco_connect $cell.u_high H [$net getName]
+    } else {
+        eco_disconnect $cell.u_high H
+        eco_connect $cell.u_low L [$net getName]
+    }
+}
+
+proc eco_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# a leaf net is ungated when the way up from its driver meets only buffers and inverters up to the
+# clock's source net
+proc eco_ungated_leaf {net source} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq $source} { return 1 }
+        set driver [eco_driver $net]
+        if {$driver eq ""} { return 0 }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return 0 }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} { set input $iterm }
+        }
+        if {$input eq "" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# the ungated leaf net of a clock whose nearest register clock pin is nearest to a cell
+proc eco_nearest_leaf {inst_name source_name} {
+    set inst [[eco_block] findInst $inst_name]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set source [eco_net $source_name]
+    set best ""
+    set best_distance 0
+    foreach net [[eco_block] getNets] {
+        set driver [eco_driver $net]
+        if {$driver eq ""} continue
+        if {![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+        set distance ""
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] ne "CLK" || ![[[$iterm getInst] getMaster] isSequential]} continue
+            lassign [$iterm getAvgXY] found px py
+            set d [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance eq "" || $d < $distance} { set distance $d }
+        }
+        if {$distance eq ""} continue
+        if {$best ne "" && $distance >= $best_distance} continue
+        if {![eco_ungated_leaf $net $source]} continue
+        set best $net
+        set best_distance $distance
+    }
+    if {$best eq ""} { error "eco: no ungated leaf of $source_name" }
+    puts [format "eco: nearest ungated leaf of %s to %s is %s, %.1f um" $source_name $inst_name \
+        [$best getName] [expr {$best_distance / double([[eco_block] getDefUnits])}]]
+    return [$best getName]
+}
+
+# the spares of a kind nearest to the mean place of some nets' pins, for choosing them by hand
+proc eco_spares_near {net_names kind {count 3}} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set pins 0
+    foreach name $net_names {
+        foreach iterm [[eco_net $name] getITerms] {
+            lassign [$iterm getAvgXY] found px py
+            set sum_x [expr {$sum_x + $px}]
+            set sum_y [expr {$sum_y + $py}]
+            incr pins
+        }
+    }
+    set x [expr {$sum_x / $pins}]
+    set y [expr {$sum_y / $pins}]
+    set found {}
+    foreach inst [[eco_block] getInsts] {
+        if {![string match spare_*_${kind}_* [$inst getName]]} continue
+        lassign [$inst getLocation] ix iy
+        lappend found [list [$inst getName] [expr {abs($ix - $x) + abs($iy - $y)}]]
+    }
+    set units [[eco_block] getDefUnits]
+    foreach entry [lrange [lsort -real -index 1 $found] 0 [expr {$count - 1}]] {
+        lassign $entry name distance
+        puts [format "eco: spare %s %.1f um from %s" $name [expr {$distance / $units}] [join $net_names ", "]]
+    }
+}
