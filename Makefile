@@ -490,8 +490,8 @@ eco:
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
 		--allow-empty '^fake' --out $(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_final_gds.log 2>&1 \
 		|| { tail -20 $(ECO_FLOW)/6_final_gds.log; exit 1; }
-	python3 scripts/eco_report.py --base $(ECO_BASE)/6_final.def --eco $(ECO_FLOW)/6_final.def \
-		--nets $(ECO_WORK)/touched_nets.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	python3 scripts/eco_report.py --base $(ECO_PROJECT)/build/base/6_final.def --eco $(ECO_FLOW)/6_final.def \
+		--nets $(ECO_WORK)/rerouted_nets.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--out $(ECO_BUILD)/eco_report.txt
 
 # the clock leaves that the change joined, before and after, and the own checks on the change's netlist

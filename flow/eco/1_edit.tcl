@@ -7,6 +7,7 @@ read_db $::env(ECO_BASE_ODB)
 set block [ord::get_db_block]
 
 source $::env(ECO_EDITS)
+eco_check_moved_loads
 
 # the changed nets lose their wires, which the scratch session routes again
 foreach name $eco_touched {
@@ -18,6 +19,16 @@ puts "eco: [llength $eco_touched] nets changed"
 set stream [open $out/touched_nets.txt w]
 puts $stream [join [lsort $eco_touched] \n]
 close $stream
+
+# a changed net is rerouted if it had wires or has a load now
+set rerouted {}
+foreach name $eco_touched {
+    if {$name in $eco_wired || [llength [[$block findNet $name] getITerms]] > 1} { lappend rerouted $name }
+}
+set stream [open $out/rerouted_nets.txt w]
+puts $stream [join [lsort $rerouted] \n]
+close $stream
+puts "eco: [llength $rerouted] of them to be rerouted"
 
 set stream [open $out/clock_leaves.txt w]
 puts $stream [join $eco_clock_leaves \n]

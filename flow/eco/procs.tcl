@@ -1,27 +1,40 @@
 set eco_touched {}
+set eco_wired {}
 set eco_clock_leaves {}
+set eco_moved_loads {}
 
 proc eco_block {} {
     return [ord::get_db_block]
 }
 
 proc eco_touch {net} {
-    if {[$net getName] ni $::eco_touched} { lappend ::eco_touched [$net getName] }
+    if {[$net getName] ni $::eco_touched} {
+        lappend ::eco_touched [$net getName]
+        if {[$net getWire] ne "NULL"} { lappend ::eco_wired [$net getName] }
+    }
 }
 
 proc eco_instance {name} {
     set inst [[eco_block] findInst $name]
     if {$inst eq "NULL"} { error "eco: no instance $name" }
-    foreach pattern $::eco_cell_patterns {
-        if {[string match $pattern $name]} { return $inst }
+    if {![eco_is_spare $name]} {
+        error "eco: $name is neither a spare nor a revision bit cell, so it keeps its connections"
     }
-    error "eco: $name is neither a spare nor a revision bit cell, so it keeps its connections"
+    return $inst
 }
 
 proc eco_net {name} {
     set net [[eco_block] findNet $name]
     if {$net eq "NULL"} { error "eco: no net $name" }
     return $net
+}
+
+proc eco_pin_net {inst_name pin} {
+    set inst [[eco_block] findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: $inst_name/$pin is on no net" }
+    return [[$iterm getNet] getName]
 }
 
 proc eco_new_net {name} {
@@ -83,24 +96,62 @@ proc eco_connect {inst_name pin net_name} {
     puts "eco: $inst_name/$pin from $from to $net_name"
 }
 
-# a revision bit's net hangs on its tie-high cell for a 1 and on its tie-low cell for a 0
+# A revision bit's net hangs on its tie-high cell for a 1 and on its tie-low cell for a 0. The
+# two outputs trade nets, so the idle cell keeps the idle output's net.
 proc eco_revision_bit {bit value} {
     set cell u_core_regs.u_revision_bit_$bit
     set high [[eco_instance $cell.u_high] findITerm H]
     set low [[eco_instance $cell.u_low] findITerm L]
-    set high_net [$high getNet]
-    set low_net [$low getNet]
-    if {($high_net eq "NULL") == ($low_net eq "NULL")} {
-        error "eco: revision bit $bit is on both or neither of its tie cells"
+    set active [expr {$value ? $high : $low}]
+    set idle [expr {$value ? $low : $high}]
+    set net [$idle getNet]
+    if {$net eq "NULL"} { error "eco: revision bit $bit is not on [[$idle getInst] getName]" }
+    set spare_net [$active getNet]
+    set active_name [[$active getInst] getName]
+    set idle_name [[$idle getInst] getName]
+    eco_disconnect $idle_name [[$idle getMTerm] getName]
+    eco_connect $active_name [[$active getMTerm] getName] [$net getName]
+    if {$spare_net ne "NULL"} { eco_connect $idle_name [[$idle getMTerm] getName] [$spare_net getName] }
+    puts "eco: revision bit $bit is $value"
+}
+
+# An input of a working cell may move only onto a net that a spare drives, such as a gate added
+# in front of it; the drivers are checked once every edit is made.
+proc eco_move_load {inst_name pin net_name} {
+    set inst [[eco_block] findInst $inst_name]
+    if {$inst eq "NULL"} { error "eco: no instance $inst_name" }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal]} { error "eco: $inst_name/$pin is no input" }
+    set net [eco_net $net_name]
+    set old [$iterm getNet]
+    set objects [list $inst $net]
+    if {$old ne "NULL"} { lappend objects $old }
+    eco_with_flags_cleared $objects {
+        if {$old ne "NULL"} { $iterm disconnect }
+        $iterm connect $net
     }
-    set net [expr {$high_net ne "NULL" ? $high_net : $low_net}]
-    if {$value} {
-        eco_disconnect $cell.u_low L
-        eco_connect $cell.u_high H [$net getName]
-    } else {
-        eco_disconnect $cell.u_high H
-        eco_connect $cell.u_low L [$net getName]
+    if {$old ne "NULL"} { eco_touch $old }
+    eco_touch $net
+    lappend ::eco_moved_loads [list $inst_name $pin $net_name]
+    set from [expr {$old eq "NULL" ? "open" : [$old getName]}]
+    puts "eco: $inst_name/$pin from $from to $net_name"
+}
+
+proc eco_check_moved_loads {} {
+    foreach load $::eco_moved_loads {
+        lassign $load inst_name pin net_name
+        set driver [eco_driver [eco_net $net_name]]
+        if {$driver eq "" || ![eco_is_spare [[$driver getInst] getName]]} {
+            error "eco: $inst_name/$pin moved onto $net_name, which no spare drives"
+        }
     }
+}
+
+proc eco_is_spare {name} {
+    foreach pattern $::eco_cell_patterns {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
 }
 
 proc eco_driver {net} {
