@@ -23,3 +23,28 @@ foreach name $leaves {
         }
     }
 }
+
+# worst setup and hold through each rerouted net that the layout has
+set stream [open $::env(ECO_OUT)/rerouted_nets.txt]
+set rerouted [split [string trim [read $stream]] \n]
+close $stream
+foreach name $rerouted {
+    if {[$block findNet $name] eq "NULL"} {
+        puts "net: $name is not in this layout"
+        continue
+    }
+    set net [get_nets [string map {\\ \\\\} $name]]
+    set line [format "net: %-24s" $name]
+    foreach corner $analysis_corners {
+        foreach delay {max min} {
+            set paths [find_timing_paths -through $net -path_delay $delay -corner $corner]
+            if {[llength $paths]} {
+                append line [format " %s %s %7.1f" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
+                    [expr {[[lindex $paths 0] slack] * 1e12}]]
+            } else {
+                append line " $corner [expr {$delay eq "max" ? "setup" : "hold"}]   untimed"
+            }
+        }
+    }
+    puts "$line ps"
+}
