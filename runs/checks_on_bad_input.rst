@@ -182,3 +182,33 @@ code 1 both times::
 
     spare plan: no registers in the group MBIST controller
     spare plan: build/spare_plan/bad_header.tsv has the header ['name', 'master', 'x_um', 'y_um', 'slack']
+
+Metal-only change
+-----------------
+
+The checks of ``make eco`` were each run once on a spoiled input, taken from the trial on the
+first layout with spares (``eco_trial.rst``).
+
+``scripts/eco_report.py`` on the trial's final DEF with one spare inverter moved by one site, exit
+code 1::
+
+    cells moved: 1
+    FAIL cells moved: 1 (spare_021_inv_1)
+    eco report: FAIL
+
+The same script on the true DEF with a list that names only 3 of the 18 changed nets, exit code 1::
+
+    FAIL nets rerouted but not named: 15 (_034952_, _034956_, _034967_, _055752_, clknet_leaf_54_clk, ...)
+    eco report: FAIL
+
+``flow/eco/1_edit.tcl`` with a mapping that joins an input of a working AND-OR cell to the reset
+net, and with one that moves the read data flop's D input onto the STATUS decode, which no spare
+drives, exit code 1 both times::
+
+    eco: _150008_ is neither a spare nor a revision bit cell, so it keeps its connections
+    eco: u_reg_bridge.response_read_data\[3\]$_DFF_P_/D moved onto _034952_, which no spare drives
+
+``scripts/eco_splice.py`` with a routed DEF in which one changed net names another spare's output,
+exit code 1::
+
+    eco_splice: eco_read_data_3 has other pins in the routed DEF
