@@ -55,7 +55,9 @@ the bridge's read data.
      - old D net ``_055752_`` on both A inputs, ``eco_status_error_select``, ``eco_error_any``
      - ``eco_read_data_3``, onto the D pin of ``u_reg_bridge.response_read_data[3]``
 
-The spare flop holds ERROR_ANY with its true value, as synthesis does, and the read path gates it
+Every spare carries dont_touch in the base, and the database refuses to disconnect a pin of such
+a cell (ODB-0370, seen on ``spare_023_inv_1``), so each reconnection clears the flag and sets it
+again. The spare flop holds ERROR_ANY with its true value, as synthesis does, and the read path gates it
 with the reset because the bridge's read data register clears in reset. Revision bits 0 and 1
 each trade the nets of their two tie cells. ``clknet_leaf_17_clk`` is the nearest ungated leaf of
 ``clk``, 6.1 um from the spare flop, and already clocks the error flags.
@@ -78,14 +80,16 @@ violation (``check_wiring``: 0 faults). The report against the base DEF::
     layers held: V5 M6 V6 M7
     eco report: PASS
 
-The 20 changed nets are the 18 that are rerouted and the idle tie outputs of revision bits 0 and
-1 (``_024200_``, ``_024201_``), which have one pin and no wire before and after. The rerouted nets
-are the three error flags' QN nets, the STATUS decode, the inverted reset, the two revision bit
-nets, the old D net, the clock leaf, the two groups' tie-low nets and the seven new nets. Sign-off's
-``frozen`` gave ``nets_rerouted=18``, the same count, with ``cells_added``, ``cells_removed``,
-``cells_moved`` and ``cells_resized`` at 0, and passed ``base_layers``, ``pins``, ``outline`` and
-the held layers V5, M6, V6 and M7. The new wires use M2 to M4 only. V4 and M5 count as touched
-because the old D net and the clock leaf had M5 wires in the base, which went with their reroute.
+A second ``make eco`` from the committed stage gave the same final DEF and netlist (SHA-256
+``aed0dc939514fa30...`` and ``e909de7d0691fc2b...``), the DEF that sign-off read. The 20 changed
+nets are the 18 that are rerouted and the idle tie outputs of revision bits 0 and 1 (``_024200_``,
+``_024201_``), which have one pin and no wire before and after. The rerouted nets are the three
+error flags' QN nets, the STATUS decode, the inverted reset, the two revision bit nets, the old D
+net, the clock leaf, the two groups' tie-low nets and the seven new nets. Sign-off's ``frozen``
+gave ``nets_rerouted=18``, the same count, with ``cells_added``, ``cells_removed``, ``cells_moved``
+and ``cells_resized`` at 0, and passed ``base_layers``, ``pins``, ``outline`` and the held layers
+V5, M6, V6 and M7. The new wires use M2 to M4 only. V4 and M5 count as touched because the old D
+net and the clock leaf had M5 wires in the base, which went with their reroute.
 
 Timing
 ------
