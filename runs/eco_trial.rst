@@ -176,13 +176,13 @@ Not run, or open
 ----------------
 
 - Sign-off's DRC draw took 107 of 532 windows, none of the ten that hold the change (columns 12
-  and 13, rows 0 to 4 of the 28 by 19 grid). A second draw with another seed missed them too and
-  was stopped. The deck run on a clip of those windows of both GDSs found 31 markers that the base
-  lacks and 12 that the trial lacks, all in M2.A.1, M2.S.6, M3.A.1 and M3.S.6. The same clip of the
-  base breaks these rules 530, 429, 79 and 73 times while no sign-off window of either layout
-  reports them, which points to the clip, but this was not settled. The change's area is
-  therefore not judged by the deck. The router found no violation there, and sign-off's
-  ``gds/wires`` and ``lvs`` passed.
+  and 13, rows 0 to 4 of the 28 by 19 grid). Two more draws with other seeds missed them too and
+  were stopped once their windows were known, so the change's area is not judged by the deck.
+  The deck run on a clip of the flow's GDS is no substitute: on the place of one of sign-off's
+  windows (column 14, row 4) it reported 199 markers in M2.A.1, M2.S.6, M3.A.1 and M3.S.6, where
+  sign-off's own window reported none of these rules. On a clip of the change's windows it found
+  31 markers in those four rules that the same clip of the base lacks, while the base has 12
+  there, in the same rules and M5.S.5, that the trial lacks. The router found no violation there, and sign-off's ``gds/wires`` and ``lvs`` passed.
 - ``routing``, ``antenna``, ``placement``, ``macros``, ``grid``, ``power``, ``ir``, ``coverage``,
   ``mutants``, ``lock``, ``design``, ``rebuilt`` and ``record`` were not run.
 - The database of the change is read from the spliced DEF, so it carries only what a DEF carries
