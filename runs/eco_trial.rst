@@ -162,6 +162,8 @@ cycles, ``u_pass1.x_pre[19]``, ``u_pass2.x_pre[87]`` and three more), ``bench`` 
 the run measured no figure (the die's size and area, which come from ``placement``, and
 ``power_mw``); the trial's own goals passed, with 0 cells added, removed, moved and resized, 18
 nets rerouted, and setup and hold at +17.8 and +11.1 ps. The run took 49 minutes on four cores.
+A second run of ``routing`` alone passed in 8 minutes: no open, short or violation of the
+technology LEF's rules in any of 130,013 signal nets, and no net above M7.
 
 The own checks in the copy passed: the power-up reset check on the patched RTL and on the trial
 netlist (ID 0x49545802, STATUS 0 after reset, 27 spare clock gates by the table), the scan shift
@@ -182,9 +184,11 @@ Not run, or open
   windows (column 14, row 4) it reported 199 markers in M2.A.1, M2.S.6, M3.A.1 and M3.S.6, where
   sign-off's own window reported none of these rules. On a clip of the change's windows it found
   31 markers in those four rules that the same clip of the base lacks, while the base has 12
-  there, in the same rules and M5.S.5, that the trial lacks. The router found no violation there, and sign-off's ``gds/wires`` and ``lvs`` passed.
-- ``routing``, ``antenna``, ``placement``, ``macros``, ``grid``, ``power``, ``ir``, ``coverage``,
-  ``mutants``, ``lock``, ``design``, ``rebuilt`` and ``record`` were not run.
+  there, in the same rules and M5.S.5, that the trial lacks. The router found no violation
+  there, and sign-off's ``routing``, ``gds/wires`` and ``lvs`` passed.
+- ``placement``, ``macros``, ``grid``, ``power``, ``ir``, ``coverage``, ``mutants``, ``lock``,
+  ``design``, ``rebuilt`` and ``record`` were not run. ``antenna`` has nothing to judge, since the
+  kit has no antenna rules.
 - The database of the change is read from the spliced DEF, so it carries only what a DEF carries
   and the dont_touch flags, which the stage sets again from the base.
 
