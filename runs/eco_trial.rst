@@ -94,7 +94,8 @@ net and the clock leaf had M5 wires in the base, which went with their reroute.
 Timing
 ------
 
-Sign-off's worst slack of the trial against a sign-off run of the base on the same DEF, in ps:
+Sign-off's worst slack of the trial against release 1.2's record run, which signed off the same
+base DEF, in ps:
 
 .. list-table::
    :header-rows: 1
