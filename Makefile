@@ -494,13 +494,14 @@ eco:
 		--nets $(ECO_WORK)/rerouted_nets.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		--out $(ECO_BUILD)/eco_report.txt
 
-# the clock leaves that the change joined, before and after, and the own checks on the change's netlist
+# the clock leaves that the change joined and the slack through each rerouted net, before and after,
+# and the own checks on the change's netlist
 eco-checks:
 	cd $(ECO_PROJECT) && FLOW_DIR=build/base $(ECO_ENV) $(place_and_route) flow/eco/report_leaves.tcl \
 		> $(ECO_WORK)/leaves_base.log 2>&1 || { tail -20 $(ECO_WORK)/leaves_base.log; exit 1; }
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/report_leaves.tcl \
 		> $(ECO_WORK)/leaves_eco.log 2>&1 || { tail -20 $(ECO_WORK)/leaves_eco.log; exit 1; }
-	@grep -h "^leaf" $(ECO_WORK)/leaves_base.log $(ECO_WORK)/leaves_eco.log
+	@grep -H "^leaf\|^net" $(ECO_WORK)/leaves_base.log $(ECO_WORK)/leaves_eco.log
 	$(MAKE) --no-print-directory --keep-going -C $(ECO_PROJECT) -o $(FINAL_DEF) -o $(FINAL_NETLIST) \
 		check-macro-clocks reset-x scan-shift
 
