@@ -6,7 +6,8 @@ on the routed layout of release 1.2 (main commit ``0000562``, flow of ``8d892bf`
 SHA-256 ``41fb2203cbeea504...``, 110 spare groups). It is no release and stays out of ``make
 signoff``. It was run as ``make eco ECO=trial ECO_BASE=<base build>/flow``, then ``make
 eco-checks`` and one sign-off run of the copy (``make eco-signoff``) with the groups ``logic``,
-``timing`` and ``decks``, the checks ``bench`` and ``gatesim``, and ``goals``.
+``timing`` and ``decks``, the checks ``bench`` and ``gatesim``, and ``goals``, and a second with
+``routing`` alone.
 
 The change
 ----------
@@ -55,12 +56,12 @@ the bridge's read data.
      - old D net ``_055752_`` on both A inputs, ``eco_status_error_select``, ``eco_error_any``
      - ``eco_read_data_3``, onto the D pin of ``u_reg_bridge.response_read_data[3]``
 
-Every spare carries dont_touch in the base, and the database refuses to disconnect a pin of such
-a cell (ODB-0370, seen on ``spare_023_inv_1``), so each reconnection clears the flag and sets it
-again. The spare flop holds ERROR_ANY with its true value, as synthesis does, and the read path gates it
-with the reset because the bridge's read data register clears in reset. Revision bits 0 and 1
-each trade the nets of their two tie cells. ``clknet_leaf_17_clk`` is the nearest ungated leaf of
-``clk``, 6.1 um from the spare flop, and already clocks the error flags.
+Every spare carries dont_touch in the base, and the database refuses to disconnect a pin of such a
+cell (ODB-0370, seen on ``spare_023_inv_1``), so each reconnection clears the flag and sets it
+again. The spare flop holds ERROR_ANY with its true value, as synthesis does, and the read path
+gates it with the reset because the bridge's read data register clears in reset. Revision bits 0
+and 1 each trade the nets of their two tie cells. ``clknet_leaf_17_clk`` is the nearest ungated
+leaf of ``clk``, 6.1 um from the spare flop, and already clocks the error flags.
 
 Layout
 ------
