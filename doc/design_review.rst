@@ -372,8 +372,9 @@ Findings G1 to G4 were known before that review, and C1 to C8 came from it.
 Release 1.2 adds spare cells for metal-only fixes, a revision byte that a
 metal change can set, and a scripted metal-only ECO stage that is tried on a
 copy with one trial patch. The plan of that change was reviewed against the
-project's own checks and the layout of release 1.1. S1 to S5 came from that
-review.
+project's own checks and the layout of release 1.1. S1 to S5 below came from
+that review; they are this table's and not the S-findings of release 1.0's
+table above.
 
 .. list-table:: Review of the spare cells and the metal-only ECO of release 1.2
    :header-rows: 1

@@ -215,13 +215,49 @@ its synthesized size.
      - 0
      - 0
      - 51,470 (51.6%)
+   * - `spares_1_2 <spares_1_2.rst>`_
+     - 107,943 cells (synthesis's count) and 820 to 1,406 spares, three spare layouts
+     - GDS
+     - +16.1, +24.9 and +14.6 (routed)
+     - 0
+     - 7.0, 8.1 and 14.2
+     - 0
+     - 0
+     - 51,470 (52.5% with 1,347 spares)
+   * - `full_run_1_2 <full_run_1_2.rst>`_
+     - 107,927 cells and 1,347 spares, clean checkout of ``b48cef9``
+     - GDS, sign-off (record written)
+     - +14.6 (routed); sign-off +17.8
+     - 0
+     - 14.2; sign-off +11.1
+     - 0
+     - 0
+     - 51,470 (52.5%)
+   * - `release_1_2 <release_1_2.rst>`_
+     - 107,927 cells and 1,347 spares, the full run's RTL and flow, clean checkout of ``de85600``
+     - GDS, sign-off (release bars), hand-off and two more DRC draws
+     - +14.6 (routed); sign-off +17.8
+     - 0
+     - 14.2; sign-off +11.1
+     - 0
+     - 0
+     - 51,470 (52.5%)
+   * - `eco_trial <eco_trial.rst>`_
+     - the trial change on release 1.2's routed layout, mapped onto seven spares
+     - metal-only change, GDS, sign-off of the copy (no release)
+     - sign-off +17.8, as the base
+     - 0
+     - sign-off +11.1, as the base
+     - 0 (18 nets rerouted)
+     - 0
+     - 51,470
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
 
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
-(`checks_on_bad_input <checks_on_bad_input.rst>`_). The picture ``itx_placed.png`` shows the
-placement of the last trial-netlist run and ``itx_routed.png`` the routed layout of commit ``cc1b2fb``, the release 1.1
-candidate with its clock gates, both without the supply mesh, and ``congestion_before.png`` and ``congestion_after.png`` the
+(`checks_on_bad_input <checks_on_bad_input.rst>`_). The pictures ``itx_placed.png`` and ``itx_routed.png`` show the
+placed and routed layout of release 1.2 (commit ``b48cef9``, with its spares), both without the supply mesh,
+``itx_spares.png`` its spare groups and revision bits, and ``congestion_before.png`` and ``congestion_after.png`` the
 global router's overflow over the placed cells, before and after the closure of release 1.0.
