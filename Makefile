@@ -459,20 +459,24 @@ ECO_PROJECT := $(ECO_BUILD)/project
 ECO_WORK := $(abspath $(ECO_BUILD))/work
 ECO_FLOW := $(ECO_PROJECT)/$(FLOW_DIR)
 ECO_BASE_FILES := 6_1_fill.odb 6_final.def 6_final.v 1_synth.v
-ECO_ENV := ECO_OUT=$(ECO_WORK) ECO_BASE_ODB=build/base/6_1_fill.odb ECO_EDITS=eco/$(ECO)/edits.tcl \
+# the mapping is eco/NAME/map.tcl (edits.tcl in the trial); the patches are every *.patch there (patch.diff in
+# the trial)
+ECO_MAP = $(firstword $(wildcard eco/$(ECO)/map.tcl eco/$(ECO)/edits.tcl))
+ECO_PATCHES = $(wildcard eco/$(ECO)/*.patch eco/$(ECO)/patch.diff)
+ECO_ENV = ECO_OUT=$(ECO_WORK) ECO_BASE_ODB=build/base/6_1_fill.odb ECO_EDITS=$(ECO_MAP) \
 	SDC_FILE=$(FUNC_SDC) NETLIST=$(NETLIST)
 
 eco:
-	@test -f eco/$(ECO)/edits.tcl || { echo "eco: no eco/$(ECO)/edits.tcl"; exit 1; }
+	@test -n "$(ECO_MAP)" || { echo "eco: no mapping eco/$(ECO)/map.tcl"; exit 1; }
 	@for file in $(ECO_BASE_FILES); do \
 		test -f $(ECO_BASE)/$$file || { echo "eco: no $(ECO_BASE)/$$file"; exit 1; }; done
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_PROJECT)/build/base $(ECO_WORK)
 	git archive HEAD | tar -x -C $(ECO_PROJECT)
-	if [ -f eco/$(ECO)/patch.diff ]; then cd $(ECO_PROJECT) && git apply --verbose $(abspath eco/$(ECO)/patch.diff); fi
+	$(foreach patch,$(ECO_PATCHES),cd $(ECO_PROJECT) && git apply --verbose $(abspath $(patch)) && cd $(CURDIR) &&) true
 	cp $(foreach file,$(ECO_BASE_FILES),$(ECO_BASE)/$(file)) $(ECO_PROJECT)/build/base/
 	@mkdir -p $(ECO_FLOW)
-	if [ -f eco/$(ECO)/patch.diff ]; then $(MAKE) --no-print-directory -C $(ECO_PROJECT) synth; \
+	if [ -n "$(ECO_PATCHES)" ]; then $(MAKE) --no-print-directory -C $(ECO_PROJECT) synth; \
 		else cp $(ECO_BASE)/1_synth.v $(ECO_FLOW)/; fi
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/1_edit.tcl > $(ECO_WORK)/1_edit.log 2>&1 \
 		|| { tail -20 $(ECO_WORK)/1_edit.log; exit 1; }

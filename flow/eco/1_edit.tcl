@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 
 source $::env(ECO_EDITS)
 eco_check_moved_loads
+eco_write_used_spares $out/used_spares.tsv
 
 # the changed nets lose their wires, which the scratch session routes again
 foreach name $eco_touched {

@@ -89,6 +89,7 @@ proc eco_connect {inst_name pin net_name} {
     }
     if {$old ne "NULL"} { eco_touch $old }
     eco_touch $net
+    if {[string match spare_* $inst_name] && $inst_name ni $::eco_used_spares} { lappend ::eco_used_spares $inst_name }
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net_name ni $::eco_clock_leaves} {
         lappend ::eco_clock_leaves $net_name
     }
@@ -238,4 +239,158 @@ proc eco_spares_near {net_names kind {count 3}} {
         lassign $entry name distance
         puts [format "eco: spare %s %.1f um from %s" $name [expr {$distance / $units}] [join $net_names ", "]]
     }
+}
+
+# Queries of the base layout by connection. Each must find exactly one object; none or several
+# stop the stage, so that a mapping never lands on a net that merely carries a generated name.
+set eco_used_spares {}
+
+proc eco_one {what found} {
+    set found [lsort -unique $found]
+    if {[llength $found] != 1} {
+        set shown [lrange $found 0 7]
+        error "eco: $what: [llength $found] matches[expr {[llength $found] ? {: } : {}}][join $shown {, }]"
+    }
+    puts "eco: $what is [lindex $found 0]"
+    return [lindex $found 0]
+}
+
+# the instance whose name matches a pattern, e.g. a register of the RTL
+proc eco_find_inst {pattern} {
+    set found {}
+    foreach inst [[eco_block] getInsts] {
+        if {[string match $pattern [$inst getName]]} { lappend found [$inst getName] }
+    }
+    return [eco_one "instance $pattern" $found]
+}
+
+proc eco_is_register {inst} {
+    return [[$inst getMaster] isSequential]
+}
+
+# nets of the combinational fan-in of a net, down to register outputs, within some cell levels
+proc eco_fanin {net_name depth} {
+    set levels [dict create $net_name 0]
+    set front [list $net_name]
+    while {[llength $front]} {
+        set next {}
+        foreach name $front {
+            set level [dict get $levels $name]
+            if {$level >= $depth} continue
+            set driver [eco_driver [eco_net $name]]
+            if {$driver eq ""} continue
+            set inst [$driver getInst]
+            if {[eco_is_register $inst]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+                set input [[$iterm getNet] getName]
+                if {[dict exists $levels $input]} continue
+                dict set levels $input [expr {$level + 1}]
+                lappend next $input
+            }
+        }
+        set front $next
+    }
+    return [dict keys $levels]
+}
+
+# nets in the D fan-in of every register of one list and of none of another, driven by a cell whose
+# master matches a pattern
+proc eco_shared_fanin {what registers others depth master_pattern} {
+    set count [dict create]
+    foreach register $registers {
+        foreach name [eco_fanin [eco_pin_net $register D] $depth] {
+            dict incr count $name
+        }
+    }
+    foreach register $others {
+        foreach name [eco_fanin [eco_pin_net $register D] $depth] {
+            if {[dict exists $count $name]} { dict unset count $name }
+        }
+    }
+    set found {}
+    dict for {name hits} $count {
+        if {$hits != [llength $registers]} continue
+        set driver [eco_driver [eco_net $name]]
+        if {$driver eq ""} continue
+        if {![string match $master_pattern [[[$driver getInst] getMaster] getName]]} continue
+        lappend found $name
+    }
+    return [eco_one $what $found]
+}
+
+# The buffer and inverter tree below a register's output, as net and polarity: 0 where the net
+# carries the register's Q, 1 where it carries its inverse.
+proc eco_output_tree {register} {
+    set inst [[eco_block] findInst $register]
+    set tree [dict create]
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set polarity [expr {[[$iterm getMTerm] getName] eq "QN" ? 1 : 0}]
+        dict set tree [[$iterm getNet] getName] $polarity
+    }
+    set front [dict keys $tree]
+    while {[llength $front]} {
+        set next {}
+        foreach name $front {
+            set polarity [dict get $tree $name]
+            foreach iterm [[eco_net $name] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                set master [[$load getMaster] getName]
+                if {![regexp {^(BUF|INV|HB)} $master]} continue
+                foreach out [$load getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
+                    set output [[$out getNet] getName]
+                    if {[dict exists $tree $output]} continue
+                    dict set tree $output [expr {[string match INV* $master] ? 1 - $polarity : $polarity}]
+                    lappend next $output
+                }
+            }
+        }
+        set front $next
+    }
+    return $tree
+}
+
+# the copy of a register's output, with the given polarity, that is an input of the cell driving
+# another register's D pin
+proc eco_tree_net_at {what register polarity target} {
+    set tree [eco_output_tree $register]
+    set driver [eco_driver [eco_net [eco_pin_net $target D]]]
+    if {$driver eq ""} { error "eco: $what: $target/D has no driver" }
+    set found {}
+    foreach iterm [[$driver getInst] getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set name [[$iterm getNet] getName]
+        if {[dict exists $tree $name] && [dict get $tree $name] == $polarity} { lappend found $name }
+    }
+    return [eco_one $what $found]
+}
+
+# the one net on the clock pins of some registers, which must be an ungated leaf of a clock
+proc eco_common_leaf {what registers source} {
+    set found {}
+    foreach register $registers {
+        lappend found [eco_pin_net $register CLK]
+    }
+    set leaf [eco_one $what $found]
+    if {![eco_ungated_leaf [eco_net $leaf] [eco_net $source]]} { error "eco: $what: $leaf is no ungated leaf of $source" }
+    return $leaf
+}
+
+# every signal pin of the spares that the change used, with its net
+proc eco_write_used_spares {path} {
+    set stream [open $path w]
+    puts $stream "name\tmaster\tpin\tnet"
+    foreach name [lsort $::eco_used_spares] {
+        set inst [[eco_block] findInst $name]
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+            set net [expr {[$iterm getNet] eq "NULL" ? "-" : [[$iterm getNet] getName]}]
+            puts $stream "$name\t[[$inst getMaster] getName]\t[[$iterm getMTerm] getName]\t$net"
+        }
+    }
+    close $stream
+    puts "eco: [llength $::eco_used_spares] spares used, listed in $path"
 }
