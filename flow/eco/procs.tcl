@@ -259,7 +259,8 @@ proc eco_one {what found} {
 proc eco_find_inst {pattern} {
     set found {}
     foreach inst [[eco_block] getInsts] {
-        if {[string match $pattern [$inst getName]]} { lappend found [$inst getName] }
+        # the database keeps the netlist's escapes, as in u_core_regs.error_flags\[0\]$_DFF_P_
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found [$inst getName] }
     }
     return [eco_one "instance $pattern" $found]
 }
