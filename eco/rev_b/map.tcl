@@ -21,10 +21,10 @@ set flag_1_n [eco_pin_net $flag_1 QN]
 set flag_2_n [eco_pin_net $flag_2 QN]
 # the ungated clk leaf that clocks all three error flags
 set leaf [eco_common_leaf "clock leaf of the error flags" [list $flag_0 $flag_1 $flag_2] clk]
-# the core reset (core_rst_n, active low) as it gates the D logic of the error flag 0 and of read
-# data bit 3
-set reset_flags [eco_tree_net_at "core reset at error flag 0" $reset_sync 0 $flag_0]
-set reset_read [eco_tree_net_at "core reset at read data bit 3" $reset_sync 0 [lindex $read_data 3]]
+# the core reset (core_rst_n, active low) as it enters the cells that drive the D pins of error
+# flags 1 and 2, and the one that drives read data bit 3
+set reset_flags [eco_tree_net_at "core reset at error flags 1 and 2" $reset_sync 0 [list $flag_1 $flag_2]]
+set reset_read [eco_tree_net_at "core reset at read data bit 3" $reset_sync 0 [list [lindex $read_data 3]]]
 # the STATUS decode, inverted: in the D fan-in of read data bits 0 to 2 and of no other bit,
 # driven by an inverter
 set status_select_n [eco_shared_fanin "inverted STATUS decode" [lrange $read_data 0 2] [lrange $read_data 3 end] \

@@ -354,17 +354,19 @@ proc eco_output_tree {register} {
     return $tree
 }
 
-# the copy of a register's output, with the given polarity, that is an input of the cell driving
-# another register's D pin
-proc eco_tree_net_at {what register polarity target} {
+# the copy of a register's output, with the given polarity, that is an input of the cells driving
+# the D pins of some other registers
+proc eco_tree_net_at {what register polarity targets} {
     set tree [eco_output_tree $register]
-    set driver [eco_driver [eco_net [eco_pin_net $target D]]]
-    if {$driver eq ""} { error "eco: $what: $target/D has no driver" }
     set found {}
-    foreach iterm [[$driver getInst] getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-        set name [[$iterm getNet] getName]
-        if {[dict exists $tree $name] && [dict get $tree $name] == $polarity} { lappend found $name }
+    foreach target $targets {
+        set driver [eco_driver [eco_net [eco_pin_net $target D]]]
+        if {$driver eq ""} { error "eco: $what: $target/D has no driver" }
+        foreach iterm [[$driver getInst] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set name [[$iterm getNet] getName]
+            if {[dict exists $tree $name] && [dict get $tree $name] == $polarity} { lappend found $name }
+        }
     }
     return [eco_one $what $found]
 }
