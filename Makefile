@@ -485,7 +485,7 @@ eco:
 		|| { tail -20 $(ECO_WORK)/2_route.log; exit 1; }
 	@grep -E "^eco: |Number of violations|check_wiring" $(ECO_WORK)/2_route.log | tail -4
 	python3 scripts/eco_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
-		--nets $(ECO_WORK)/touched_nets.txt --out $(ECO_WORK)/spliced.def
+		--nets $(ECO_WORK)/touched_nets.txt --extended $(ECO_WORK)/extended_nets.txt --out $(ECO_WORK)/spliced.def
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/3_load.tcl > $(ECO_WORK)/3_load.log 2>&1 \
 		|| { tail -20 $(ECO_WORK)/3_load.log; exit 1; }
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/6_2_final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \

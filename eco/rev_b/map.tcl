@@ -29,11 +29,14 @@ set reset_read [eco_tree_net_at "core reset at read data bit 3" $reset_sync 0 [l
 # driven by an inverter
 set status_select_n [eco_shared_fanin "inverted STATUS decode" [lrange $read_data 0 2] [lrange $read_data 3 end] \
     4 INV*]
-# the D net of read data bit 3
-set read_data_3 [eco_pin_net [lindex $read_data 3] D]
+# Read data bit 3's D is AO32(reset, revision bit 3, ID decode; reset, data), where data is
+# OAI21(A1, A2; B), the bit of every other register. A term ANDed into B is ORed into data.
+set read_driver [eco_driver_of "driver of read data bit 3" [eco_pin_net [lindex $read_data 3] D] AO32*]
+set data_3 [eco_one "data of read data bit 3" [eco_pin_partner $read_driver B1 B2 $reset_read]]
+set data_driver [eco_driver_of "driver of the data of read data bit 3" $data_3 OAI21*]
+set data_and [eco_pin_net $data_driver B]
 
-# ERROR_ANY: the spare flop takes D = ~(core_rst_n & (flag 0 | flag 1 | flag 2)), so that its QN
-# is ERROR_ANY, cleared in reset
+# ERROR_ANY: the spare flop takes D = core_rst_n & (flag 0 | flag 1 | flag 2), and QN is its inverse
 eco_new_net eco_flags_1_2
 eco_connect spare_023_nand2_0 A $flag_1_n
 eco_connect spare_023_nand2_0 B $flag_2_n
@@ -47,24 +50,20 @@ eco_connect spare_023_aoi22_0 A2 eco_flag_0
 eco_connect spare_023_aoi22_0 B1 $reset_flags
 eco_connect spare_023_aoi22_0 B2 eco_flags_1_2
 eco_connect spare_023_aoi22_0 Y eco_error_any_next_n
-eco_new_net eco_error_any
-eco_connect spare_023_dff_0 D eco_error_any_next_n
+eco_new_net eco_error_any_next
+eco_connect spare_023_inv_1 A eco_error_any_next_n
+eco_connect spare_023_inv_1 Y eco_error_any_next
+eco_new_net eco_error_any_n
+eco_connect spare_023_dff_0 D eco_error_any_next
 eco_connect spare_023_dff_0 CLK $leaf
-eco_connect spare_023_dff_0 QN eco_error_any
+eco_connect spare_023_dff_0 QN eco_error_any_n
 
-# STATUS bit 3 into read data bit 3: D = old D | (STATUS selected & core_rst_n & ERROR_ANY)
-eco_new_net eco_error_any_read_n
-eco_connect spare_005_nand2_0 A $reset_read
-eco_connect spare_005_nand2_0 B eco_error_any
-eco_connect spare_005_nand2_0 Y eco_error_any_read_n
-eco_new_net eco_status_error
-eco_connect spare_005_nor2_0 A $status_select_n
-eco_connect spare_005_nor2_0 B eco_error_any_read_n
-eco_connect spare_005_nor2_0 Y eco_status_error
-eco_new_net eco_read_data_3
-eco_connect spare_005_ao22_0 A1 $read_data_3
-eco_connect spare_005_ao22_0 A2 $read_data_3
-eco_connect spare_005_ao22_0 B1 eco_status_error
-eco_connect spare_005_ao22_0 B2 eco_status_error
-eco_connect spare_005_ao22_0 Y eco_read_data_3
-eco_move_load [lindex $read_data 3] D eco_read_data_3
+# STATUS bit 3: B of the data gate becomes B & (STATUS not selected | ERROR_ANY clear), so that
+# read data bit 3 takes ERROR_ANY when STATUS is read; the AO32 already clears it in reset
+eco_new_net eco_status_and
+eco_connect spare_023_ao22_0 A1 $data_and
+eco_connect spare_023_ao22_0 A2 $status_select_n
+eco_connect spare_023_ao22_0 B1 $data_and
+eco_connect spare_023_ao22_0 B2 eco_error_any_n
+eco_connect spare_023_ao22_0 Y eco_status_and
+eco_move_load $data_driver B eco_status_and

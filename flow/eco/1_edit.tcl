@@ -10,11 +10,22 @@ source $::env(ECO_EDITS)
 eco_check_moved_loads
 eco_write_used_spares $out/used_spares.tsv
 
-# the changed nets lose their wires, which the scratch session routes again
+# the changed nets lose their wires, which the scratch session routes again, except those that
+# only gain pins
+set extended [eco_extended_nets]
+set stream [open $out/extended_nets.txt w]
+foreach entry $extended {
+    puts $stream [join $entry " "]
+}
+close $stream
+set kept [lmap entry $extended {lindex $entry 0}]
 foreach name $eco_touched {
     set net [$block findNet $name]
+    if {$name in $kept} continue
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+puts "eco: [llength $kept] nets keep their wires"
+
 puts "eco: [llength $eco_touched] nets changed"
 
 set stream [open $out/touched_nets.txt w]

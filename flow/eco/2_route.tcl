@@ -22,33 +22,56 @@ set stream [open $out/touched_nets.txt]
 set touched [split [string trim [read $stream]] \n]
 close $stream
 
+# nets that only gain pins keep their wires as fixed shapes of their own, and only their new pins
+# and the old pin nearest to them stay joined, so that the router adds just the branch
+set stream [open $out/extended_nets.txt]
+set extended [split [string trim [read $stream]] \n]
+close $stream
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+proc eco_hold_wire {net shape walker} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 0 }
+    set special [odb::dbSWire_create $net ROUTED]
+    set shapes 0
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set box [$via getBBox]
+            odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
+                [expr {[$shape yMin] - [$box yMin]}] NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+    }
+    odb::dbWire_destroy $wire
+    return $shapes
+}
+foreach entry $extended {
+    if {$entry eq ""} continue
+    set net [$block findNet [lindex $entry 0]]
+    set joined [lrange $entry 1 end]
+    set shapes [eco_hold_wire $net $shape $walker]
+    set parted 0
+    foreach iterm [$net getITerms] {
+        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $joined} continue
+        $iterm disconnect
+        incr parted
+    }
+    puts "eco: [$net getName] keeps $shapes shapes; $parted old pins parted for the branch"
+}
+
 # held nets
 set start [clock seconds]
 set held 0
 set shapes 0
-set shape [odb::dbShape]
-set walker [odb::dbWireShapeItr]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getName] in $touched} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set special [odb::dbSWire_create $net ROUTED]
-        $walker begin $wire
-        while {[$walker next $shape]} {
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                set box [$via getBBox]
-                odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
-                    [expr {[$shape yMin] - [$box yMin]}] NONE
-            } else {
-                odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                    [$shape xMax] [$shape yMax] NONE
-            }
-            incr shapes
-        }
-        odb::dbWire_destroy $wire
-    }
+    incr shapes [eco_hold_wire $net $shape $walker]
     $net setSpecial
     incr held
 }

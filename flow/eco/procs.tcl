@@ -2,6 +2,9 @@ set eco_touched {}
 set eco_wired {}
 set eco_clock_leaves {}
 set eco_moved_loads {}
+# pins that each changed net gained and lost, as instance/pin
+set eco_gained [dict create]
+set eco_lost [dict create]
 
 proc eco_block {} {
     return [ord::get_db_block]
@@ -68,6 +71,7 @@ proc eco_disconnect {inst_name pin} {
     if {$old eq "NULL"} { return }
     eco_with_flags_cleared [list $inst $old] { $iterm disconnect }
     eco_touch $old
+    dict lappend ::eco_lost [$old getName] $inst_name/$pin
     puts "eco: $inst_name/$pin off [$old getName]"
 }
 
@@ -87,8 +91,12 @@ proc eco_connect {inst_name pin net_name} {
         if {$old ne "NULL"} { $iterm disconnect }
         $iterm connect $net
     }
-    if {$old ne "NULL"} { eco_touch $old }
+    if {$old ne "NULL"} {
+        eco_touch $old
+        dict lappend ::eco_lost [$old getName] $inst_name/$pin
+    }
     eco_touch $net
+    dict lappend ::eco_gained $net_name $inst_name/$pin
     if {[string match spare_* $inst_name] && $inst_name ni $::eco_used_spares} { lappend ::eco_used_spares $inst_name }
     if {[[$iterm getMTerm] getSigType] eq "CLOCK" && $net_name ni $::eco_clock_leaves} {
         lappend ::eco_clock_leaves $net_name
@@ -131,8 +139,12 @@ proc eco_move_load {inst_name pin net_name} {
         if {$old ne "NULL"} { $iterm disconnect }
         $iterm connect $net
     }
-    if {$old ne "NULL"} { eco_touch $old }
+    if {$old ne "NULL"} {
+        eco_touch $old
+        dict lappend ::eco_lost [$old getName] $inst_name/$pin
+    }
     eco_touch $net
+    dict lappend ::eco_gained $net_name $inst_name/$pin
     lappend ::eco_moved_loads [list $inst_name $pin $net_name]
     set from [expr {$old eq "NULL" ? "open" : [$old getName]}]
     puts "eco: $inst_name/$pin from $from to $net_name"
@@ -371,6 +383,27 @@ proc eco_tree_net_at {what register polarity targets} {
     return [eco_one $what $found]
 }
 
+# the cell that drives a net, whose master must match a pattern, since the mapping rests on its function
+proc eco_driver_of {what net_name master_pattern} {
+    set driver [eco_driver [eco_net $net_name]]
+    if {$driver eq ""} { error "eco: $what: $net_name has no driver" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match $master_pattern $master]} { error "eco: $what: [$inst getName] is $master, not $master_pattern" }
+    puts "eco: $what is [$inst getName] ($master)"
+    return [$inst getName]
+}
+
+# of two pins of a cell, the net of the one that is not on a given net
+proc eco_pin_partner {inst_name pin_a pin_b net_name} {
+    set a [eco_pin_net $inst_name $pin_a]
+    set b [eco_pin_net $inst_name $pin_b]
+    set found {}
+    if {$a eq $net_name && $b ne $net_name} { lappend found $b }
+    if {$b eq $net_name && $a ne $net_name} { lappend found $a }
+    return $found
+}
+
 # the one net on the clock pins of some registers, which must be an ungated leaf of a clock
 proc eco_common_leaf {what registers source} {
     set found {}
@@ -396,4 +429,42 @@ proc eco_write_used_spares {path} {
     }
     close $stream
     puts "eco: [llength $::eco_used_spares] spares used, listed in $path"
+}
+
+# A net that only gains pins keeps its wires, and the router adds a branch from its new pins to the
+# old pin nearest to them; every other changed net is routed again whole.
+proc eco_extended_nets {} {
+    set extended {}
+    foreach name $::eco_touched {
+        if {$name ni $::eco_wired || [dict exists $::eco_lost $name] || ![dict exists $::eco_gained $name]} continue
+        set gained [dict get $::eco_gained $name]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $gained {
+            set slash [string last / $pin]
+            set iterm [[[eco_block] findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+            lassign [$iterm getAvgXY] found px py
+            set sum_x [expr {$sum_x + $px}]
+            set sum_y [expr {$sum_y + $py}]
+        }
+        set x [expr {$sum_x / [llength $gained]}]
+        set y [expr {$sum_y / [llength $gained]}]
+        set anchor ""
+        set best 0
+        foreach iterm [[eco_net $name] getITerms] {
+            set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {$pin in $gained} continue
+            lassign [$iterm getAvgXY] found px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$anchor eq "" || $distance < $best} {
+                set anchor $pin
+                set best $distance
+            }
+        }
+        if {$anchor eq ""} { error "eco: $name has no old pin to join" }
+        puts [format "eco: %s keeps its wires; %d new pins join it at %s, %.1f um away" $name [llength $gained] \
+            $anchor [expr {$best / double([[eco_block] getDefUnits])}]]
+        lappend extended [list $name $anchor {*}$gained]
+    }
+    return $extended
 }
