@@ -50,10 +50,12 @@ proc eco_hold_wire {net shape walker} {
     odb::dbWire_destroy $wire
     return $shapes
 }
-foreach entry $extended {
-    if {$entry eq ""} continue
-    set net [$block findNet [lindex $entry 0]]
-    set joined [lrange $entry 1 end]
+foreach line $extended {
+    # split, not list parsing, which would take the netlist's escapes away
+    set words [split [string trim $line] " "]
+    if {![llength $words]} continue
+    set net [$block findNet [lindex $words 0]]
+    set joined [lrange $words 1 end]
     set shapes [eco_hold_wire $net $shape $walker]
     set parted 0
     foreach iterm [$net getITerms] {
