@@ -484,6 +484,7 @@ eco:
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/2_route.tcl > $(ECO_WORK)/2_route.log 2>&1 \
 		|| { tail -20 $(ECO_WORK)/2_route.log; exit 1; }
 	@grep -E "^eco: |Number of violations|check_wiring" $(ECO_WORK)/2_route.log | tail -4
+	python3 scripts/eco_route_check.py --report $(ECO_WORK)/route_drc.rpt --parted $(ECO_WORK)/parted_pins.txt
 	python3 scripts/eco_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
 		--nets $(ECO_WORK)/touched_nets.txt --extended $(ECO_WORK)/extended_nets.txt --out $(ECO_WORK)/spliced.def
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/3_load.tcl > $(ECO_WORK)/3_load.log 2>&1 \

@@ -50,6 +50,9 @@ proc eco_hold_wire {net shape walker} {
     odb::dbWire_destroy $wire
     return $shapes
 }
+# the parted pins overlap their net's kept wires, which the router reports as violations of this
+# session only; scripts/eco_route_check.py holds every reported violation to them
+set parted_stream [open $out/parted_pins.txt w]
 foreach line $extended {
     # split, not list parsing, which would take the netlist's escapes away
     set words [split [string trim $line] " "]
@@ -58,13 +61,20 @@ foreach line $extended {
     set joined [lrange $words 1 end]
     set shapes [eco_hold_wire $net $shape $walker]
     set parted 0
+    set units [$block getDefUnits]
     foreach iterm [$net getITerms] {
-        if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $joined} continue
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        if {$pin in $joined} continue
+        set box [$iterm getBBox]
+        puts $parted_stream [format "%s %s %.4f %.4f %.4f %.4f" [$net getName] $pin [expr {[$box xMin] / double($units)}] \
+            [expr {[$box yMin] / double($units)}] [expr {[$box xMax] / double($units)}] [expr {[$box yMax] / double($units)}]]
         $iterm disconnect
         incr parted
     }
     puts "eco: [$net getName] keeps $shapes shapes; $parted old pins parted for the branch"
 }
+
+close $parted_stream
 
 # held nets
 set start [clock seconds]
