@@ -34,6 +34,8 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 .PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci \
 	function-bench function-placed ci-layout \
 	write-rates power-report eco eco-checks eco-signoff
+
+.PHONY: handoff-base revision revision-views-in revision-signoff-run revision-own-checks revision-signoff revision-views
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed spare-map clean-flow FORCE
@@ -318,7 +320,7 @@ HANDOFF_FILES := $(VIEWS) $(HANDOFF_SDC) $(HANDOFF_SPEF) $(HANDOFF_DIR)/itx_fina
 HANDOFF_CHECKS := $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log)) \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/port_slack_model_$(corner).txt)
 
-handoff: $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(FINAL_SPARES)
+handoff-base: $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(FINAL_SPARES)
 	@test -f $(SIGNOFF_REPORT) || { echo "handoff: no sign-off report at $(SIGNOFF_REPORT); run make signoff first"; exit 1; }
 	@status=0; \
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
@@ -344,13 +346,77 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 
 own-checks: scan-shift reset-x check-final check-macro-clocks macro-paths
 
-# every part runs even when an earlier one fails
+# Release 1.2 and its metal revision 0x02 in one run: the base is signed off with its own checks,
+# the revision is made on the same build in its copy of the project (make eco), and signed off there
+# under its own configuration with the same SIGNOFF_ARGS and the own checks that its change can
+# break. Every part runs even when an earlier one fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going own-checks signoff-run; \
-	status=$$?; \
-	echo "signoff: $$(( $$(date +%s) - start )) s, exit $$status"; \
+	base=$$?; \
+	echo "signoff: $(TOP): $$(( $$(date +%s) - start )) s, exit $$base"; \
+	middle=$$(date +%s); \
+	$(MAKE) --no-print-directory revision-signoff; \
+	revision=$$?; \
+	echo "signoff: $(TOP): exit $$base"; \
+	echo "signoff: $(REVISION_NAME): $$(( $$(date +%s) - middle )) s, exit $$revision"; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
+	test $$base -eq 0 -a $$revision -eq 0
+
+# revision 0x02 (eco/rev_b): its copy of the project, the stage's list of the spares that it used,
+# and the final files that the copy's make must take as they are, since its flow starts at the change
+REVISION := rev_b
+REVISION_NAME := itx-rev-b
+REVISION_PROJECT := $(BUILD_DIR)/eco/$(REVISION)/project
+REVISION_SIGNOFF := $(abspath $(BUILD_DIR))/signoff/$(REVISION_NAME)
+REVISION_USED_SPARES := $(FLOW_DIR)/6_final_used_spares.tsv
+REVISION_AS_BUILT := $(foreach file,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_SPARES) $(FINAL_REVISION_BITS) \
+	$(FLOW_DIR)/6_1_fill.odb $(NETLIST),-o $(file))
+REVISION_MAKE := $(MAKE) --no-print-directory -C $(REVISION_PROJECT) $(REVISION_AS_BUILT) \
+	USED_SPARES=$(REVISION_USED_SPARES)
+
+revision:
+	$(MAKE) --no-print-directory eco ECO=$(REVISION) ECO_BASE=$(FLOW_DIR)
+
+# the committed views of revision 0x02 go into its copy, whose sign-off holds them to its build
+revision-views-in:
+	cp eco/$(REVISION)/views/itx.lef eco/$(REVISION)/views/itx_func_SS.lib eco/$(REVISION)/views/itx_func_FF.lib \
+		$(REVISION_PROJECT)/views/
+	$(REVISION_MAKE) views
+
+# a record run of the revision writes its rows into the copy's runs/signoff.csv; they are carried
+# into this project's file, which the next copy takes from the commit
+revision-signoff-run: revision-views-in
+	cd $(REVISION_PROJECT) && signoff run eco/$(REVISION)/signoff.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+		--out $(REVISION_SIGNOFF)
+	$(if $(findstring --record,$(SIGNOFF_ARGS)),python3 scripts/carry_record.py --from $(REVISION_PROJECT)/runs/signoff.csv \
+		--to runs/signoff.csv --name $(REVISION_NAME))
+
+revision-own-checks:
+	$(REVISION_MAKE) --keep-going own-checks
+
+revision-signoff:
+	@$(MAKE) --no-print-directory revision || { echo "signoff: the revision was not made"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory --keep-going revision-own-checks revision-signoff-run || status=1; \
 	exit $$status
+
+# the revision's committed views, written by the same generator as release 1.2's, from its copy
+revision-views:
+	$(REVISION_MAKE) views
+	cp $(REVISION_PROJECT)/$(HANDOFF_DIR)/itx.lef $(REVISION_PROJECT)/$(HANDOFF_DIR)/itx_func_SS.lib \
+		$(REVISION_PROJECT)/$(HANDOFF_DIR)/itx_func_FF.lib eco/$(REVISION)/views/
+
+# the hand-off views of both, each checked; the revision's LEF must equal release 1.2's, since its
+# pins and outline are frozen
+handoff:
+	@status=0; \
+	$(MAKE) --no-print-directory handoff-base || status=1; \
+	$(REVISION_MAKE) handoff-base SIGNOFF_REPORT=$(REVISION_SIGNOFF)/report.json || status=1; \
+	if cmp $(HANDOFF_DIR)/itx.lef $(REVISION_PROJECT)/$(HANDOFF_DIR)/itx.lef; then \
+		echo "handoff: $(REVISION_NAME)'s LEF equals $(TOP)'s"; \
+	else echo "handoff: $(REVISION_NAME)'s LEF differs from $(TOP)'s"; status=1; fi; \
+	echo "handoff: $(TOP) and $(REVISION_NAME): exit $$status"; exit $$status
 
 $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/3_3_detail_place.v: $(FLOW_DIR)/3_3_detail_place.odb ;
 
@@ -489,6 +555,7 @@ eco:
 		--nets $(ECO_WORK)/touched_nets.txt --extended $(ECO_WORK)/extended_nets.txt --out $(ECO_WORK)/spliced.def
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/3_load.tcl > $(ECO_WORK)/3_load.log 2>&1 \
 		|| { tail -20 $(ECO_WORK)/3_load.log; exit 1; }
+	cp $(ECO_WORK)/used_spares.tsv $(ECO_PROJECT)/$(REVISION_USED_SPARES)
 	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/6_2_final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
 		|| { tail -30 $(FLOW_DIR)/6_final.log; exit 1; }
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(ECO_FLOW)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \

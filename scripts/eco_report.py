@@ -8,6 +8,7 @@ that the change does not name (or a named one left as it was) fails the check.
 
 import argparse
 import re
+from collections import Counter
 import sys
 
 
@@ -101,6 +102,25 @@ def wiring_layers(wiring, cuts):
     return layers
 
 
+def statements(wiring):
+    """The wiring's paths, vias and patches, one normalised statement each, counted."""
+    found = Counter()
+    for segment in re.split(r"\b(?:ROUTED|NEW|FIXED|COVER)\b", wiring):
+        tokens = [token for token in segment.split() if token not in ("+", ";")]
+        if tokens:
+            found[" ".join(tokens)] += 1
+    return found
+
+
+def changed_layers(base_wiring, eco_wiring, cuts):
+    """Layers of the statements that are in one wiring and not in the other."""
+    before, after = statements(base_wiring), statements(eco_wiring)
+    layers = set()
+    for statement in (before - after) + (after - before):
+        layers |= wiring_layers("NEW " + statement, cuts)
+    return layers
+
+
 def special_wiring(path):
     return {text.split()[1]: text for text in entries(path, "SPECIALNETS")}
 
@@ -141,8 +161,7 @@ def main():
     cuts = via_layers(args.tech_lef, [args.base, args.eco])
     touched_layers = set()
     for name in rerouted:
-        touched_layers |= wiring_layers(base_nets.get(name, empty)[1], cuts)
-        touched_layers |= wiring_layers(eco_nets.get(name, empty)[1], cuts)
+        touched_layers |= changed_layers(base_nets.get(name, empty)[1], eco_nets.get(name, empty)[1], cuts)
     all_layers = set()
     for pins_and_wiring in list(base_nets.values())[::50]:
         all_layers |= wiring_layers(pins_and_wiring[1], cuts)
