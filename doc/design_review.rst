@@ -431,3 +431,71 @@ table above.
        leaves ``lock`` out and stays out of the release verdict, and runs
        ``bench``, ``gatesim``, the reset check and the scan shift.
      - the trial's sign-off run
+
+Release 1.3 is revision 0x02, the first metal revision of release 1.2: the
+function of the trial patch, made in metal alone on release 1.2's routed
+database, signed off under its own configuration in the same ``make signoff``
+run as its base, and handed off with its own views. E1 to E5 came from the
+review of that plan against sign-off, the project's checks and the trial.
+
+.. list-table:: Review of revision 0x02 (release 1.3)
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``record`` looks up ``runs/signoff.csv`` by the configuration's name
+       and can't run without rows for it. The copy's file comes from the
+       commit and holds rows for ``itx`` only, and a record run of the copy
+       writes into the copy, which the next ``make eco`` deletes, so the
+       revision would fail ``--release``.
+     - serious
+     - One record run of the revision (``make revision-signoff
+       SIGNOFF_ARGS=--record``); make carries its rows from the copy into
+       the project's ``runs/signoff.csv`` (``scripts/carry_record.py``), and
+       they are committed.
+     - the release run's ``record`` on the revision
+   * - E2
+     - The hand-off SDC check requires every spare flop of the table to be
+       reported unclocked. The used spare flop is on a ``clk`` leaf after the
+       change, so all six SDC checks fail and ``make handoff`` exits 1. The
+       floorplan, reset and placed timing checks read the same table.
+     - serious
+     - The stage writes its list of used spares; every check that reads the
+       table holds a used spare to the list's connections and every other
+       spare to its ties, and fails a spare connected outside the list.
+     - ``make handoff`` and the own checks on the revision, each seen to fail
+       once with a spare left off the list
+   * - E3
+     - In the copy ``lock`` is N/A, and the base run compares main's
+       unpatched bench, so the bench that decides the revision's ``bench``,
+       ``gatesim``, coverage, mutants and power matches no locked reference:
+       a patch that deletes a ``reg_expect`` would still give SIGNOFF PASS.
+     - serious
+     - The bench changes are a patch of their own, and the stage refuses one
+       that removes or changes a line of the locked bench files other than
+       the ID value's (``scripts/check_bench_patch.py``); the record lists
+       the added lines.
+     - the stage, seen to fail once on a patch that deletes a check
+   * - E4
+     - DRC's window draw favours dense windows; the windows that hold the
+       trial's change were taken twice in release 1.2's three draws and never
+       in the trial's, so judging them by blind seeds needs tens of draws at
+       16 minutes and 5 GB each.
+     - serious
+     - Each seed's windows are read before it runs on; only seeds that take
+       an unjudged changed window run to the end, within four hours of draws,
+       and unjudged windows are listed as open.
+     - the revision's record
+   * - E5
+     - The trial's mapping names generated nets, and the obvious queries are
+       ambiguous: STATUS has no decode into bit 3, and the inverted core
+       reset has several buffered copies.
+     - moderate
+     - Each base net is found by a connection that is unique in the base,
+       and a query that finds none or several stops the stage.
+     - the stage on a spoiled base with two matches

@@ -450,8 +450,8 @@ reset by the core reset only.
    * - 0x000
      - ID
      - RO
-     - 0x49545801
-     - block identification
+     - 0x49545801 (0x49545802)
+     - block identification, [7:0] revision
    * - 0x004
      - CTRL
      - RW
@@ -461,7 +461,7 @@ reset by the core reset only.
      - STATUS
      - RO
      - 0x00000000
-     - [0] BUSY, [1] MBIST_BUSY, [2] MBIST_DONE
+     - [0] BUSY, [1] MBIST_BUSY, [2] MBIST_DONE, [3] ERROR_ANY (revision 0x02)
    * - 0x00C
      - ERROR
      - W1C
@@ -521,6 +521,17 @@ reset by the core reset only.
      - 1 while an MBIST run is in progress.
    * - STATUS.MBIST_DONE
      - Set at the end of a run, cleared by the START of the next.
+   * - STATUS.ERROR_ANY
+     - Revision 0x02 only; revision 0x01 reads the bit as 0. A register that
+       takes the OR of the three ERROR bits at every core clock, so it is 1
+       while any ERROR bit is 1 and follows ERROR by one core cycle. Its reset
+       value is 0, and the core reset clears it as it clears ERROR. After a
+       write of 1 that clears the last ERROR bit, ERROR reads 0 at once and
+       ERROR_ANY one core cycle later; an event that sets an ERROR bit sets
+       ERROR_ANY one core cycle later. Two AHB accesses are always further
+       apart than two core cycles, so software never sees the lag: a read of
+       STATUS after a read or write of ERROR agrees with the ERROR value that
+       that access saw or left.
    * - ERROR.STRAY, TRUNCATED, ILLEGAL
      - Set by the stream events above and held until a write of 1 to the
        bit. A write of 0 leaves the bit unchanged.
@@ -541,6 +552,12 @@ reset by the core reset only.
 
 A read returns the register's value at the start of the core cycle in which
 the bridge performs it.
+
+Two revisions of the block exist, and the ID register's revision byte tells
+them apart: revision 0x01 (release 1.2, ID 0x49545801) and revision 0x02 (ID
+0x49545802), a metal-only revision of it that adds STATUS.ERROR_ANY. Nothing
+else differs between them. A driver that uses ERROR_ANY reads ID first and
+falls back to reading ERROR on revision 0x01.
 
 
 AHB-Lite slave

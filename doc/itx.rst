@@ -1070,9 +1070,21 @@ by side. The bit's net is on the output of exactly one of them, H for a 1 and
 L for a 0, and the other output is left open. The base layout reads 0x01, so
 ID reads 0x49545801. A metal revision moves the connection of every bit that
 changes to the other cell and increments the byte, so the first one reads
-0x02 (ID 0x49545802). No other function changes with the revision byte. The
-spare cells that such a revision uses are described in the floorplan note
-(`Floorplan note <floorplan.rst>`_, section Spare cells).
+0x02 (ID 0x49545802). The spare cells that such a revision uses are described
+in the floorplan note (`Floorplan note <floorplan.rst>`_, section Spare cells).
+
+Revision 0x02 is the first: revision bits 0 and 1 change, and STATUS bit 3,
+ERROR_ANY, is added (`Interface <interface.rst>`_, section Registers). Its
+register is the spare flop of spare group 023, clocked by the ungated ``clk``
+leaf that clocks the error flags, with its next value ``core_rst_n & (ERROR
+!= 0)`` built from four logic spares of the same group; a sixth spare gates
+the data term of read data bit 3 so that a STATUS read returns it. Every net
+of the base that it joins is found in the base layout by its connections, not
+by a generated name. The revision is kept as a metal-only change of release
+1.2's routed database in the ``eco/rev_b`` folder: its RTL patch, its bench
+patch, which may only add checks, and the mapping onto the spares. ``make
+signoff`` makes it on the same build and signs it off under its own
+configuration.
 
 
 Power
