@@ -98,7 +98,16 @@ def finish_lef(raw, def_path, out):
         fail(f"{raw}: supply pins {supply_pins}, expected VDD and VSS on M9")
 
     header = "# itx: written by make handoff (scripts/finish_views.py) from the routed layout; not edited by hand"
-    body = lines[1:start[0]] + obstructions(width, height, keepout) + lines[end + 1:]
+    # the supply pins go after the signal pins, wherever the database holds them, so that a layout
+    # read back from a DEF gives the same abstract
+    pins = lines[1:start[0]]
+    supply = []
+    for name, _ in sorted(supply_pins):
+        first = pins.index(f"  PIN {name}")
+        last = pins.index(f"  END {name}", first)
+        supply += pins[first:last + 1]
+        del pins[first:last + 1]
+    body = pins + supply + obstructions(width, height, keepout) + lines[end + 1:]
     Path(out).write_text("\n".join([header] + body) + "\n")
 
 
