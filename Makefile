@@ -35,7 +35,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 	function-bench function-placed ci-layout \
 	write-rates power-report eco eco-checks eco-signoff
 
-.PHONY: handoff-base revision revision-views-in revision-signoff-run revision-own-checks revision-signoff revision-views
+.PHONY: handoff-base revision-masks revision-bench revision-windows revision revision-views-in revision-signoff-run revision-own-checks revision-signoff revision-views
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed spare-map clean-flow FORCE
@@ -392,8 +392,19 @@ revision-signoff-run: revision-views-in
 	$(if $(findstring --record,$(SIGNOFF_ARGS)),python3 scripts/carry_record.py --from $(REVISION_PROJECT)/runs/signoff.csv \
 		--to runs/signoff.csv --name $(REVISION_NAME))
 
+# the masks of the revision: its GDS against release 1.2's, layer by layer; every base layer and
+# every held layer of its configuration must be equal. The DEF reader puts the placement blockages
+# on 31/0, which the kit's layer map leaves unnamed.
+REVISION_HELD := V4 M5 V5 M6 V6 M7
+REVISION_MASKS := $(BUILD_DIR)/eco/$(REVISION)/masks.txt
+revision-masks:
+	$(PYTHON_EXE) scripts/compare_gds.py --base $(FINAL_GDS) --revised $(REVISION_PROJECT)/$(FINAL_GDS) \
+		$(foreach layer,$(REVISION_HELD),--held $(layer)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--layer-name 31/0=PLACEMENT_BLK --out $(REVISION_MASKS)
+
 revision-own-checks:
 	$(REVISION_MAKE) --keep-going own-checks
+	$(MAKE) --no-print-directory revision-masks
 
 revision-signoff:
 	@$(MAKE) --no-print-directory revision || { echo "signoff: the revision was not made"; exit 1; }
@@ -532,6 +543,13 @@ ECO_PATCHES = $(wildcard eco/$(ECO)/*.patch eco/$(ECO)/patch.diff)
 ECO_ENV = ECO_OUT=$(ECO_WORK) ECO_BASE_ODB=build/base/6_1_fill.odb ECO_EDITS=$(ECO_MAP) \
 	SDC_FILE=$(FUNC_SDC) NETLIST=$(NETLIST)
 
+# the bench patch may only add lines to the benches, apart from the ID value that it changes
+ECO_BENCH_FILES := tb/itx_tb.sv tb/itx_tb_pkg.sv tb/reset_x/reset_x_tb.sv
+ECO_ID_OLD := 4954_5801
+ECO_ID_NEW := 4954_5802
+ECO_BENCH_RULE = python3 scripts/check_bench_patch.py --original . $(foreach file,$(ECO_BENCH_FILES),--file $(file)) \
+	--id-old $(ECO_ID_OLD) --id-new $(ECO_ID_NEW)
+
 eco:
 	@test -n "$(ECO_MAP)" || { echo "eco: no mapping eco/$(ECO)/map.tcl"; exit 1; }
 	@for file in $(ECO_BASE_FILES); do \
@@ -540,6 +558,7 @@ eco:
 	mkdir -p $(ECO_PROJECT)/build/base $(ECO_WORK)
 	git archive HEAD | tar -x -C $(ECO_PROJECT)
 	$(foreach patch,$(ECO_PATCHES),cd $(ECO_PROJECT) && git apply --verbose $(abspath $(patch)) && cd $(CURDIR) &&) true
+	$(ECO_BENCH_RULE) --patched $(ECO_PROJECT) --out $(ECO_BUILD)/bench_lines_added.txt
 	cp $(foreach file,$(ECO_BASE_FILES),$(ECO_BASE)/$(file)) $(ECO_PROJECT)/build/base/
 	@mkdir -p $(ECO_FLOW)
 	if [ -n "$(ECO_PATCHES)" ]; then $(MAKE) --no-print-directory -C $(ECO_PROJECT) synth; \
@@ -644,7 +663,14 @@ power-report:
 DRC_WINDOWS ?= $(BUILD_DIR)/drc_windows.txt
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --columns 28 --rows 19 $(foreach draw,$(DRC_DRAWS),--draw $(draw)) \
-		--out $(DRC_WINDOWS)
+		$(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) --out $(DRC_WINDOWS)
+
+# the windows of that grid that hold the revision's changed wiring, for DRC_CHANGED
+REVISION_WINDOWS := $(BUILD_DIR)/eco/$(REVISION)/changed_windows.txt
+revision-windows:
+	python3 scripts/changed_windows.py --base $(REVISION_PROJECT)/build/base/6_final.def \
+		--eco $(REVISION_PROJECT)/$(FINAL_DEF) --nets $(BUILD_DIR)/eco/$(REVISION)/work/rerouted_nets.txt \
+		--columns 28 --rows 19 --out $(REVISION_WINDOWS)
 
 # how often the register files, the engines and each clock gate take an edge in the workload
 write-rates:
@@ -660,10 +686,21 @@ early: $(FLOW_DIR)/3_3_detail_place.odb
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 5 \
-		model-test regfile-test engine-test function-bench ci-layout; \
+		model-test regfile-test engine-test function-bench revision-bench ci-layout; \
 	status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
+
+# revision 0x02's bench on its RTL, in a copy with its patches
+REVISION_BENCH := $(BUILD_DIR)/eco/$(REVISION)-bench
+revision-bench:
+	rm -rf $(REVISION_BENCH)
+	mkdir -p $(REVISION_BENCH)/project
+	git archive HEAD | tar -x -C $(REVISION_BENCH)/project
+	$(foreach patch,$(wildcard eco/$(REVISION)/*.patch),cd $(REVISION_BENCH)/project && git apply $(abspath $(patch)) && cd $(CURDIR) &&) true
+	$(ECO_BENCH_RULE) --patched $(REVISION_BENCH)/project --out $(REVISION_BENCH)/bench_lines_added.txt
+	cd $(REVISION_BENCH)/project && signoff run eco/$(REVISION)/signoff.toml --only design,bench \
+		--out $(abspath $(REVISION_BENCH))/signoff
 
 ci-layout:
 	@$(MAKE) --no-print-directory --keep-going ci-flow; \
