@@ -75,6 +75,7 @@ def main():
                         help="a draw's name and its drc/ folder of a sign-off run")
     parser.add_argument("--columns", type=int, required=True)
     parser.add_argument("--rows", type=int, required=True)
+    parser.add_argument("--changed", type=Path, help="the windows that a metal change touches (make revision-windows)")
     parser.add_argument("--out", type=Path)
     arguments = parser.parse_args()
 
@@ -108,6 +109,22 @@ def main():
     lines.append("")
     for name, tiles in draws:
         lines.append(f"{name}: " + " ".join(f"{column},{row}" for column, row in sorted(tiles)))
+    if arguments.changed:
+        try:
+            changed = [tuple(int(value) for value in line.split(":")[0].split(","))
+                       for line in arguments.changed.read_text().splitlines() if re.match(r"\d+,\d+:", line)]
+        except (OSError, ValueError) as error:
+            print(f"drc windows: {error}", file=sys.stderr)
+            return 1
+        if not changed:
+            print(f"drc windows: {arguments.changed} lists no window", file=sys.stderr)
+            return 1
+        lines.append("")
+        judged = [tile for tile in changed if tile in union]
+        lines.append(f"changed windows: {len(judged)} of {len(changed)} taken by a draw")
+        for tile in changed:
+            takers = [name for name, tiles in draws if tile in tiles]
+            lines.append(f"  {tile[0]},{tile[1]}: {', '.join(takers) if takers else 'none'}")
     text = "\n".join(lines) + "\n"
     if arguments.out:
         arguments.out.write_text("written by scripts/drc_windows.py (make drc-windows)\n\n" + text)
