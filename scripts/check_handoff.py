@@ -6,7 +6,7 @@ import re
 import sys
 from pathlib import Path
 
-from spare_table import TableError, check_setup_faults, read_spares
+from spare_table import TableError, check_setup_faults, load_tables
 
 # a Liberty arc can't leave out the clock latency, so the model is pessimistic on these bounds
 MODEL_PESSIMISTIC = {
@@ -35,13 +35,14 @@ def check_sdc(args):
     else:
         outside = log_text[:setup.start(1)] + log_text[setup.end(1):]
         try:
-            spares = read_spares(args.spares) if args.spares else None
+            spares, used = load_tables(args.spares, args.used_spares)
         except (OSError, TableError) as error:
             errors.append(f"spare table: {error}")
         else:
-            faults, accepted = check_setup_faults(setup.group(1), spares)
+            faults, accepted, clocked = check_setup_faults(setup.group(1), spares, used)
             errors += faults
-            print(f"handoff sdc: {args.mode} {args.corner}: {accepted} unclocked spare clock pins of the table accepted")
+            print(f"handoff sdc: {args.mode} {args.corner}: {accepted} unclocked spare clock pins of the table accepted"
+                  + (f", {clocked} clock pins of used spares clocked" if used else ""))
 
     # every other warning is a constraint that matches nothing or a file that does not load
     for line in outside.splitlines():
@@ -131,6 +132,7 @@ def main():
     sdc.add_argument("--corner", required=True)
     sdc.add_argument("--period-ps", type=float, required=True)
     sdc.add_argument("--spares", help="spare table of the final layout, whose clock pins are unclocked")
+    sdc.add_argument("--used-spares", help="used-spare list of a metal revision, whose clock pins are clocked")
     model = commands.add_parser("model")
     model.add_argument("--flat", required=True)
     model.add_argument("--model", required=True)
