@@ -7,7 +7,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from spare_table import SPARE_NAME, TableError, read_revision_bits, read_spares
+from spare_table import (SPARE_NAME, TableError, connection_faults, read_revision_bits, read_spares,
+                         read_used_spares, used_spare_faults)
 
 DEF_ORIENTS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
 ALLOWED_ORIENTS = {"R0", "R180", "MY", "MX"}
@@ -210,6 +211,19 @@ class Design:
         master = self.masters[self.components[instance][0]]
         return [pin for pin, way in master["pins"].items() if way == direction and pin not in master["supplies"]]
 
+    def master(self, name):
+        return self.components[name][0] if name in self.components else None
+
+    def signal_pins(self, name):
+        master = self.masters[self.components[name][0]]
+        return {pin: way for pin, way in master["pins"].items() if pin not in master["supplies"]}
+
+    def pin_net(self, name, pin):
+        return self.net_of.get((name, pin))
+
+    def net_pins(self, net):
+        return self.nets.get(net, [])
+
     def loads(self, net, driver):
         return [connection for connection in self.nets.get(net, []) if connection != driver]
 
@@ -389,7 +403,7 @@ def next_in_chain(design, net, seen):
     return found
 
 
-def check_chains(design, settings, checker, spare_flops=frozenset()):
+def check_chains(design, settings, checker, spare_flops=frozenset(), used_flops=frozenset()):
     flops = [name for name, (master, _, _) in design.components.items() if "SI" in design.masters[master]["pins"]]
     domains = {name: clock_port(design, design.net_of.get((name, "CLK"))) for name in flops}
     chained = {}
@@ -438,6 +452,12 @@ def check_chains(design, settings, checker, spare_flops=frozenset()):
                        f"scan: the exclusion {pattern} matches no flop")
     checker.note(f"{len(outside)} flops off the chains by scan_exclude")
     plain = [name for name in plain if name not in outside and name not in spare_flops]
+
+    # a spare flop has no scan input, so one that a metal revision puts to work stays off the chains
+    unscanned = sorted(name for name in plain if name in used_flops)
+    if unscanned:
+        checker.note(f"scan: {len(unscanned)} used spare flops without scan ({', '.join(unscanned)})")
+    plain = [name for name in plain if name not in used_flops]
     checker.expect(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:3]}")
     return chained
 
@@ -670,8 +690,15 @@ def check_spare_spread(design, plan, groups, keepout, checker):
                    f"spares: {len(boxes)} groups for {len(grid) + len(extra) - without} grid points with a group")
 
 
-def check_spare_cells(design, plan, groups, chained, keepout, checker):
-    """Ties, unconnected outputs, scan, rows, keep-out and halos of every spare."""
+def check_spare_cells(design, plan, spares, groups, used, chained, keepout, checker):
+    """Ties and unconnected outputs of every spare but the used ones, which are connected as the used-spare
+    list says, and the scan, rows, keep-out and halos of every spare."""
+    placed = [row for row in spares if row["name"] in design.components]
+    faults, matched = connection_faults(placed, used, design)
+    checker.faults += faults
+    if used:
+        checker.note(f"spares: {len(used)} used by the used-spare list, {matched} connected as it says")
+
     halo = round(plan.halo * design.units)
     row_height = round(ROW_HEIGHT_UM * design.units)
     halos = [grow(design.box(name), halo) for name, (master, _, _) in design.components.items()
@@ -681,20 +708,8 @@ def check_spare_cells(design, plan, groups, chained, keepout, checker):
         rows[row[1]].append((row, orient))
     for group in sorted(groups):
         stem = f"{plan.prefix}{group:03d}"
-        tie, net = f"{stem}_tie", f"{stem}_low"
-        expected = {(tie, pin) for pin in design.pins_of(tie, "OUTPUT")}
-        checker.expect(design.driver(net) in expected and len(expected) == 1,
-                       f"spares: {net} is not driven by {tie}")
         for cell in groups[group]:
             name = f"{stem}_{cell}"
-            if cell != "tie":
-                for pin in design.pins_of(name, "INPUT"):
-                    expected.add((name, pin))
-                    checker.expect(design.net_of.get((name, pin)) == net, f"spares: {name}/{pin} is not on {net}")
-                for pin in design.pins_of(name, "OUTPUT"):
-                    output = design.net_of.get((name, pin))
-                    checker.expect(output is None or not design.loads(output, (name, pin)),
-                                   f"spares: {name}/{pin} drives {output}")
             checker.expect(name not in chained, f"spares: {name} sits on a scan chain")
 
             box = design.box(name)
@@ -704,8 +719,6 @@ def check_spare_cells(design, plan, groups, chained, keepout, checker):
                            f"spares: {name} is not in its row's orientation")
             checker.expect(not overlaps(box, keepout), f"spares: {name} is in the keep-out")
             checker.expect(not any(overlaps(box, other) for other in halos), f"spares: {name} is in a macro halo")
-        extra = sorted(set(design.nets.get(net, [])) - expected)
-        checker.expect(not extra, f"spares: {net} also reaches {', '.join('/'.join(pin) for pin in extra[:3])}")
 
 
 def register_cone(design, net, depth):
@@ -804,7 +817,7 @@ def check_register_distance(design, plan, groups, spare_names, checker):
                    f"the farthest {worst[1]} at {um(worst[0], design):.2f} um")
 
 
-def check_spares(design, settings, spare_path, revision_path, stage, chained, checker):
+def check_spares(design, settings, spare_path, revision_path, used, stage, chained, checker):
     try:
         plan = SparePlan(settings)
     except (KeyError, IndexError, ValueError) as error:
@@ -818,11 +831,14 @@ def check_spares(design, settings, spare_path, revision_path, stage, chained, ch
         return
     size = round(float(settings["keepout_size"][0]) * design.units)
     keepout = (design.die[2] - size, design.die[3] - size, design.die[2], design.die[3])
+    checker.faults += used_spare_faults(used, rows)
     groups = check_spare_table(design, plan, rows, stage, checker)
     check_spare_spread(design, plan, groups, keepout, checker)
-    check_spare_cells(design, plan, groups, chained, keepout, checker)
+    check_spare_cells(design, plan, rows, groups, used, chained, keepout, checker)
     check_revision_bits(design, plan, bits, checker)
-    check_register_distance(design, plan, groups, {row["name"] for row in rows}, checker)
+
+    # a used spare flop is a working register
+    check_register_distance(design, plan, groups, {row["name"] for row in rows} - set(used), checker)
 
 
 def main():
@@ -834,9 +850,16 @@ def main():
     parser.add_argument("--revision-bits", required=True, help="revision bit table of the same layout")
     parser.add_argument("--stage", required=True, choices=("placed", "final"),
                         help="placed before the clock tree, final after it")
+    parser.add_argument("--used-spares", help="used-spare list of a metal revision of the same layout")
     args = parser.parse_args()
 
     checker = Checker()
+    used = {}
+    if args.used_spares:
+        try:
+            used = read_used_spares(args.used_spares)
+        except (OSError, TableError) as error:
+            checker.faults.append(f"used spares: {error}")
     settings = read_settings(args.flow)
     design = Design(args.def_path, read_lef(args.lef))
     check_settings(settings, checker)
@@ -848,8 +871,8 @@ def main():
         spare_flops = {row["name"] for row in read_spares(args.spares) if row["kind"] == "dff"}
     except (OSError, TableError):
         spare_flops = set()
-    chained = check_chains(design, settings, checker, spare_flops)
-    check_spares(design, settings, args.spares, args.revision_bits, args.stage, chained, checker)
+    chained = check_chains(design, settings, checker, spare_flops - set(used), spare_flops & set(used))
+    check_spares(design, settings, args.spares, args.revision_bits, used, args.stage, chained, checker)
     check_layers(design, checker)
     check_threshold(design, checker)
 
