@@ -11,7 +11,7 @@ import sys
 import time
 from pathlib import Path
 
-from spare_table import SPARE_PREFIX, TableError, read_spares
+from spare_table import SPARE_PREFIX, TableError, connection_faults, load_tables, used_spare_faults
 
 BENCH = "tb/reset_x/reset_x_tb.sv"
 GATE_CHECK = "tb/reset_x/reset_x_gate_check.sv"
@@ -20,6 +20,7 @@ MODELS = ["sim/itx_fault_pkg.sv", "sim/fakeram_256x64.sv", "sim/fakeregfile_128x
 GATE_LIBERTY = "lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 TIE_LIBERTY = "lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz"
 GATE_CELL = re.compile(r"ICG\w*$")
+CELL_MODELS = "verilog/stdcell"
 TIME_LIMIT_S = 1800
 
 IDENTIFIER = r"(?:\\\S+|[A-Za-z_][\w$]*)"
@@ -28,6 +29,11 @@ INSTANCE = re.compile(rf"^\s*({IDENTIFIER})\s+(?:#\s*\([^;]*?\)\s*)?({IDENTIFIER
                       re.M)
 KEYWORDS = {"module", "macromodule", "primitive", "function", "task", "assign", "always", "initial", "if", "else",
             "for", "case", "wire", "reg", "input", "output", "inout"}
+NET = rf"{IDENTIFIER}(?:\s*\[\s*\d+\s*\])?"
+STATEMENT = re.compile(rf"^\s*({IDENTIFIER})\s+({IDENTIFIER})\s*\((.*?)\)\s*;", re.M | re.S)
+CONNECTION = re.compile(rf"\s*\.({IDENTIFIER})\s*\(\s*({NET}|\{{[^}}]*\}})?\s*\)\s*(,|$)")
+CONSTANT = re.compile(r"^\d*'[bdh][0-9a-fA-FxXzZ_]+$")
+PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[\s*(\d+)\s*:\s*(\d+)\s*\]\s*)?([^;]+);", re.M)
 
 
 def design_files(root, rtl_root):
@@ -69,6 +75,95 @@ def netlist_gates(netlist, top):
     return walk(top, "", 0)
 
 
+def plain_name(text):
+    return re.sub(r"\s+", "", text).lstrip("\\")
+
+
+class Netlist:
+    """Connections of the cells in the top module of a flat netlist, with the pin directions of the kit's
+    cell models."""
+
+    def __init__(self, netlist, top, platform):
+        text = Path(netlist).read_text(errors="replace")
+        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        body = next((match.group(2) for match in MODULE.finditer(text) if match.group(1) == top), None)
+        if body is None:
+            raise ValueError(f"no module {top} in {netlist}")
+        if re.search(r"^\s*assign\b", body, re.M):
+            raise ValueError(f"module {top} of {netlist} has assign statements, which join nets")
+
+        self.masters = {}
+        self.nets = {}
+        self.pins = {}
+        for match in PORT.finditer(body):
+            left, right = match.group(2), match.group(3)
+            for name in (plain_name(word) for word in match.group(4).split(",")):
+                bits = [name] if left is None else [f"{name}[{bit}]" for bit in
+                                                    range(min(int(left), int(right)), max(int(left), int(right)) + 1)]
+                for bit in bits:
+                    self.pins.setdefault(bit, []).append(("PIN", bit))
+        for match in STATEMENT.finditer(body):
+            cell, instance, connections = match.groups()
+            if cell in KEYWORDS:
+                continue
+            instance = plain_name(instance)
+            self.masters[instance] = cell
+            self.nets[instance] = {}
+            end = 0
+            for connection in CONNECTION.finditer(connections):
+                if connection.start() != end:
+                    break
+                end = connection.end()
+                pin, value = connection.group(1), connection.group(2) or ""
+                # a concatenation on a bus pin, most significant bit first
+                parts = [part.strip() for part in value.strip("{}").split(",")] if value.startswith("{") else [value]
+                for index, part in enumerate(parts):
+                    if not part or CONSTANT.match(part):
+                        continue
+                    if not re.fullmatch(NET, part):
+                        end = connection.start()
+                        break
+                    bit = f"{pin}[{len(parts) - 1 - index}]" if value.startswith("{") else pin
+                    net = plain_name(part)
+                    self.nets[instance][bit] = net
+                    self.pins.setdefault(net, []).append((instance, bit))
+            if connections[end:].strip():
+                raise ValueError(f"{netlist}: unparsed connections of {instance}: '{connections[end:end + 60].strip()}'")
+        self.directions = cell_directions(Path(platform) / CELL_MODELS)
+
+    def master(self, name):
+        return self.masters.get(name)
+
+    def signal_pins(self, name):
+        master = self.masters[name]
+        model = re.sub(r"_ASAP7_75t_(L|SL)$", "_ASAP7_75t_R", master)
+        if model not in self.directions:
+            raise ValueError(f"no cell model of {master}, so the pins of {name} are not known")
+        return self.directions[model]
+
+    def pin_net(self, name, pin):
+        return self.nets.get(name, {}).get(pin)
+
+    def net_pins(self, net):
+        return self.pins.get(net, [])
+
+
+def cell_directions(folder):
+    """Input and output pins of every cell in the kit's Verilog models of the R flavour."""
+    directions = {}
+    for path in sorted(Path(folder).glob("asap7sc7p5t_*_RVT_*.v")):
+        for match in MODULE.finditer(path.read_text(errors="replace")):
+            pins = {}
+            for declaration in re.finditer(r"^\s*(input|output)\s+([^;]+);", match.group(2), re.M):
+                for pin in declaration.group(2).split(","):
+                    pins[pin.strip()] = declaration.group(1).upper()
+            directions[match.group(1)] = pins
+    if not directions:
+        raise ValueError(f"no cell models in {folder}")
+    return directions
+
+
 def rtl_gates(top, macros, files, platform, yosys, out):
     libraries = [platform / GATE_LIBERTY, platform / TIE_LIBERTY] + [platform / "lib/NLDM" / f"{macro}.lib" for macro in macros]
     missing = [str(path) for path in libraries + files if not path.is_file()]
@@ -104,6 +199,7 @@ def main():
                         help="ASAP7 platform folder (default: $PLATFORM_DIR or $FLOW_HOME/platforms/asap7)")
     parser.add_argument("--yosys", default="yosys", help="elaborates the RTL to count its clock gates")
     parser.add_argument("--spares", help="spare table of the netlist's layout, whose clock gates are spares")
+    parser.add_argument("--used-spares", help="used-spare list of a metal revision of the netlist's layout")
     parser.add_argument("--out", required=True, help="build folder of this run")
     args = parser.parse_args()
 
@@ -147,14 +243,35 @@ def main():
     # Spare clock gates sit in the top under their own names, with every input tied low. They are
     # held to the spare table one for one, and the bench holds every gate named so to its rule.
     try:
-        listed = {row["name"] for row in read_spares(args.spares) if row["kind"] == "icg"} if args.spares else set()
+        if args.used_spares and not args.netlist:
+            raise TableError("a used-spare list needs the netlist of the revision")
+        rows, used = load_tables(args.spares, args.used_spares)
     except (OSError, TableError) as error:
         print(f"reset-x: spare table: {error}")
         print(f"reset-x: FAIL on {label}")
         return 1
+    listed = {row["name"] for row in rows or [] if row["kind"] == "icg"}
     spares = {gate for gate in gates if gate.startswith(SPARE_PREFIX)}
     table_faults = [f"spare clock gate {name} of the table is not in the design" for name in sorted(listed - spares)]
     table_faults += [f"spare clock gate {name} is not in the spare table" for name in sorted(spares - listed)]
+
+    # The bench takes the kind of a gate from its name, so it would hold a used spare gate to the
+    # rule of a tied one. A revision that uses one needs a rule for it first.
+    table_faults += [f"spare clock gate {name} is used, and the bench has no rule for a used spare gate"
+                     for name in sorted(listed & set(used))]
+
+    # every spare of the table tied and open, or connected as the used-spare list says
+    if args.netlist and rows is not None:
+        start = time.monotonic()
+        try:
+            netlist = Netlist(design[0], top, args.platform)
+            faults, matched = connection_faults(rows, used, netlist)
+        except (OSError, ValueError) as error:
+            faults, matched = [f"spares: no connections: {error}"], 0
+        table_faults += used_spare_faults(used, rows) + faults
+        print(f"reset-x: {len(rows)} spares of the table checked in the netlist"
+              + (f", {len(used)} used and {matched} of them connected as the used-spare list says" if used else "")
+              + f", {time.monotonic() - start:.1f} s")
     print(f"reset-x: {len(spares)} spare clock gates in the design, {len(listed)} in the spare table"
           + (f" {args.spares}" if args.spares else ""))
     for fault in table_faults:
