@@ -144,6 +144,9 @@ FINAL_REVISION_BITS := $(FLOW_DIR)/6_final_revision_bits.tsv
 $(PLACED_SPARES) $(PLACED_REVISION_BITS): $(FLOW_DIR)/3_3_detail_place.odb ;
 $(FINAL_SPARES) $(FINAL_REVISION_BITS): $(FINAL_DEF) ;
 
+# the used-spare list of a metal revision; without it the checks take every spare as unused
+USED_SPARES ?=
+
 $(FINAL_GDS): $(FINAL_DEF) scripts/def_to_gds.py
 	$(PYTHON_EXE) scripts/def_to_gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
@@ -177,12 +180,12 @@ notes: scan-chains floorplan-note macro-path-table
 reset-x: $(FINAL_NETLIST) $(FINAL_SPARES)
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/rtl
 	python3 scripts/reset_x.py --sim "$(simulate_four_state)" --out $(BUILD_DIR)/reset-x/final \
-		--netlist $(FINAL_NETLIST) --spares $(FINAL_SPARES)
+		--netlist $(FINAL_NETLIST) --spares $(FINAL_SPARES) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 check-final: $(FINAL_DEF) $(FINAL_SPARES) $(FINAL_REVISION_BITS)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --flow flow/settings \
 		--spares $(FINAL_SPARES) --revision-bits $(FINAL_REVISION_BITS) --stage final \
-		$(foreach lef,$(CELL_LEFS),--lef $(lef))
+		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 # every macro clock pin within 20 ps of the registers that launch into it or capture from it
 check-macro-clocks: $(FINAL_DEF)
@@ -326,7 +329,8 @@ handoff-base: $(HANDOFF_FILES) $(HANDOFF_CHECKS) $(FINAL_SPARES)
 	$(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 		python3 scripts/check_handoff.py sdc --log $(HANDOFF_DIR)/check_sdc_$(mode)_$(corner).log \
 			--report $(SIGNOFF_REPORT) --mode $(mode) --corner $(corner) \
-			--period-ps $(PERIOD_PS_$(mode)) --spares $(FINAL_SPARES) || status=1; \
+			--period-ps $(PERIOD_PS_$(mode)) --spares $(FINAL_SPARES) \
+			$(if $(USED_SPARES),--used-spares $(USED_SPARES)) || status=1; \
 	)) \
 	for corner in $(HANDOFF_CORNERS); do \
 		python3 scripts/check_handoff.py model --flat $(HANDOFF_DIR)/port_slack_flat_$$corner.txt \
@@ -444,7 +448,7 @@ $(REPORT_DIR)/timing_%.txt: $(FLOW_DIR)/3_3_detail_place.odb $(PLACED_SPARES) fl
 		$(place_and_route) flow/report_timing.tcl > $(REPORT_DIR)/timing_$*.log 2>&1 \
 		|| { rm -f $@; tail -30 $(REPORT_DIR)/timing_$*.log; exit 1; }
 	python3 scripts/check_setup.py --report $(REPORT_DIR)/check_setup_$*.txt --spares $(PLACED_SPARES) \
-		--label "timing $*" || { rm -f $@; exit 1; }
+		$(if $(USED_SPARES),--used-spares $(USED_SPARES)) --label "timing $*" || { rm -f $@; exit 1; }
 
 check-layout: $(FLOW_DIR)/3_3_detail_place.odb
 	@mkdir -p $(REPORT_DIR)
@@ -458,7 +462,8 @@ check-floorplan: $(FLOW_DIR)/3_3_detail_place.odb $(PLACED_SPARES) $(PLACED_REVI
 		--spares $(PLACED_SPARES) --revision-bits $(PLACED_REVISION_BITS) --stage placed \
 		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 		$(foreach flavor,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
-		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+		--lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		$(if $(USED_SPARES),--used-spares $(USED_SPARES))
 
 # the placed netlist against the RTL
 equiv: $(FLOW_DIR)/3_3_detail_place.odb
