@@ -212,3 +212,162 @@ drives, exit code 1 both times::
 exit code 1::
 
     eco_splice: eco_read_data_3 has other pins in the routed DEF
+
+Used spares of a metal revision
+-------------------------------
+
+A metal revision puts some spares to work, so the checks that read the spare table also take the
+revision's used-spare list (``make USED_SPARES=FILE``, see Metal-only changes in the README). The
+runs below were made on the trial revision of release 1.2 (Trial metal-only change on release
+1.2), which uses seven spares of groups 023 and 005. They are to be repeated on the real revision.
+
+The trial's list was written from its final DEF by a scratch script in the build folder, one row
+for each signal pin of every spare whose pins differ from the tie rule. It has 23 rows for the
+seven spares, among them::
+
+    spare_023_dff_0    DFFHQNx1_ASAP7_75t_R  CLK  clknet_leaf_17_clk
+    spare_023_dff_0    DFFHQNx1_ASAP7_75t_R  D    eco_error_any_next
+    spare_023_dff_0    DFFHQNx1_ASAP7_75t_R  QN   eco_error_any_n
+    spare_023_inv_1    INVx1_ASAP7_75t_R     A    eco_error_any_n
+    spare_023_inv_1    INVx1_ASAP7_75t_R     Y    eco_error_any
+
+The checks ran in a copy of the project with the trial's patch applied, whose power-up reset bench
+expects the ID 0x49545802, on copies of the trial's final DEF, netlist, GDS, tables and routed
+database. ``make check-final``, ``make reset-x`` and ``make handoff`` were run there with
+``USED_SPARES`` set, the hand-off against the trial's sign-off report. The trial has no placed
+database, so its check_setup reports were written by ``flow/report_timing.tcl`` on the routed
+database (``STAGE=6_1_fill``) and judged by ``scripts/check_setup.py`` as ``make timing`` calls it.
+Each check was run with the full list, with the list less the rows of ``spare_023_inv_1`` or of
+``spare_023_dff_0``, and without a list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Check on the trial
+     - Full list
+     - Without ``spare_023_inv_1``
+     - Without ``spare_023_dff_0``
+     - Without a list
+   * - ``make check-final``
+     - exit 0, PASS
+     - exit 2, 2 faults
+     - exit 2, 3 faults
+     - exit 2, 23 faults
+   * - ``make reset-x``, final netlist
+     - exit 0, PASS
+     - exit 2, 2 faults
+     - exit 2, 3 faults
+     - exit 2, 23 faults
+   * - ``check_setup.py``, func, mbist and shift
+     - exit 0, pass
+     - exit 0, pass
+     - exit 1, 1 fault
+     - exit 1, 1 fault
+   * - ``make handoff``, six SDC sessions
+     - exit 0
+     - exit 0
+     - exit 2, 1 fault in each session
+     - exit 2, 1 fault in each session
+
+With the full list the floorplan check notes the used spares and the flop, which it now counts among
+the registers (17,932 in place of 17,931)::
+
+    scan: 1 used spare flops without scan (spare_023_dff_0)
+    spares: 7 used by the used-spare list, 7 connected as it says
+    revision bits: 8 pairs, revision byte 0x02
+    floorplan check: PASS (0 faults)
+
+The power-up reset check holds all 1,347 spares to the netlist, and the bench reads the new ID and
+STATUS 0 after reset::
+
+    reset-x: 1347 spares of the table checked in the netlist, 7 used and 7 of them connected as the used-spare list says, 2.9 s
+    RESET-X ahb_hrdata     read of ID (0x000) completed, OKAY, data 49545802, reset value 49545802  PASS
+    RESET-X ahb_hrdata     read of STATUS (0x008) completed, OKAY, data 00000000, reset value 00000000  PASS
+    reset-x: PASS on netlist build/flow/6_final.v, simulator exit 0, 0.6 s, log .../reset-x/final/reset_x.log
+
+The trial's check_setup reports list 109 unclocked pins, the spare flop of group 023 being on a
+clock leaf::
+
+    timing func: check_setup: 109 unclocked spare clock pins of the table accepted, 1 clock pins of used spares clocked, 0 faults: pass
+    handoff sdc: func SS: 109 unclocked spare clock pins of the table accepted, 1 clock pins of used spares clocked
+    handoff sdc: func SS: setup 17.5 ps (sign-off 17.8), hold 29.8 ps (sign-off 29.8): pass
+
+With ``spare_023_inv_1`` left off the list, the floorplan check's and the power-up reset check's
+lines::
+
+    FAIL spares: spare_023_inv_1/A is not on spare_023_low
+    FAIL spares: spare_023_inv_1/Y drives eco_error_any
+    floorplan check: FAIL (2 faults)
+    reset-x: spares: spare_023_inv_1/A is not on spare_023_low
+    reset-x: spares: spare_023_inv_1/Y drives eco_error_any
+    RESET-X PASS
+    reset-x: FAIL on netlist build/flow/6_final.v, simulator exit 0, 0.4 s, log .../reset-x/final/reset_x.log
+
+With ``spare_023_dff_0`` left off, the same two checks fail on its three pins, and the timing
+checks on its clock pin::
+
+    FAIL spares: spare_023_dff_0/CLK is not on spare_023_low
+    FAIL spares: spare_023_dff_0/D is not on spare_023_low
+    FAIL spares: spare_023_dff_0/QN drives eco_error_any_n
+    timing func: check_setup: 109 unclocked spare clock pins of the table accepted, 0 clock pins of used spares clocked, 1 faults: fail
+      check_setup: 1 spare flop clock pins of the table not reported unclocked, such as spare_023_dff_0/CLK
+    handoff sdc: func SS: setup 17.5 ps (sign-off 17.8), hold 29.8 ps (sign-off 29.8): fail
+      check_setup: 1 spare flop clock pins of the table not reported unclocked, such as spare_023_dff_0/CLK
+    handoff: exit 1
+
+The timing checks see only clock pins, so they pass with a logic spare left off. That spare is
+caught by the floorplan check and the power-up reset check. Without a list the power-up reset check
+now fails on the trial's netlist, which it passed before it held the spares' connections.
+
+Release 1.2's placed check_setup report of func, judged with the trial's list, fails on the flop
+that the list names as used but whose clock pin is tied in that layout, exit code 1::
+
+    timing func: check_setup: 109 unclocked spare clock pins of the table accepted, 0 clock pins of used spares clocked, 1 faults: fail
+      check_setup: 1 clock pins of used spares reported unclocked, such as spare_023_dff_0/CLK
+
+Each of the following lists was spoiled from the trial's full list, or the trial's table was, and
+each run failed. A list that can't be read fails every check that reads it, and the floorplan check
+then also reports the trial's seven spares as rewired.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Spoiled input
+     - Result
+   * - no list file at the given path
+     - every check fails, ``No such file or directory``
+   * - header ``name master pin``
+     - every check fails, ``header is not name master pin net``
+   * - a line with spaces for two of its tabs
+     - every check fails, ``unparsed line``
+   * - a row for ``spare_023_nand2_7``, which is no spare
+     - every check fails, ``used spares: spare_023_nand2_7 is not in the spare table``
+   * - ``spare_023_inv_1`` listed as ``INVx2_ASAP7_75t_R``
+     - the floorplan check, the power-up reset check and ``check_setup.py`` fail on the master
+   * - the flop's clock on ``clknet_leaf_18_clk``
+     - the floorplan check fails, ``spare_023_dff_0/CLK is on clknet_leaf_17_clk, the used-spare
+       list gives clknet_leaf_18_clk``
+   * - no row for ``spare_023_nand2_0/B``
+     - the floorplan check fails, ``the used-spare list has no row for spare_023_nand2_0/B``
+   * - a row for ``spare_023_inv_1/Z``
+     - the floorplan check fails, the cell has no such pin
+   * - ``spare_023_inv_1/Y`` listed as open
+     - the floorplan check fails, ``spare_023_inv_1/Y is on eco_error_any, which the used-spare
+       list gives as open``
+   * - the list with ``spare_024_icg_0`` added, connected as it is
+     - ``make reset-x`` fails, ``spare clock gate spare_024_icg_0 is used, and the bench has no rule
+       for a used spare gate``
+   * - the trial's table with dont_touch 0 on ``spare_023_inv_1``
+     - the floorplan check fails, ``spares: spare_023_inv_1 has dont_touch 0, wanted 1``
+
+Release 1.2 (``build/flow`` of the release, copied into the build folder) passes every check with
+no list and with an empty one (the header alone), and the two runs print the same lines:
+``make check-final`` and ``make check-floorplan`` (PASS, 0 faults), ``make timing`` (110 spare
+clock pins accepted in each mode), ``make reset-x`` (PASS on the RTL and on the final netlist,
+1,347 spares held) and ``make handoff`` against release 1.2's sign-off report (exit 0).
+
+Not run on the trial: the placed floorplan check, since the trial has no placed layout, a used
+spare clock gate or tie cell in a real revision, and a list that gives a used pin as open in a
+layout where it is open.
