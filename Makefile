@@ -35,7 +35,7 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 	function-bench function-placed ci-layout \
 	write-rates power-report eco eco-checks eco-signoff
 
-.PHONY: handoff-base revision-masks revision-bench revision-windows revision revision-views-in revision-signoff-run revision-own-checks revision-signoff revision-views
+.PHONY: handoff-base revision-picture revision-masks revision-bench revision-windows revision revision-views-in revision-signoff-run revision-own-checks revision-signoff revision-views
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed spare-map clean-flow FORCE
@@ -415,6 +415,12 @@ revision-signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory --keep-going revision-own-checks revision-signoff-run || status=1; \
 	exit $$status
+
+# the area of the revision: wires and vias that it adds (green) and removes (red)
+revision-picture:
+	$(PYTHON_EXE) scripts/change_picture.py --base $(FINAL_GDS) --revised $(REVISION_PROJECT)/$(FINAL_GDS) \
+		--area 118 26 142 46 --out $(BUILD_DIR)/eco/$(REVISION)/change.png
+	convert $(BUILD_DIR)/eco/$(REVISION)/change.png -colors 32 runs/rev_b_change.png
 
 # the revision's committed views, written by the same generator as release 1.2's, from its copy
 revision-views:
