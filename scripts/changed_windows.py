@@ -27,6 +27,17 @@ def die_area(path):
     raise ValueError(f"{path}: no DIEAREA")
 
 
+def def_units(path):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                return float(match.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    raise ValueError(f"{path}: no UNITS DISTANCE MICRONS")
+
+
 def extent(statement):
     """Box of one statement's points: a path's ends, a via's place, a patch's corners."""
     points = []
@@ -66,12 +77,14 @@ def main():
         width = (right - left) / args.columns
         height = (top - bottom) / args.rows
         windows = defaultdict(Counter)
+        boxes = []
         for name in names:
             before = statements(base.get(name, (None, ""))[1])
             after = statements(eco.get(name, (None, ""))[1])
             for change, kind in ((after - before, "added"), (before - after, "removed")):
                 for statement in change.elements():
                     box = extent(statement)
+                    boxes.append((box, kind, statement.split()[0]))
                     for column in range(int((box[0] - left) // width), int((box[2] - left) // width) + 1):
                         for row in range(int((box[1] - bottom) // height), int((box[3] - bottom) // height) + 1):
                             windows[(column, row)][kind] += 1
@@ -86,6 +99,11 @@ def main():
              f"({len(names)} rerouted nets); column,row: shapes added, removed"]
     for (column, row), counts in sorted(windows.items()):
         lines.append(f"{column},{row}: {counts['added']} added, {counts['removed']} removed")
+    lines.append("")
+    lines.append("changed shapes, um: box x0 y0 x1 y1, added or removed, layer")
+    units = def_units(args.base)
+    for box, kind, layer in boxes:
+        lines.append(f"box {box[0] / units:.3f} {box[1] / units:.3f} {box[2] / units:.3f} {box[3] / units:.3f} {kind} {layer}")
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines[2:]))
     return 0

@@ -3,13 +3,13 @@
 
 import argparse
 import re
-import statistics
 import sys
 from pathlib import Path
 
 import klayout.db as db
 
 BOUNDARY = (235, 0)
+BLOCKAGES = (31, 0)
 
 
 class DrawError(Exception):
@@ -32,6 +32,7 @@ def read_draw(folder, columns, rows):
         raise DrawError(f"no window*.gds in {folder}")
     die = None
     tiles = []
+    clips = []
     for path in files:
         layout = db.Layout()
         layout.read(str(path))
@@ -44,29 +45,31 @@ def read_draw(folder, columns, rows):
         height = die.height() / rows
 
         # each layer is clipped to the window and its margin, while the die's rails, the
-        # boundary and long wires run beyond it, so the window is the median of the layers'
-        # extents below two tiles
-        left, bottom, right, top = [], [], [], []
+        # boundary, the placement blockages (31/0) and long wires run beyond it, so the window is
+        # the union of the layers' extents below two tiles. (Until release 1.3 the median of
+        # those extents placed it; next to a macro, where only a strip of cells shows, that put
+        # two windows of one draw on one tile.)
+        extents = []
         for index in layout.layer_indexes():
-            if (layout.get_info(index).layer, layout.get_info(index).datatype) == BOUNDARY:
+            if (layout.get_info(index).layer, layout.get_info(index).datatype) in (BOUNDARY, BLOCKAGES):
                 continue
             extent = db.Region(layout.top_cell().begin_shapes_rec(index)).bbox().to_dtype(layout.dbu)
             if extent.empty() or extent.width() > 2 * width or extent.height() > 2 * height:
                 continue
-            left.append(extent.left)
-            bottom.append(extent.bottom)
-            right.append(extent.right)
-            top.append(extent.top)
-        if not left:
+            extents.append(extent)
+        if not extents:
             raise DrawError(f"{path.name}: no layer places the window")
-        column = int(((statistics.median(left) + statistics.median(right)) / 2 - die.left) // width)
-        row = int(((statistics.median(bottom) + statistics.median(top)) / 2 - die.bottom) // height)
+        clip = db.DBox(min(e.left for e in extents), min(e.bottom for e in extents),
+                       max(e.right for e in extents), max(e.top for e in extents))
+        column = int((clip.center().x - die.left) // width)
+        row = int((clip.center().y - die.bottom) // height)
         if not (0 <= column < columns and 0 <= row < rows):
             raise DrawError(f"{path.name}: window ({column}, {row}) lies off the die")
         tiles.append((column, row))
+        clips.append(clip)
     if len(set(tiles)) != len(tiles):
         raise DrawError(f"{folder}: two windows of one draw fall on the same tile")
-    return tiles
+    return tiles, clips
 
 
 def main():
@@ -80,12 +83,15 @@ def main():
     arguments = parser.parse_args()
 
     draws = []
+    draw_clips = {}
     try:
         for item in arguments.draw:
             name, separator, folder = item.partition("=")
             if not separator:
                 raise DrawError(f"--draw {item}: expected NAME=FOLDER")
-            draws.append((name, read_draw(Path(folder), arguments.columns, arguments.rows)))
+            tiles, clips = read_draw(Path(folder), arguments.columns, arguments.rows)
+            draws.append((name, tiles))
+            draw_clips[name] = clips
     except DrawError as error:
         print(f"drc windows: {error}", file=sys.stderr)
         return 1
@@ -119,12 +125,25 @@ def main():
         if not changed:
             print(f"drc windows: {arguments.changed} lists no window", file=sys.stderr)
             return 1
+        boxes = [[float(value) for value in line.split()[1:5]]
+                 for line in arguments.changed.read_text().splitlines() if line.startswith("box ")]
+        if not boxes:
+            print(f"drc windows: {arguments.changed} lists no changed shape", file=sys.stderr)
+            return 1
         lines.append("")
         judged = [tile for tile in changed if tile in union]
         lines.append(f"changed windows: {len(judged)} of {len(changed)} taken by a draw")
         for tile in changed:
             takers = [name for name, tiles in draws if tile in tiles]
             lines.append(f"  {tile[0]},{tile[1]}: {', '.join(takers) if takers else 'none'}")
+        covered = set()
+        for name, _ in draws:
+            inside = {index for index, box in enumerate(boxes)
+                      if any(clip.contains(db.DPoint(box[0], box[1])) and clip.contains(db.DPoint(box[2], box[3]))
+                             for clip in draw_clips[name])}
+            covered |= inside
+            lines.append(f"changed shapes inside a window of {name}: {len(inside)} of {len(boxes)}")
+        lines.append(f"changed shapes inside a window of any draw: {len(covered)} of {len(boxes)}")
     text = "\n".join(lines) + "\n"
     if arguments.out:
         arguments.out.write_text("written by scripts/drc_windows.py (make drc-windows)\n\n" + text)
