@@ -371,3 +371,94 @@ clock pins accepted in each mode), ``make reset-x`` (PASS on the RTL and on the 
 Not run on the trial: the placed floorplan check, since the trial has no placed layout, a used
 spare clock gate or tie cell in a real revision, and a list that gives a used pin as open in a
 layout where it is open.
+
+Revision 0x02
+-------------
+
+The checks of the used-spare list were repeated on revision 0x02 (release 1.3), whose stage writes
+the list itself (20 rows for the six spares of group 023, ``build/flow/6_final_used_spares.tsv`` in
+its copy). The copy was made by ``make eco ECO=rev_b`` in a second checkout of the same commit,
+with the same final DEF (SHA-256 ``0c4a6afe161b7feb``), and each check was run there through its
+make rule with ``USED_SPARES`` set to the stage's list or to the list less one spare's rows. The
+revision has no placed database, so ``make timing`` ran on its routed database in place of the
+placed one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Check on revision 0x02
+     - The stage's list
+     - Without ``spare_023_inv_1``
+     - Without ``spare_023_dff_0``
+   * - ``make check-final``
+     - exit 0, PASS
+     - exit 2, 2 faults
+     - exit 2, 3 faults
+   * - ``make reset-x``, final netlist
+     - exit 0, PASS
+     - exit 2, 2 faults
+     - not run
+   * - ``make timing`` (func, shift), check_setup
+     - exit 0, pass
+     - exit 0, pass (clock pins only)
+     - exit 2, 1 fault
+
+The failing lines::
+
+    FAIL spares: spare_023_inv_1/A is not on spare_023_low
+    FAIL spares: spare_023_inv_1/Y drives eco_error_any_next
+    floorplan check: FAIL (2 faults)
+
+    FAIL spares: spare_023_dff_0/CLK is not on spare_023_low
+    FAIL spares: spare_023_dff_0/D is not on spare_023_low
+    FAIL spares: spare_023_dff_0/QN drives eco_error_any_n
+    floorplan check: FAIL (3 faults)
+
+    reset-x: spares: spare_023_inv_1/A is not on spare_023_low
+    reset-x: spares: spare_023_inv_1/Y drives eco_error_any_next
+    reset-x: FAIL on netlist build/flow/6_final.v, simulator exit 0, 0.4 s
+
+    timing func: check_setup: 109 unclocked spare clock pins of the table accepted, 0 clock pins of used spares clocked, 1 faults: fail
+      check_setup: 1 spare flop clock pins of the table not reported unclocked, such as spare_023_dff_0/CLK
+
+The queries of the mapping, on a spoiled base: a copy of release 1.2's routed database in which
+``u_core_regs.error_flags[2]``'s clock pin was moved to another leaf, so that the three error flags
+sit on two leaves. ``make eco ECO=rev_b ECO_BASE=<spoiled>`` stopped in the mapping, exit 2::
+
+    eco: clock leaf of the error flags: 2 matches: clknet_0__018956_, clknet_leaf_17_clk
+
+The bench patch rule, on a copy of ``eco/rev_b`` whose bench patch also deletes a line of the locked
+bench, ``make eco ECO=rev_b_spoiled``, exit 2 before synthesis::
+
+    bench patch: tb/itx_tb.sv:1426: original line deleted: reg_expect(REG_ERROR, '1, 32'h7, "ERROR after writing 0");
+    bench patch: 3 files, 4 lines added, 2 ID lines changed, 1 faults: fail
+
+The same rule on spoiled copies of the trial's bench patch: a changed mask in a ``reg_expect``
+fails (``original line changed``), as do a missing file and a tree that changes no ID line.
+
+The GDS comparison (``scripts/compare_gds.py``, ``make revision-masks``), each against release
+1.2's GDS with the held layers V5, M6, V6 and M7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Revised GDS
+     - Result
+   * - release 1.2's own GDS
+     - 0 layers differ: pass
+   * - the trial's GDS
+     - 9 layers differ (M1 M2 V1 V2 M3 V3 M4 V4 M5): pass
+   * - release 1.2's GDS with one Active box added
+     - base layers differ (Active drawing 11/0): fail, exit 1
+   * - release 1.2's GDS with one M6 wire moved by 20 nm
+     - held layers differ (M6): fail, exit 1
+   * - release 1.2's GDS with a GATE shape moved inside ``AND2x2_ASAP7_75t_R``
+     - GATE 7/0: 2,777 shapes removed and 2,777 added; base layers differ: fail, exit 1
+   * - a truncated GDS
+     - no comparison: fail, exit 1
+
+Without ``--layer-name 31/0=PLACEMENT_BLK`` the comparison of release 1.2 with itself fails, since
+the DEF reader puts the placement blockages on 31/0, which the kit's layer map leaves unnamed; make
+passes the name.
