@@ -403,6 +403,10 @@ placed one.
      - exit 0, pass
      - exit 0, pass (clock pins only)
      - exit 2, 1 fault
+   * - ``make handoff-base`` in the copy, six SDC sessions, against the record run's report
+     - exit 0, pass
+     - not run (clock pins only)
+     - exit 2, 1 fault in each session
 
 The failing lines::
 
@@ -420,6 +424,10 @@ The failing lines::
     reset-x: FAIL on netlist build/flow/6_final.v, simulator exit 0, 0.4 s
 
     timing func: check_setup: 109 unclocked spare clock pins of the table accepted, 0 clock pins of used spares clocked, 1 faults: fail
+      check_setup: 1 spare flop clock pins of the table not reported unclocked, such as spare_023_dff_0/CLK
+
+    handoff sdc: func SS: 109 unclocked spare clock pins of the table accepted, 0 clock pins of used spares clocked
+    handoff sdc: func SS: setup 16.9 ps (sign-off 17.8), hold 29.8 ps (sign-off 29.8): fail
       check_setup: 1 spare flop clock pins of the table not reported unclocked, such as spare_023_dff_0/CLK
 
 The queries of the mapping, on a spoiled base: a copy of release 1.2's routed database in which

@@ -317,7 +317,47 @@ arrivals moved by 0.6 to 0.8 ps at SS (324.0 to 325.1 before, 324.7 to 326.3 aft
 0.9 ps at FF (192.3 to 193.5 before, 192.7 to 194.4 after); the trial's reroute of the leaf moved
 them by 1.1 to 1.6 ps.
 
-SIGNOFF_FIGURES
+Sign-off's worst slack of the revision in its record run against release 1.2's release run, which
+signed off the same base DEF, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Mode, corner
+     - Setup, release 1.2
+     - Setup, revision
+     - Hold, release 1.2
+     - Hold, revision
+   * - func and mbist, SS
+     - +17.8
+     - +17.8
+     - +29.8
+     - +29.8
+   * - func and mbist, FF
+     - +211.3
+     - +211.3
+     - +14.1
+     - +14.1
+   * - shift, SS
+     - +390.0
+     - +390.5
+     - +23.7
+     - +23.7
+   * - shift, FF
+     - +629.1
+     - +629.3
+     - +11.1
+     - +11.1
+
+The worst paths are those of release 1.2; none runs through a changed net. Every macro clock
+reading is within 20 ps at both corners (0 of 48 over; gaps from -10.0 to +13.5 ps, each within
+0.1 ps of the base's), and the macro paths of both modes equal the base's to the tenth of a ps
+(worst hold +16.4 ps into the reorder banks in mbist at FF). Power on the workload is 124.667 mW
+against 124.665 mW, IR drop 1.69% (11.8 mV) as in release 1.2, and sign-off times 95,382 endpoints
+against 95,379: the spare flop and its two paths. The copy's synthesis of the patched RTL, the
+reference for ``equiv`` and ``rtl``, has 109,150 cells against the base's 107,927; it is not the
+layout's netlist, which keeps the base's cells.
 
 DRC windows
 -----------
@@ -327,7 +367,36 @@ DRC_WINDOWS
 Record run
 ----------
 
-RECORD_RUN
+The record run was ``make revision-signoff SIGNOFF_ARGS=--record`` on commit ``12d1ecc``, in the
+build that holds release 1.2's layout (final DEF ``41fb2203cbeea504``), on four cores: the stage,
+the own checks in the copy, the revision's committed views into the copy, and sign-off of
+``itx-rev-b`` there (started 04:21, ended 05:20, 3,533 s; the whole make 62 minutes). Sign-off::
+
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 0 s
+    PASS  frozen       9 of 9 items passed, 349 s
+    ...
+    PASS  drc          3 of 3 items passed, 2594 s
+    PASS  routing      5 of 5 items passed, 2934 s
+    PASS  goals        16 of 16 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS itx-rev-b: 29 passed; not applicable: lock, antenna, levels, faults, record
+    carry record: 17 rows of itx-rev-b into runs/signoff.csv, 0 replaced
+
+``frozen`` judged the layout against release 1.2's DEF: ``base_layers``, ``pins``, ``outline`` and
+the held layers V4, M5, V5, M6, V6 and M7 with 0 changes each, ``cells_added``, ``cells_removed``,
+``cells_moved`` and ``cells_resized`` 0 and ``nets_rerouted`` 16, the mapping's count. ``routing``
+found no open among 130,012 signal nets, no short and no violation of the LEF's rules, so the kept
+wires and their branches join as the router left them. ``bench`` (16 of 16) and ``gatesim`` (24 of
+24) passed with the patched bench, ``equiv`` (17,932 registers, the spare flop among them) and
+``rtl`` against the patched RTL's synthesis (5 of 55,664 compare points rest on 20,000 random
+cycles), ``coverage`` 99.3% of lines and 98.0% of branches, ``mutants`` 90.0% (control 95.0%).
+
+The own checks of that run failed, and only on the used spares: the copy was taken from a commit
+whose checks did not yet read the stage's list, and ``check-final`` and ``reset-x`` reported each
+rewired pin of the six spares (20 lines such as ``spare_023_dff_0/CLK is not on spare_023_low``),
+which is finding E2 of the review. With the list they pass on the same layout (Checks on bad
+input, section Revision 0x02), and the release run runs them.
 
 Release run
 -----------
