@@ -554,6 +554,10 @@ ECO_PATCHES = $(wildcard eco/$(ECO)/*.patch eco/$(ECO)/patch.diff)
 ECO_ENV = ECO_OUT=$(ECO_WORK) ECO_BASE_ODB=build/base/6_1_fill.odb ECO_EDITS=$(ECO_MAP) \
 	SDC_FILE=$(FUNC_SDC) NETLIST=$(NETLIST)
 
+# a patch applied in a copy; the ceiling keeps git from taking the copy for a folder of this
+# checkout when build/ is a plain folder, where it would skip every file without a word
+ECO_APPLY = apply() ( cd $$1 && GIT_CEILING_DIRECTORIES=$$(dirname $$(pwd -P)) git apply --verbose $$2 ); apply
+
 # the bench patch may only add lines to the benches, apart from the ID value that it changes
 ECO_BENCH_FILES := tb/itx_tb.sv tb/itx_tb_pkg.sv tb/reset_x/reset_x_tb.sv
 ECO_ID_OLD := 4954_5801
@@ -568,7 +572,7 @@ eco:
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_PROJECT)/build/base $(ECO_WORK)
 	git archive HEAD | tar -x -C $(ECO_PROJECT)
-	$(foreach patch,$(ECO_PATCHES),cd $(ECO_PROJECT) && git apply --verbose $(abspath $(patch)) && cd $(CURDIR) &&) true
+	$(foreach patch,$(ECO_PATCHES),$(ECO_APPLY) $(ECO_PROJECT) $(abspath $(patch)) &&) true
 	$(ECO_BENCH_RULE) --patched $(ECO_PROJECT) --out $(ECO_BUILD)/bench_lines_added.txt
 	cp $(foreach file,$(ECO_BASE_FILES),$(ECO_BASE)/$(file)) $(ECO_PROJECT)/build/base/
 	@mkdir -p $(ECO_FLOW)
@@ -708,7 +712,7 @@ revision-bench:
 	rm -rf $(REVISION_BENCH)
 	mkdir -p $(REVISION_BENCH)/project
 	git archive HEAD | tar -x -C $(REVISION_BENCH)/project
-	$(foreach patch,$(wildcard eco/$(REVISION)/*.patch),cd $(REVISION_BENCH)/project && git apply $(abspath $(patch)) && cd $(CURDIR) &&) true
+	$(foreach patch,$(wildcard eco/$(REVISION)/*.patch),$(ECO_APPLY) $(REVISION_BENCH)/project $(abspath $(patch)) &&) true
 	$(ECO_BENCH_RULE) --patched $(REVISION_BENCH)/project --out $(REVISION_BENCH)/bench_lines_added.txt
 	cd $(REVISION_BENCH)/project && signoff run eco/$(REVISION)/signoff.toml --only design,bench \
 		--out $(abspath $(REVISION_BENCH))/signoff
