@@ -215,6 +215,22 @@ layout (ID 0x49545801). A metal revision sets it without a change below the
 metal layers (`Piacenza-ITX <itx.rst>`_, Metal revisions), so software can
 tell a revised die from the first.
 
+Revision 0x02 (release 1.3) is the first: ID 0x49545802, and STATUS bit 3,
+ERROR_ANY. It changes the masks M1 to M4 and V1 to V3 only; the outline, the
+pins, the cells and every other layer are release 1.2's, and its LEF abstract
+equals release 1.2's byte for byte. It uses six spares of group 023, among
+them the spare flop of that group, which is then clocked from ``clk``: a
+timing session of revision 0x02's netlist reports 109 spare flop clock pins
+as unclocked, not 110, and the block's checks accept exactly those of the
+unused spares (the revision's list of used spares is
+``build/flow/6_final_used_spares.tsv`` in its copy). Its timing models
+(``eco/rev_b/views``) differ from release 1.2's only in the arcs of
+``rst_n``, by at most 1.6 ps at SS and 0.9 ps at FF, since the core reset
+reaches two more gates; its insertion delays, power (124.7 mW) and IR drop (1.69%) are
+release 1.2's. ``make handoff`` writes the views of both revisions, release
+1.2's into ``build/handoff/`` and revision 0x02's into
+``build/eco/rev_b/project/build/handoff/``.
+
 
 Hand-off views
 --------------
