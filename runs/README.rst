@@ -251,6 +251,17 @@ its synthesized size.
      - 0 (18 nets rerouted)
      - 0
      - 51,470
+   * - `rev_b <rev_b.rst>`_
+     - revision 0x02 on release 1.2's routed layout: six spares, two revision bits, record run
+       (``12d1ecc``) and release run (clean checkout of ``7005a19``)
+     - metal-only change, GDS, sign-off of ``itx-rev-b`` (record and release bars), hand-off,
+       extra DRC draws on the changed windows
+     - sign-off +17.8, as the base
+     - 0
+     - sign-off +11.1, as the base
+     - 0 (16 nets rerouted)
+     - 0
+     - 51,470
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
@@ -259,5 +270,6 @@ The constraints were settled by sign-off's early checks (`constraints_early_chec
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
 (`checks_on_bad_input <checks_on_bad_input.rst>`_). The pictures ``itx_placed.png`` and ``itx_routed.png`` show the
 placed and routed layout of release 1.2 (commit ``b48cef9``, with its spares), both without the supply mesh,
-``itx_spares.png`` its spare groups and revision bits, and ``congestion_before.png`` and ``congestion_after.png`` the
+``itx_spares.png`` its spare groups and revision bits, ``rev_b_change.png`` the wires and vias that
+revision 0x02 adds and removes, and ``congestion_before.png`` and ``congestion_after.png`` the
 global router's overflow over the placed cells, before and after the closure of release 1.0.
