@@ -362,7 +362,62 @@ layout's netlist, which keeps the base's cells.
 DRC windows
 -----------
 
-DRC_WINDOWS
+Sign-off's ``drc`` checks 107 of the die's 532 windows (28 x 19) in a draw chosen by its seed, and
+favours windows with many wires. The revision's 292 changed shapes (16 rerouted nets, ``make
+revision-windows``) lie in four windows: 12,3; 12,4; 13,3 and 13,4. The release run's own draw of
+``itx-rev-b`` takes none of them and holds 6 of the 292 shapes inside its windows' margins.
+
+Extra draws ran on the revision's GDS from a second build of the same commit (final DEF
+``0c4a6afe161b7feb``, as in the release run), each ``signoff run eco/rev_b/signoff.toml --only drc
+--seed N -j 1`` in the copy with an output folder of its own. Once a draw had written its 107
+window clips (six to eight minutes), ``make drc-windows`` read which windows it took; a draw that
+took no changed window still unjudged was stopped there. Seeds 6 and 25 to 27 took none; 15, 16, 20
+and 28 took one each and ran to the end (about two hours each, four draws and the release run
+sharing the machine); seeds 29 to 34, screened before the stop, took none. An earlier screening on
+the same GDS had found the same takes for seeds 15, 16 and 20 and none for seeds 5, 7 to 14, 17 to
+19 and 21 to 24; its folders were lost, so those three were drawn again. The draws ran from 09:14
+to 12:08 of the release run's day; with the earlier screening the draws took more than the plan's
+four hours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Changed windows taken
+     - ``drc``
+   * - release run (default seed)
+     - none
+     - PASS, 3 of 3 items
+   * - seed 15
+     - 13,3
+     - PASS, 3 of 3 items (7,423 s)
+   * - seed 16
+     - 12,3
+     - PASS, 3 of 3 items (7,872 s)
+   * - seed 20
+     - 13,4
+     - **FAIL**: ``rule/V1.S.2``, 1 marker at (129.80, 44.61) um (7,579 s)
+   * - seed 28
+     - 12,4 and 13,3
+     - PASS, 3 of 3 items (7,569 s)
+
+All four changed windows were judged, and 290 of the 292 changed shapes lie inside a judged
+window (``runs/drc_windows_rev_b.txt``, written by ``make drc-windows``). Window 13,4 fails::
+
+    FAIL  drc          3 of 4 items passed, 7579 s
+            fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both
+            with a 5 nm M2 end-cap : 23nm' at (129.80, 44.61) in itx; stock blocks have none
+
+The marker lies between two V1 vias of the clock leaf ``clknet_leaf_17_clk`` on one M1 pin: the
+base's via at (129.816, 44.595) um, which the kept wiring keeps, and a via at (129.789, 44.631) um
+that the router added for the new branch to the used spare flop's clock pin. The branch joins the
+old pin at a second access point instead of the old wire; the two 18 nm vias are 9 nm apart in x
+and 18 nm in y, 20 nm corner to corner against 23 nm. The router's own check and sign-off's
+``routing`` pass there, since the technology LEF carries no corner spacing rule for V1, and the
+stage's route check reads only the router's report. **Revision 0x02 of commit ``7005a19`` is
+therefore not DRC clean, and must not go to masks as it is.** The fix belongs to the stage: join a
+kept net's branch to its old wire or to the old pin's existing via, and refuse a second via on a
+pin that already has one; then a new record and release run, and a draw that takes window 13,4.
 
 Record run
 ----------
@@ -401,4 +456,48 @@ input, section Revision 0x02), and the release run runs them.
 Release run
 -----------
 
-RELEASE_RUN
+The release run took a clean clone of commit ``7005a19`` with ``build/`` linked to a new folder
+under ``/var/cache``. ``signoff lock``::
+
+    pass files: 0 of 108 locked files are missing or changed
+    pass pending: 0 pending rows are not on the locked list
+    LOCK PASS
+
+``make signoff SIGNOFF_ARGS=--release`` rebuilt release 1.2 from its sources (final DEF
+``41fb2203cbeea504``, as committed), signed it off with its own checks, made the revision on that
+build (final DEF ``0c4a6afe161b7feb``, as in the record run) and signed it off in its copy. Four
+extra DRC draws shared the machine, so the times are longer than alone. Excerpts::
+
+    SIGNOFF PASS itx: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: itx: 8772 s, exit 0
+    bench patch: 3 files, 4 lines added, 2 ID lines changed, 0 faults: pass
+    eco report: PASS
+    scan shift: PASS
+    reset-x: PASS on netlist build/flow/6_final.v, simulator exit 0, 1.3 s
+    floorplan check: PASS (0 faults)
+    macro clock check: 0 of 48 pin readings more than 20.0 ps from their registers
+    macro paths check: func, 0 of 24 readings below zero
+    macro paths check: mbist, 0 of 24 readings below zero
+    gds compare: 7 layers differ (M1 M2 V1 V2 M3 V3 M4), base layers equal, held layers equal: pass
+    PASS  frozen       9 of 9 items passed, 788 s
+    PASS  drc          3 of 3 items passed, 6229 s
+    PASS  goals        16 of 16 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS itx-rev-b: 30 passed; not applicable: lock, antenna, levels, faults
+    signoff: itx-rev-b: 8148 s, exit 0
+    signoff: 16920 s
+
+Every own check of both configurations passed (the lines above are the revision's; release 1.2's
+gave the same). ``make handoff`` then wrote and checked the views of both; the revision's SDC
+checks accept 109 unclocked spare clock pins and require the used spare flop's one to be clocked::
+
+    handoff sdc: func SS: setup 16.9 ps (sign-off 17.8), hold 29.8 ps (sign-off 29.8): pass
+    handoff sdc: shift FF: setup 625.6 ps (sign-off 629.3), hold 11.1 ps (sign-off 11.1): pass
+    handoff model: SS: 425 port slacks compared, largest difference 0.51 ps: pass
+    handoff: itx-rev-b's LEF equals itx's
+    handoff: itx and itx-rev-b: exit 0
+
+An earlier release run of the same commit gave the same verdicts in 7,975 s with the machine to
+itself; its folder was lost before this record was written. The verdict's own DRC draw does not
+take the revision's changed windows: an extra draw finds one marker there (section DRC windows),
+so SIGNOFF PASS of ``itx-rev-b`` does not make revision 0x02 DRC clean.
