@@ -777,9 +777,14 @@ The testbench prints three figures as lines ``FIGURE NAME VALUE``.
      - Steady-state ``clk`` cycles between the last residual beats of
        consecutive units, per 1,000 residuals, for back-to-back units of one
        size with its slowest legal kernel pair, ``coef_valid`` never
-       withheld and ``res_ready`` held high. The worst over every legal size
-       and over the repeated HEVC 4:2:0 sequence (Y 32 x 32, Cb 16 x 16,
-       Cr 16 x 16).
+       withheld and ``res_ready`` held high. The worst over every legal size,
+       over the repeated HEVC 4:2:0 sequence (Y 32 x 32, Cb 16 x 16,
+       Cr 16 x 16), and over repeated 4:2:0 coding units of two sizes in
+       turn, each a luma unit followed by Cb and Cr units of half its width
+       and height, all DCT at 10 bits and measured per pair of coding units:
+       Y 32 x 32 with Y 16 x 16 and with Y 8 x 8 in HEVC, VP9 and AV1, Y
+       64 x 64 with Y 16 x 16 and with Y 8 x 8 in AV1, and Y 16 x 16 with Y
+       8 x 8 in HEVC.
      - at most 1,423
    * - ``unit4_latency_cycles``
      - ``clk`` cycles from the cycle in which the last coefficient beat of a

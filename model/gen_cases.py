@@ -145,6 +145,32 @@ def mixed420():
     return case
 
 
+# 4:2:0 coding units of two luma sizes in turn, each luma unit followed by its Cb and Cr units
+CODING_UNIT_PAIRS = (
+    (HEVC, 32, 16), (HEVC, 32, 8), (HEVC, 16, 8),
+    (VP9, 32, 16), (VP9, 32, 8),
+    (AV1, 32, 16), (AV1, 32, 8), (AV1, 64, 16), (AV1, 64, 8),
+)
+CODING_UNIT_GROUPS = 4
+
+
+def coding_unit(rng, codec, luma):
+    beats = []
+    for size in (luma, luma // 2, luma // 2):
+        beats += random_unit(rng, make_params(codec, size, size, DCT, DCT, 10))
+    return beats
+
+
+def mixed_cu():
+    case = Case("mixed_cu", "4:2:0 coding units of two sizes in turn, nine pairs, four groups each")
+    rng = rng_for(case.name)
+    for codec, large, small in CODING_UNIT_PAIRS:
+        for _ in range(CODING_UNIT_GROUPS):
+            case.add(coding_unit(rng, codec, large))
+            case.add(coding_unit(rng, codec, small))
+    return case
+
+
 # directed cases
 
 def single(params, entries):
@@ -443,6 +469,7 @@ CASES = (
     illegal,
     unit4,
     mixed420,
+    mixed_cu,
 )
 
 README_HEAD = """\

@@ -23,6 +23,8 @@ module itx_tb;
   // vector cases
   localparam string CASE_WORKLOAD = "workload";
   localparam string CASE_MIXED420 = "mixed420";
+  localparam string CASE_MIXED_CU = "mixed_cu";
+  localparam int MIXED_CU_PAIRS = 9;
   localparam string CASE_UNIT4 = "unit4";
   localparam string CASE_ILLEGAL = "illegal";
   localparam string CASE_EARLY_END = "r9_early_end";
@@ -864,6 +866,7 @@ module itx_tb;
   function automatic void check_drains(int first, int last);
     int drained;
     for (int unit = first; unit <= last; unit++) begin
+      if (unit_width(unit_sideband[unit]) != 64 || unit_height(unit_sideband[unit]) != 64) continue;
       drained = int'(unit_done_cycle[unit] - unit_first_cycle[unit]) + 1;
       $display("64x64 unit %0d: 1024 beats in %0d cycles", unit, drained);
       if (drained != 1024) fail($sformatf("64x64 unit %0d took %0d cycles to drain, not 1024", unit, drained));
@@ -887,8 +890,9 @@ module itx_tb;
   endfunction
 
   // back-to-back groups, each of one unit type or of a repeated sequence of types, the datapath drained
-  // before each group; a sequence is measured after its first period
-  task automatic measure_groups(inout int worst, output int sequences);
+  // before each group; a sequence is measured after its first period. Without judge the limit of
+  // 1,423 is left to sign-off's goal on the printed figure, so that the run's other checks still count.
+  task automatic measure_groups(inout int worst, output int sequences, input bit judge = 1'b1);
     int first;
     int last;
     int period;
@@ -907,23 +911,21 @@ module itx_tb;
       while (last + 1 < result_units && same_type(last + 1, first)) last++;
       period = 1;
       if (last == first) begin
-        for (int candidate = 4; candidate >= 2; candidate--) begin
+        for (int candidate = 6; candidate >= 2; candidate--) begin
           if (periodic_run(first, candidate) >= 2 * candidate) period = candidate;
         end
         if (period > 1) last = first + periodic_run(first, period) - 1;
       end
       settle(16);
       drive_range(unit_beat_start[first], unit_beat_start[last + 1]);
-      wait_results(unit_result_start[last + 1], "workload");
-      if (unit_width(unit_sideband[first]) == 64 && unit_height(unit_sideband[first]) == 64) begin
-        check_drains(first, last);
-      end
+      wait_results(unit_result_start[last + 1], case_name);
+      check_drains(first, last);
       label = unit_name(unit_sideband[first]);
       for (int unit = first + 1; unit < first + period; unit++) begin
         label = {label, ", ", unit_name(unit_sideband[unit])};
       end
       if (last < first + period) begin
-        fail($sformatf("workload: a single %s, so its interval cannot be measured", label));
+        fail($sformatf("%s: a single %s, so its interval cannot be measured", case_name, label));
         first = last + 1;
         continue;
       end
@@ -937,16 +939,17 @@ module itx_tb;
       for (int unit = first + period; unit <= last; unit += period) begin
         intervals = {intervals, $sformatf(" %0d", unit_done_cycle[unit] - unit_done_cycle[unit - period])};
       end
-      $display("workload %s: %0d units, interval %0.1f cycles (%s ), %0d cycles per 1,000 samples", label,
-               last - first + 1, interval, intervals, value);
+      $display("%s %s: %0d units, interval %0.1f cycles (%s ), %0d cycles per 1,000 samples", case_name,
+               label, last - first + 1, interval, intervals, value);
       if (period > 1) sequences++;
       if (value > worst) worst = value;
-      if (value > KILOSAMPLE_LIMIT) fail($sformatf("workload %s over %0d cycles per 1,000 samples", label,
-                                                    KILOSAMPLE_LIMIT));
-      if (budget != 0 && interval > budget) fail($sformatf("workload %s interval over %0d cycles", label, budget));
+      if (judge && value > KILOSAMPLE_LIMIT) fail($sformatf("%s %s over %0d cycles per 1,000 samples", case_name,
+                                                             label, KILOSAMPLE_LIMIT));
+      if (budget != 0 && interval > budget) fail($sformatf("%s %s interval over %0d cycles", case_name, label,
+                                                            budget));
       first = last + 1;
     end
-    finish_stream("workload");
+    finish_stream(case_name);
   endtask
 
   // the repeated Y, Cb, Cr sequence, measured after its first period
@@ -1644,6 +1647,8 @@ module itx_tb;
 
   task automatic run_review();
     int value;
+    int worst;
+    int sequences;
     for (int index = 0; index < REVIEW_CASES; index++) begin
       set_handshake(index % 2 == 0 ? 100 : 85, 0, index % 2 == 0 ? 100 : 80, 1'b1);
       load_case(REVIEW_CASE[index]);
@@ -1653,6 +1658,13 @@ module itx_tb;
     load_case(CASE_MIXED420);
     measure_sequence(value);
     $display("FIGURE hevc420_cycles_per_kilosample %0d", value);
+    worst = 0;
+    load_case(CASE_MIXED_CU);
+    measure_groups(worst, sequences, 1'b0);
+    if (sequences != MIXED_CU_PAIRS) begin
+      fail($sformatf("case %s: %0d repeated coding-unit pairs, not %0d", case_name, sequences, MIXED_CU_PAIRS));
+    end
+    $display("FIGURE cycles_per_kilosample %0d", worst);
   endtask
 
   initial begin
