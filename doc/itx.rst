@@ -6,7 +6,7 @@ core. It takes the dequantized coefficients of one transform unit at a time,
 applies the two one-dimensional inverse passes that the unit's codec and
 kernel pair call for, and sends raster residuals to reconstruction. It covers
 H.264, HEVC, VP9 and AV1 at unit sizes from 4 x 4 to 64 x 64, at 8-bit and
-10-bit depth. One instance carries 4K60 10-bit 4:2:0 on its own. It is a
+10-bit depth. One instance is to carry 4K60 10-bit 4:2:0 on its own. It is a
 flat block in ASAP7 at 1.0625 GHz (941 ps) with about 121,000 standard cells
 after synthesis at ``MULTIPLIERS`` = 10, 16 SRAM macros, memory BIST and scan.
 The first plan counted about 50,000 cells; the size was corrected to the
@@ -339,6 +339,12 @@ cycles, or 1,706 cycles per 1,000 samples. With four regions all three units
 fit at once, and the sequence repeats at the longer of the two passes' sums,
 about 1,230 + 2 x 160 = 1,550 cycles for 1,536 samples, or 1,009 cycles per
 1,000 samples.
+
+Pass 1 can still run at most four units ahead of pass 2, however small the
+units between are. Coding units of two sizes in turn therefore serialize the
+passes of the larger ones, and most of the pairs that ``cycles_per_kilosample``
+covers take more than 1,423 cycles per 1,000 samples. The block does not
+carry 4K60 10-bit 4:2:0 on content that mixes coding-unit sizes.
 
 
 Throughput
@@ -1222,7 +1228,8 @@ the interface. Its runs together take under 40 s.
      - a full run, figure ``mbist_cycles``, a planted fault in each macro
        group
    * - ``test=review``
-     - the vectors of the design review and the mixed 4:2:0 sequence
+     - the vectors of the design review, the mixed 4:2:0 sequence, and 4:2:0
+       coding units of two sizes in turn, figure ``cycles_per_kilosample``
 
 Sign-off runs the sign-off command on the RTL, the netlists, coverage,
 mutants, equivalence, clock-domain crossings, timing in every mode and
