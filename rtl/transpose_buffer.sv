@@ -41,21 +41,30 @@ module transpose_buffer (
   output logic [7:0]  bist_fail
 );
 
-  // regions of 32 words in every bank
-  logic [15:0] region_unit [4];
-  logic        region_two [4];
-  logic [3:0]  region_ready;
-  logic [2:0]  free_regions;
-  logic [1:0]  alloc_pointer;
-  logic [1:0]  writer_pointer;
-  logic [1:0]  reader_pointer;
-  logic        slot_two [2];
-  logic        alloc_two;
-  logic        alloc_fire;
-  logic        release_unit;
+  // circular allocation over the 128 words of every bank, in granules of GRANULE words
+  localparam int GRANULE = 4;
+  localparam int GRANULE_SHIFT = $clog2(GRANULE);
+  localparam int GRANULES = 128 / GRANULE;
+  localparam int POINTER = $clog2(GRANULES);
+
+  logic [15:0]        entry_unit [GRANULES];
+  logic [POINTER+1:0] free_granules;
+  logic [POINTER-1:0] slot_granules [2];
+  logic [POINTER-1:0] alloc_granules;
+  logic               alloc_fire;
+  logic [POINTER-1:0] alloc_pointer;
+  logic [POINTER:0]   writer_pointer;
+  logic [POINTER:0]   reader_pointer;
+  logic               release_unit;
+  logic [POINTER:0]   writer_pointer_next;
+  logic [6:0]         written_end;
+  logic [6:0]         written_end_next;
+  logic [POINTER:0]   room_granules;
+  logic               write_room;
 
   // pass-1 writes
   logic [15:0] writer_unit;
+  logic [POINTER-1:0] writer_granules;
   logic        writer_wide_lanes;
   logic [2:0]  writer_length;
   logic [1:0]  writer_shift;
@@ -74,6 +83,9 @@ module transpose_buffer (
   logic [63:0] write_mask;
 
   // pass-2 reads
+  logic        head_clk;
+  logic [15:0] head_unit;
+  logic        head_loaded;
   logic        head_started;
   logic        cmd_pending;
   logic [15:0] unit;
@@ -81,7 +93,8 @@ module transpose_buffer (
   logic [1:0]  shift;
   logic [5:0]  vector_last;
   logic [2:0]  group_last;
-  logic        two;
+  logic [POINTER-1:0] granules;
+  logic [POINTER:0]   reader_next;
   logic        data_phase;
   logic [5:0]  cursor_vector;
   logic [2:0]  cursor_group;
@@ -142,79 +155,109 @@ module transpose_buffer (
     return (descriptor[7:6] == 2'd1) ? descriptor[2:0] : height;
   endfunction
 
-  // a 21-bit unit of 1,024 values and a 16-bit unit of 2,048 take two regions
-  function automatic logic unit_two(logic [15:0] descriptor);
-    logic [3:0] size;
-    size = {1'b0, unit_length(descriptor)} + {1'b0, unit_vectors(descriptor)};
-    return unit_wide_lanes(descriptor) ? (size >= 4'd6) : (size >= 4'd7);
-  endfunction
-
   function automatic logic [1:0] word_shift(logic [2:0] length);
     return (length == 3'd0) ? 2'd0 : length[1:0] - 2'd1;
   endfunction
 
-  // region allocation, in unit order. Each coefficient-buffer slot's need is worked out when the
-  // unpacker opens the slot, which keeps it off the path to the gate enables below.
+  // pass-1 words of a unit, ceil(V / 3) rows of words for 21-bit lanes and V / 4 for 16-bit lanes
+  function automatic logic [POINTER-1:0] unit_granules(logic [15:0] descriptor);
+    logic [3:0] rows;
+    logic [6:0] words;
+    if (unit_wide_lanes(descriptor)) begin
+      case (unit_vectors(descriptor))
+        3'd0: rows = 4'd2;
+        3'd1: rows = 4'd3;
+        3'd2: rows = 4'd6;
+        default: rows = 4'd11;
+      endcase
+    end else begin
+      rows = 4'd1 << unit_vectors(descriptor);
+    end
+    words = 7'(rows) << word_shift(unit_length(descriptor));
+    return POINTER'((words + 7'(GRANULE - 1)) >> GRANULE_SHIFT);
+  endfunction
+
+  // allocation in unit order. Each coefficient-buffer slot's need is worked out when the unpacker
+  // opens the slot, which keeps it off the path to the gate enables below.
   always_ff @(posedge clk) begin
     if (open_valid) begin
-      slot_two[open_slot] <= unit_two(open_unit);
+      slot_granules[open_slot] <= unit_granules(open_unit);
     end
   end
 
-  assign alloc_two = slot_two[alloc_slot];
-  assign alloc_ready = free_regions >= (alloc_two ? 3'd2 : 3'd1);
+  // a unit is taken while one granule is free, and its pass-1 writes then wait for the words they
+  // reach, so the count goes negative while the newest unit overlaps the oldest
+  assign alloc_granules = slot_granules[alloc_slot];
+  assign alloc_ready = ~free_granules[POINTER+1] & (free_granules != '0);
   assign alloc_fire = alloc_valid & alloc_ready;
 
-  for (genvar region = 0; region < 4; region++) begin : g_region
-    logic        region_clk;
+  // one descriptor entry per granule, so the entries never run out before the words do
+  for (genvar entry = 0; entry < GRANULES; entry++) begin : g_entry
+    logic        entry_clk;
     logic [15:0] stored_unit;
-    logic        stored_two;
 
-    clock_gate u_region_load_gate (
+    clock_gate u_entry_load_gate (
       .clk        (clk),
-      .enable     (alloc_fire & (alloc_pointer == 2'(region))),
+      .enable     (alloc_fire & (alloc_pointer == POINTER'(entry))),
       .test_enable(scan_en),
-      .gated_clk  (region_clk)
+      .gated_clk  (entry_clk)
     );
 
-    always_ff @(posedge region_clk) begin
+    always_ff @(posedge entry_clk) begin
       stored_unit <= alloc_unit;
-      stored_two <= alloc_two;
     end
 
-    assign region_unit[region] = stored_unit;
-    assign region_two[region] = stored_two;
+    assign entry_unit[entry] = stored_unit;
   end
 
+  // the writer and reader pointers carry a wrap bit, so a full buffer of written units is told
+  // apart from one whose head is still being written
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free_regions <= 3'd4;
-      alloc_pointer <= 2'd0;
-      writer_pointer <= 2'd0;
-      reader_pointer <= 2'd0;
-      region_ready <= 4'b0000;
+      free_granules <= (POINTER + 2)'(GRANULES);
+      alloc_pointer <= '0;
+      writer_pointer <= '0;
+      reader_pointer <= '0;
+      written_end <= 7'd0;
+      write_room <= 1'b0;
     end else begin
-      free_regions <= free_regions - (alloc_fire ? (alloc_two ? 3'd2 : 3'd1) : 3'd0)
-                    + (release_unit ? (two ? 3'd2 : 3'd1) : 3'd0);
+      written_end <= written_end_next;
+      write_room <= {1'b0, written_end_next} + 8'd8 <= 8'(room_granules) << GRANULE_SHIFT;
+      free_granules <= free_granules - (alloc_fire ? {2'b00, alloc_granules} : '0)
+                     + (release_unit ? {2'b00, granules} : '0);
       if (alloc_fire) begin
-        alloc_pointer <= alloc_pointer + (alloc_two ? 2'd2 : 2'd1);
-        region_ready[alloc_pointer] <= 1'b0;
+        alloc_pointer <= alloc_pointer + alloc_granules;
       end
-      if (write_fire & out_last) begin
-        region_ready[writer_pointer] <= 1'b1;
-        writer_pointer <= writer_pointer + (region_two[writer_pointer] ? 2'd2 : 2'd1);
-      end
+      writer_pointer <= writer_pointer_next;
       if (release_unit) begin
-        reader_pointer <= reader_pointer + (two ? 2'd2 : 2'd1);
+        reader_pointer <= reader_next;
       end
+    end
+  end
+
+  // write room. A unit's vectors reach its words in order, so the next write falls at most one
+  // group of vectors (8 words or fewer) past the current group's end, or in the first 8 words of
+  // the next unit. The ready is a flop to keep it off the engine's gate enables, so it is worked
+  // out from the pointers and group end as they will stand after this cycle.
+  assign writer_pointer_next = writer_pointer + ((write_fire & out_last) ? {1'b0, writer_granules} : '0);
+  assign room_granules = reader_pointer + (POINTER + 1)'(GRANULES) - writer_pointer_next;
+
+  always_comb begin
+    if (!write_fire) begin
+      written_end_next = written_end;
+    end else if (out_last) begin
+      written_end_next = 7'd0;
+    end else begin
+      written_end_next = {1'b0, writer_word | ((6'd1 << writer_shift) - 6'd1)} + 7'd1;
     end
   end
 
   // pass-1 write map: value (vector p, index i) goes to bank (p + i) mod 8, lane p mod 4 (p mod 3 for 21-bit),
-  // word (p / 4, i / 8) (p / 3 for 21-bit) within the unit's regions
-  assign out_ready = 1'b1;
-  assign write_fire = out_valid;
-  assign writer_unit = region_unit[writer_pointer];
+  // word (p / 4, i / 8) (p / 3 for 21-bit) from the unit's base word
+  assign out_ready = write_room;
+  assign write_fire = out_valid & write_room;
+  assign writer_unit = entry_unit[writer_pointer[POINTER-1:0]];
+  assign writer_granules = unit_granules(writer_unit);
   assign writer_wide_lanes = unit_wide_lanes(writer_unit);
   assign writer_length = unit_length(writer_unit);
   assign writer_shift = word_shift(writer_length);
@@ -269,7 +312,7 @@ module transpose_buffer (
   );
 
   always_ff @(posedge write_clk) begin
-    write_address <= {writer_pointer, 5'd0} + {1'b0, writer_word};
+    write_address <= (7'(writer_pointer[POINTER-1:0]) << GRANULE_SHIFT) + {1'b0, writer_word};
     write_mask_group <= write_mask_group_next;
   end
 
@@ -300,9 +343,23 @@ module transpose_buffer (
                        {10{write_mask_group[3]}}, {11{write_mask_group[2]}}, {5{write_mask_group[1]}},
                        {16{write_mask_group[0]}}};
 
+  // pass-2 head descriptor. It is held in its own register because the reorder buffer's ready,
+  // and from it the unit gate, depends on it. The next head is loaded as the current one is
+  // released, so back-to-back units start with no gap.
+  clock_gate u_head_load_gate (
+    .clk        (clk),
+    .enable     (~head_started | (arriving_valid & arriving_last)),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_unit <= entry_unit[head_started ? reader_next[POINTER-1:0] : reader_pointer[POINTER-1:0]];
+  end
+
   // pass-2 unit start, a reorder half first, then the engine command
-  assign reorder_alloc_valid = ~head_started & (free_regions != 3'd4);
-  assign reorder_alloc_unit = region_unit[reader_pointer];
+  assign reorder_alloc_valid = ~head_started & head_loaded;
+  assign reorder_alloc_unit = head_unit;
   assign cmd_valid = cmd_pending;
   assign cmd_unit = unit;
 
@@ -310,9 +367,15 @@ module transpose_buffer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      head_loaded <= 1'b0;
       head_started <= 1'b0;
       cmd_pending <= 1'b0;
     end else begin
+      if (release_unit) begin
+        head_loaded <= reader_next[POINTER-1:0] != alloc_pointer;
+      end else if (~head_started) begin
+        head_loaded <= free_granules != (POINTER + 2)'(GRANULES);
+      end
       if (unit_start) begin
         head_started <= 1'b1;
         cmd_pending <= 1'b1;
@@ -338,11 +401,12 @@ module transpose_buffer (
     shift <= word_shift(unit_length(reorder_alloc_unit));
     vector_last <= (6'd4 << unit_length(reorder_alloc_unit)) - 6'd1;
     group_last <= (3'd1 << unit_vectors(reorder_alloc_unit)) - 3'd1;
-    two <= region_two[reader_pointer];
+    granules <= unit_granules(reorder_alloc_unit);
+    reader_next <= reader_pointer + {1'b0, unit_granules(reorder_alloc_unit)};
   end
 
   // pass 2 starts only after pass 1 has written the unit's last vector
-  assign data_phase = head_started & ~cmd_pending & region_ready[reader_pointer];
+  assign data_phase = head_started & ~cmd_pending & (writer_pointer != reader_pointer);
 
   // read sequence: vector v of pass 2 gathers index v of pass-1 vectors 4g to 4g + 3
   assign next_last = (cursor_vector == vector_last) & (cursor_group == group_last);
@@ -422,7 +486,7 @@ module transpose_buffer (
     for (int bank = 0; bank < 8; bank++) begin
       logic [2:0] element;
       element = 3'(bank) - next_rotation;
-      read_address[bank] <= {reader_pointer, 5'd0} + {1'b0, next_word[element[1:0]]};
+      read_address[bank] <= (7'(reader_pointer[POINTER-1:0]) << GRANULE_SHIFT) + {1'b0, next_word[element[1:0]]};
     end
   end
 
@@ -694,6 +758,6 @@ module transpose_buffer (
     .bist_fail       (bist_fail[7])
   );
 
-  assign busy = (free_regions != 3'd4) | gathered_valid;
+  assign busy = (free_granules != (POINTER + 2)'(GRANULES)) | gathered_valid;
 
 endmodule
