@@ -1425,12 +1425,15 @@ module itx_tb;
     finish_stream("error flags");
     settle(16);
     reg_expect(REG_ERROR, '1, ERROR_STRAY | ERROR_TRUNCATED | ERROR_ILLEGAL, "ERROR after three events");
+    reg_expect(REG_STATUS, STATUS_ERROR_ANY, STATUS_ERROR_ANY, "STATUS after three events");
     reg_write(REG_ERROR, 32'h0);
     reg_expect(REG_ERROR, '1, 32'h7, "ERROR after writing 0");
     reg_write(REG_ERROR, ERROR_TRUNCATED);
     reg_expect(REG_ERROR, '1, ERROR_STRAY | ERROR_ILLEGAL, "ERROR after clearing TRUNCATED");
+    reg_expect(REG_STATUS, STATUS_ERROR_ANY, STATUS_ERROR_ANY, "STATUS with two errors left");
     reg_write(REG_ERROR, ERROR_STRAY | ERROR_ILLEGAL);
     reg_expect(REG_ERROR, '1, 32'h0, "ERROR after clearing the rest");
+    reg_expect(REG_STATUS, STATUS_ERROR_ANY, 32'h0, "STATUS after clearing the rest");
   endtask
 
   // a unit left open at the end of a case would be truncated by the next case, so a core reset discards it

@@ -23,13 +23,14 @@ package itx_tb_pkg;
   localparam logic [11:0] REG_MBIST_FAIL = 12'h024;
   localparam logic [11:0] REG_MBIST_CYCLES = 12'h028;
 
-  localparam logic [31:0] ID_VALUE = 32'h4954_5801;
+  localparam logic [31:0] ID_VALUE = 32'h4954_5803;
 
   localparam logic [31:0] CTRL_ENABLE = 32'h1;
   localparam logic [31:0] CTRL_BIST_SEL = 32'h2;
   localparam logic [31:0] STATUS_BUSY = 32'h1;
   localparam logic [31:0] STATUS_MBIST_BUSY = 32'h2;
   localparam logic [31:0] STATUS_MBIST_DONE = 32'h4;
+  localparam logic [31:0] STATUS_ERROR_ANY = 32'h8;
   localparam logic [31:0] ERROR_STRAY = 32'h1;
   localparam logic [31:0] ERROR_TRUNCATED = 32'h2;
   localparam logic [31:0] ERROR_ILLEGAL = 32'h4;

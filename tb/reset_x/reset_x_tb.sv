@@ -20,7 +20,7 @@ module reset_x_tb;
                                                   "MBIST_CTRL", "MBIST_FAIL", "MBIST_CYCLES"};
   localparam logic [11:0] REGISTER_ADDRESS [REGISTERS] = '{12'h000, 12'h004, 12'h008, 12'h00C, 12'h010, 12'h014,
                                                            12'h020, 12'h024, 12'h028};
-  localparam logic [31:0] REGISTER_RESET [REGISTERS] = '{32'h4954_5801, 32'h0000_0001, 32'h0, 32'h0, 32'h0, 32'h0,
+  localparam logic [31:0] REGISTER_RESET [REGISTERS] = '{32'h4954_5803, 32'h0000_0001, 32'h0, 32'h0, 32'h0, 32'h0,
                                                          32'h0, 32'h0, 32'h0};
 
   localparam int CONTROLS = 4;
