@@ -33,9 +33,9 @@ export PLATFORM_DIR FLOW_DIR MULTIPLIERS DONT_USE_CELLS LIBERTY_FILES
 
 .PHONY: views handoff floorplan-note macro-path-table notes cases model-test regfile-test engine-test bench function sim early ci \
 	function-bench function-placed ci-layout \
-	write-rates power-report eco eco-checks eco-signoff
+	write-rates power-report
 
-.PHONY: handoff-base revision-picture revision-masks revision-bench revision-windows revision revision-views-in revision-signoff-run revision-own-checks revision-signoff revision-views
+.PHONY: handoff-base
 .PHONY: all synth floorplan power scan-swap global-place scan-stitch detail-place place cts global-route detail-route route-repair route-eco fill final \
 	scan-shift scan-chains reset-x check-final check-macro-clocks macro-paths read-path signoff-run own-checks signoff \
 	timing check-layout check-floorplan equiv equiv-release equiv-modules drc-windows ci-flow picture picture-routed spare-map clean-flow FORCE
@@ -350,94 +350,14 @@ signoff-run: $(FINAL_DEF) $(FINAL_GDS) $(VIEWS)
 
 own-checks: scan-shift reset-x check-final check-macro-clocks macro-paths
 
-# Release 1.2 and its metal revision 0x02 in one run: the base is signed off with its own checks,
-# the revision is made on the same build in its copy of the project (make eco), and signed off there
-# under its own configuration with the same SIGNOFF_ARGS and the own checks that its change can
-# break. Every part runs even when an earlier one fails.
 signoff:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going own-checks signoff-run; \
-	base=$$?; \
-	echo "signoff: $(TOP): $$(( $$(date +%s) - start )) s, exit $$base"; \
-	middle=$$(date +%s); \
-	$(MAKE) --no-print-directory revision-signoff; \
-	revision=$$?; \
-	echo "signoff: $(TOP): exit $$base"; \
-	echo "signoff: $(REVISION_NAME): $$(( $$(date +%s) - middle )) s, exit $$revision"; \
-	echo "signoff: $$(( $$(date +%s) - start )) s"; \
-	test $$base -eq 0 -a $$revision -eq 0
-
-# revision 0x02 (eco/rev_b): its copy of the project, the stage's list of the spares that it used,
-# and the final files that the copy's make must take as they are, since its flow starts at the change
-REVISION := rev_b
-REVISION_NAME := itx-rev-b
-REVISION_PROJECT := $(BUILD_DIR)/eco/$(REVISION)/project
-REVISION_SIGNOFF := $(abspath $(BUILD_DIR))/signoff/$(REVISION_NAME)
-REVISION_USED_SPARES := $(FLOW_DIR)/6_final_used_spares.tsv
-REVISION_AS_BUILT := $(foreach file,$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_GDS) $(FINAL_SPARES) $(FINAL_REVISION_BITS) \
-	$(FLOW_DIR)/6_1_fill.odb $(NETLIST),-o $(file))
-REVISION_MAKE := $(MAKE) --no-print-directory -C $(REVISION_PROJECT) $(REVISION_AS_BUILT) \
-	USED_SPARES=$(REVISION_USED_SPARES)
-
-revision:
-	$(MAKE) --no-print-directory eco ECO=$(REVISION) ECO_BASE=$(FLOW_DIR)
-
-# the committed views of revision 0x02 go into its copy, whose sign-off holds them to its build
-revision-views-in:
-	cp eco/$(REVISION)/views/itx.lef eco/$(REVISION)/views/itx_func_SS.lib eco/$(REVISION)/views/itx_func_FF.lib \
-		$(REVISION_PROJECT)/views/
-	$(REVISION_MAKE) views
-
-# a record run of the revision writes its rows into the copy's runs/signoff.csv; they are carried
-# into this project's file, which the next copy takes from the commit
-revision-signoff-run: revision-views-in
-	cd $(REVISION_PROJECT) && signoff run eco/$(REVISION)/signoff.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-		--out $(REVISION_SIGNOFF)
-	$(if $(findstring --record,$(SIGNOFF_ARGS)),python3 scripts/carry_record.py --from $(REVISION_PROJECT)/runs/signoff.csv \
-		--to runs/signoff.csv --name $(REVISION_NAME))
-
-# the masks of the revision: its GDS against release 1.2's, layer by layer; every base layer and
-# every held layer of its configuration must be equal. The DEF reader puts the placement blockages
-# on 31/0, which the kit's layer map leaves unnamed.
-REVISION_HELD := V4 M5 V5 M6 V6 M7
-REVISION_MASKS := $(BUILD_DIR)/eco/$(REVISION)/masks.txt
-revision-masks:
-	$(PYTHON_EXE) scripts/compare_gds.py --base $(FINAL_GDS) --revised $(REVISION_PROJECT)/$(FINAL_GDS) \
-		$(foreach layer,$(REVISION_HELD),--held $(layer)) --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--layer-name 31/0=PLACEMENT_BLK --out $(REVISION_MASKS)
-
-revision-own-checks:
-	$(REVISION_MAKE) --keep-going own-checks
-	$(MAKE) --no-print-directory revision-masks
-
-revision-signoff:
-	@$(MAKE) --no-print-directory revision || { echo "signoff: the revision was not made"; exit 1; }
-	@status=0; \
-	$(MAKE) --no-print-directory --keep-going revision-own-checks revision-signoff-run || status=1; \
+	status=$$?; \
+	echo "signoff: $(TOP): $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
 
-# the area of the revision: wires and vias that it adds (green) and removes (red)
-revision-picture:
-	$(PYTHON_EXE) scripts/change_picture.py --base $(FINAL_GDS) --revised $(REVISION_PROJECT)/$(FINAL_GDS) \
-		--area 118 26 142 46 --out $(BUILD_DIR)/eco/$(REVISION)/change.png
-	convert $(BUILD_DIR)/eco/$(REVISION)/change.png -colors 32 runs/rev_b_change.png
-
-# the revision's committed views, written by the same generator as release 1.2's, from its copy
-revision-views:
-	$(REVISION_MAKE) views
-	cp $(REVISION_PROJECT)/$(HANDOFF_DIR)/itx.lef $(REVISION_PROJECT)/$(HANDOFF_DIR)/itx_func_SS.lib \
-		$(REVISION_PROJECT)/$(HANDOFF_DIR)/itx_func_FF.lib eco/$(REVISION)/views/
-
-# the hand-off views of both, each checked; the revision's LEF must equal release 1.2's, since its
-# pins and outline are frozen
-handoff:
-	@status=0; \
-	$(MAKE) --no-print-directory handoff-base || status=1; \
-	$(REVISION_MAKE) handoff-base SIGNOFF_REPORT=$(REVISION_SIGNOFF)/report.json || status=1; \
-	if cmp $(HANDOFF_DIR)/itx.lef $(REVISION_PROJECT)/$(HANDOFF_DIR)/itx.lef; then \
-		echo "handoff: $(REVISION_NAME)'s LEF equals $(TOP)'s"; \
-	else echo "handoff: $(REVISION_NAME)'s LEF differs from $(TOP)'s"; status=1; fi; \
-	echo "handoff: $(TOP) and $(REVISION_NAME): exit $$status"; exit $$status
+handoff: handoff-base
 
 $(FLOW_DIR)/3_3_detail_place.def $(FLOW_DIR)/3_3_detail_place.v: $(FLOW_DIR)/3_3_detail_place.odb ;
 
@@ -536,88 +456,6 @@ runs/itx_spares.png: $(FINAL_DEF) scripts/spare_map.py
 clean-flow:
 	rm -rf $(FLOW_DIR)
 
-# metal-only change on a routed base layout, e.g. make eco ECO=trial. The patch in eco/NAME/ goes
-# into a copy of the committed project, whose synthesis gives the reference netlist; edits.tcl
-# joins spare and revision bit cells to nets on the base database, the changed nets alone are
-# routed, and the result is a database, DEF, netlist and GDS of the copy's own.
-ECO ?= trial
-ECO_BASE ?= $(FLOW_DIR)
-ECO_BUILD := $(BUILD_DIR)/eco/$(ECO)
-ECO_PROJECT := $(ECO_BUILD)/project
-ECO_WORK := $(abspath $(ECO_BUILD))/work
-ECO_FLOW := $(ECO_PROJECT)/$(FLOW_DIR)
-ECO_BASE_FILES := 6_1_fill.odb 6_final.def 6_final.v 1_synth.v
-# the mapping is eco/NAME/map.tcl (edits.tcl in the trial); the patches are every *.patch there (patch.diff in
-# the trial)
-ECO_MAP = $(firstword $(wildcard eco/$(ECO)/map.tcl eco/$(ECO)/edits.tcl))
-ECO_PATCHES = $(wildcard eco/$(ECO)/*.patch eco/$(ECO)/patch.diff)
-ECO_ENV = ECO_OUT=$(ECO_WORK) ECO_BASE_ODB=build/base/6_1_fill.odb ECO_EDITS=$(ECO_MAP) \
-	SDC_FILE=$(FUNC_SDC) NETLIST=$(NETLIST)
-
-# a patch applied in a copy; the ceiling keeps git from taking the copy for a folder of this
-# checkout when build/ is a plain folder, where it would skip every file without a word
-ECO_APPLY = apply() ( cd $$1 && GIT_CEILING_DIRECTORIES=$$(dirname $$(pwd -P)) git apply --verbose $$2 ); apply
-
-# the bench patch may only add lines to the benches, apart from the ID value that it changes
-ECO_BENCH_FILES := tb/itx_tb.sv tb/itx_tb_pkg.sv tb/reset_x/reset_x_tb.sv
-ECO_ID_OLD := 4954_5801
-ECO_ID_NEW := 4954_5802
-ECO_BENCH_RULE = python3 scripts/check_bench_patch.py --original . $(foreach file,$(ECO_BENCH_FILES),--file $(file)) \
-	--id-old $(ECO_ID_OLD) --id-new $(ECO_ID_NEW)
-
-eco:
-	@test -n "$(ECO_MAP)" || { echo "eco: no mapping eco/$(ECO)/map.tcl"; exit 1; }
-	@for file in $(ECO_BASE_FILES); do \
-		test -f $(ECO_BASE)/$$file || { echo "eco: no $(ECO_BASE)/$$file"; exit 1; }; done
-	rm -rf $(ECO_BUILD)
-	mkdir -p $(ECO_PROJECT)/build/base $(ECO_WORK)
-	git archive HEAD | tar -x -C $(ECO_PROJECT)
-	$(foreach patch,$(ECO_PATCHES),$(ECO_APPLY) $(ECO_PROJECT) $(abspath $(patch)) &&) true
-	$(ECO_BENCH_RULE) --patched $(ECO_PROJECT) --out $(ECO_BUILD)/bench_lines_added.txt
-	cp $(foreach file,$(ECO_BASE_FILES),$(ECO_BASE)/$(file)) $(ECO_PROJECT)/build/base/
-	@mkdir -p $(ECO_FLOW)
-	if [ -n "$(ECO_PATCHES)" ]; then $(MAKE) --no-print-directory -C $(ECO_PROJECT) synth; \
-		else cp $(ECO_BASE)/1_synth.v $(ECO_FLOW)/; fi
-	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/1_edit.tcl > $(ECO_WORK)/1_edit.log 2>&1 \
-		|| { tail -20 $(ECO_WORK)/1_edit.log; exit 1; }
-	@grep "^eco: " $(ECO_WORK)/1_edit.log
-	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/2_route.tcl > $(ECO_WORK)/2_route.log 2>&1 \
-		|| { tail -20 $(ECO_WORK)/2_route.log; exit 1; }
-	@grep -E "^eco: |Number of violations|check_wiring" $(ECO_WORK)/2_route.log | tail -4
-	python3 scripts/eco_route_check.py --report $(ECO_WORK)/route_drc.rpt --parted $(ECO_WORK)/parted_pins.txt
-	python3 scripts/eco_splice.py --patched $(ECO_WORK)/patched.def --routed $(ECO_WORK)/routed.def \
-		--nets $(ECO_WORK)/touched_nets.txt --extended $(ECO_WORK)/extended_nets.txt --out $(ECO_WORK)/spliced.def
-	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/3_load.tcl > $(ECO_WORK)/3_load.log 2>&1 \
-		|| { tail -20 $(ECO_WORK)/3_load.log; exit 1; }
-	cp $(ECO_WORK)/used_spares.tsv $(ECO_PROJECT)/$(REVISION_USED_SPARES)
-	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/6_2_final.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
-		|| { tail -30 $(FLOW_DIR)/6_final.log; exit 1; }
-	$(PYTHON_EXE) scripts/def_to_gds.py --def $(ECO_FLOW)/6_final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		$(foreach lef,$(CELL_LEFS),--lef $(lef)) $(foreach gds,$(CELL_GDS),--cells $(gds)) \
-		--allow-empty '^fake' --out $(ECO_FLOW)/6_final.gds > $(ECO_FLOW)/6_final_gds.log 2>&1 \
-		|| { tail -20 $(ECO_FLOW)/6_final_gds.log; exit 1; }
-	python3 scripts/eco_report.py --base $(ECO_PROJECT)/build/base/6_final.def --eco $(ECO_FLOW)/6_final.def \
-		--nets $(ECO_WORK)/rerouted_nets.txt --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		--out $(ECO_BUILD)/eco_report.txt
-
-# the clock leaves that the change joined and the slack through each rerouted net, before and after,
-# and the own checks on the change's netlist
-eco-checks:
-	cd $(ECO_PROJECT) && FLOW_DIR=build/base $(ECO_ENV) $(place_and_route) flow/eco/report_leaves.tcl \
-		> $(ECO_WORK)/leaves_base.log 2>&1 || { tail -20 $(ECO_WORK)/leaves_base.log; exit 1; }
-	cd $(ECO_PROJECT) && $(ECO_ENV) $(place_and_route) flow/eco/report_leaves.tcl \
-		> $(ECO_WORK)/leaves_eco.log 2>&1 || { tail -20 $(ECO_WORK)/leaves_eco.log; exit 1; }
-	@grep -H "^leaf\|^net" $(ECO_WORK)/leaves_base.log $(ECO_WORK)/leaves_eco.log
-	$(MAKE) --no-print-directory --keep-going -C $(ECO_PROJECT) -o $(FINAL_DEF) -o $(FINAL_NETLIST) \
-		check-macro-clocks reset-x scan-shift
-
-# sign-off of the change in its copy, one group list at a time, e.g.
-# make eco-signoff ECO_ONLY=frozen ECO_SIGNOFF_OUT=/var/cache/eco_signoff
-ECO_ONLY ?= frozen
-ECO_SIGNOFF_OUT ?= $(abspath $(ECO_BUILD))/signoff
-eco-signoff:
-	cd $(ECO_PROJECT) && signoff run eco/$(ECO)/signoff.toml --only $(ECO_ONLY) -j $(SIGNOFF_JOBS) \
-		--out $(ECO_SIGNOFF_OUT)
 
 # verification: the model and its vectors, the engine against the model, the bench through sign-off
 cases:
@@ -680,13 +518,6 @@ drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py --columns 28 --rows 19 $(foreach draw,$(DRC_DRAWS),--draw $(draw)) \
 		$(if $(DRC_CHANGED),--changed $(DRC_CHANGED)) --out $(DRC_WINDOWS)
 
-# the windows of that grid that hold the revision's changed wiring, for DRC_CHANGED
-REVISION_WINDOWS := $(BUILD_DIR)/eco/$(REVISION)/changed_windows.txt
-revision-windows:
-	python3 scripts/changed_windows.py --base $(REVISION_PROJECT)/build/base/6_final.def \
-		--eco $(REVISION_PROJECT)/$(FINAL_DEF) --nets $(BUILD_DIR)/eco/$(REVISION)/work/rerouted_nets.txt \
-		--columns 28 --rows 19 --out $(REVISION_WINDOWS)
-
 # how often the register files, the engines and each clock gate take an edge in the workload
 write-rates:
 	python3 scripts/write_rates.py --sim "$(simulate)" \
@@ -701,21 +532,10 @@ early: $(FLOW_DIR)/3_3_detail_place.odb
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory --keep-going --output-sync=target -j 5 \
-		model-test regfile-test engine-test function-bench revision-bench ci-layout; \
+		model-test regfile-test engine-test function-bench ci-layout; \
 	status=$$?; \
 	echo "ci: $$(( $$(date +%s) - start )) s, exit $$status"; \
 	exit $$status
-
-# revision 0x02's bench on its RTL, in a copy with its patches
-REVISION_BENCH := $(BUILD_DIR)/eco/$(REVISION)-bench
-revision-bench:
-	rm -rf $(REVISION_BENCH)
-	mkdir -p $(REVISION_BENCH)/project
-	git archive HEAD | tar -x -C $(REVISION_BENCH)/project
-	$(foreach patch,$(wildcard eco/$(REVISION)/*.patch),$(ECO_APPLY) $(REVISION_BENCH)/project $(abspath $(patch)) &&) true
-	$(ECO_BENCH_RULE) --patched $(REVISION_BENCH)/project --out $(REVISION_BENCH)/bench_lines_added.txt
-	cd $(REVISION_BENCH)/project && signoff run eco/$(REVISION)/signoff.toml --only design,bench \
-		--out $(abspath $(REVISION_BENCH))/signoff
 
 ci-layout:
 	@$(MAKE) --no-print-directory --keep-going ci-flow; \
