@@ -499,3 +499,31 @@ review of that plan against sign-off, the project's checks and the trial.
      - Each base net is found by a connection that is unique in the base,
        and a query that finds none or several stops the stage.
      - the stage on a spoiled base with two matches
+
+Release 1.4 is a new layout from synthesis. Its transpose buffer is allocated
+by words, and STATUS.ERROR_ANY is part of the core registers (revision 0x03).
+T1 came from measuring coding units of two sizes in turn.
+
+.. list-table:: Review of release 1.4
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - With four regions, pass 1 runs at most four units ahead of pass 2
+       whatever their size, so 4:2:0 coding units of two sizes in turn
+       serialize the passes of the large units. HEVC Y 32 x 32 with Y 8 x 8
+       takes 1,853 cycles per 1,000 samples against 1,423, and eight of the
+       nine pairs fail. The throughput figure measured only units of one size
+       and the HEVC sequence that S1 names.
+     - serious
+     - ``cycles_per_kilosample`` covers nine pairs of coding units. The
+       transpose buffer is allocated by words in granules of four, with one
+       descriptor entry a granule. A unit is taken while one granule is free,
+       and its writes wait until their words are released.
+     - ``test=review``, case ``mixed_cu``, held to 1,423 by the goal on
+       ``cycles_per_kilosample``

@@ -450,7 +450,7 @@ reset by the core reset only.
    * - 0x000
      - ID
      - RO
-     - 0x49545801 (0x49545802)
+     - 0x49545803
      - block identification, [7:0] revision
    * - 0x004
      - CTRL
@@ -461,7 +461,7 @@ reset by the core reset only.
      - STATUS
      - RO
      - 0x00000000
-     - [0] BUSY, [1] MBIST_BUSY, [2] MBIST_DONE, [3] ERROR_ANY (revision 0x02)
+     - [0] BUSY, [1] MBIST_BUSY, [2] MBIST_DONE, [3] ERROR_ANY
    * - 0x00C
      - ERROR
      - W1C
@@ -522,7 +522,7 @@ reset by the core reset only.
    * - STATUS.MBIST_DONE
      - Set at the end of a run, cleared by the START of the next.
    * - STATUS.ERROR_ANY
-     - Revision 0x02 only; revision 0x01 reads the bit as 0. A register that
+     - Revision 0x02 and later; revision 0x01 reads the bit as 0. A register that
        takes the OR of the three ERROR bits at every core clock, so it is 1
        while any ERROR bit is 1 and follows ERROR by one core cycle. Its reset
        value is 0, and the core reset clears it as it clears ERROR. After a
@@ -553,11 +553,27 @@ reset by the core reset only.
 A read returns the register's value at the start of the core cycle in which
 the bridge performs it.
 
-Two revisions of the block exist, and the ID register's revision byte tells
-them apart: revision 0x01 (release 1.2, ID 0x49545801) and revision 0x02 (ID
-0x49545802), a metal-only revision of it that adds STATUS.ERROR_ANY. Nothing
-else differs between them. A driver that uses ERROR_ANY reads ID first and
-falls back to reading ERROR on revision 0x01.
+The ID register's revision byte tells the revisions of the block apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Release
+     - Differences
+   * - 0x01
+     - 1.2
+     - no STATUS.ERROR_ANY
+   * - 0x02
+     - 1.3
+     - a metal-only revision of 0x01 that adds STATUS.ERROR_ANY
+   * - 0x03
+     - 1.4
+     - a new layout with STATUS.ERROR_ANY, whose transpose buffer is allocated
+       by the words that a unit needs
+
+The registers behave alike in every revision but for ERROR_ANY. A driver that
+uses ERROR_ANY reads ID first and falls back to reading ERROR on revision 0x01.
 
 
 AHB-Lite slave

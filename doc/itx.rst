@@ -6,7 +6,7 @@ core. It takes the dequantized coefficients of one transform unit at a time,
 applies the two one-dimensional inverse passes that the unit's codec and
 kernel pair call for, and sends raster residuals to reconstruction. It covers
 H.264, HEVC, VP9 and AV1 at unit sizes from 4 x 4 to 64 x 64, at 8-bit and
-10-bit depth. One instance is to carry 4K60 10-bit 4:2:0 on its own. It is a
+10-bit depth. One instance carries 4K60 10-bit 4:2:0 on its own. It is a
 flat block in ASAP7 at 1.0625 GHz (941 ps) with about 121,000 standard cells
 after synthesis at ``MULTIPLIERS`` = 10, 16 SRAM macros, memory BIST and scan.
 The first plan counted about 50,000 cells; the size was corrected to the
@@ -257,7 +257,7 @@ Units and pipeline
        rounding and clamps, a sequencer per codec, size and kernel
    * - transpose buffer
      - ``transpose_buffer``
-     - 8 masked 1R1W banks in four regions, lane writes from pass 1, an
+     - 8 masked 1R1W banks allocated by words, lane writes from pass 1, an
        eight-bank gather and bank select into pass 2
    * - second-pass engine
      - ``txfm_engine`` (``u_pass2``)
@@ -303,10 +303,11 @@ products a pass. That is about 1,230 cycles at 10 multipliers, 1,370 at 9 and
 Transpose buffer allocation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The transpose buffer (8 banks of 128 words) is allocated in four regions of
-256 words. A region holds 1,024 16-bit values or 768 21-bit values. A unit
-takes one region when its pass-1 output fits in it, and otherwise two
-adjacent regions. The pass-1 output is W x min(H, 32) values for the
+The transpose buffer (8 banks of 128 words) is allocated as one circular
+buffer over its 128 word addresses, in granules of four words. A word holds
+four 16-bit values or three 21-bit values in every bank. A unit takes as many
+granules as its pass-1 output needs, and its words follow on from the
+previous unit's. The pass-1 output is W x min(H, 32) values for the
 rows-first codecs and W x H for HEVC.
 
 .. list-table::
@@ -314,37 +315,34 @@ rows-first codecs and W x H for HEVC.
 
    * - Unit
      - Pass-1 output
-     - Regions
-   * - VP9 32 x 32
-     - 1,024 21-bit values (342 words)
-     - 2
+     - Words (granules)
    * - AV1 64 x 32, 64 x 64
      - 2,048 16-bit values
-     - 2
-   * - every other unit (the largest are HEVC and AV1 32 x 32 and AV1 32 x 64)
-     - at most 1,024 16-bit values or 768 21-bit values
-     - 1
+     - 64 (16)
+   * - VP9 32 x 32
+     - 1,024 21-bit values
+     - 44 (11)
+   * - HEVC and AV1 32 x 32
+     - 1,024 16-bit values
+     - 32 (8)
+   * - 4 x 4, 16-bit lanes
+     - 16 16-bit values
+     - 1 (1)
 
-Regions are taken and released in unit order. Pass 1 starts a unit only when
-its region or regions are free. Pass 2 starts a unit only after pass 1 has
-written the unit's last vector, and releases the regions when it has read
+Units are taken and released in unit order. Pass 1 takes a unit while at
+least one granule is free, and each write of its vectors waits until the
+words it reaches have been released, so pass 1 runs ahead of pass 2 as far as
+the words allow. The queue of unit descriptors has one entry per granule, so
+it never binds before the words do. Pass 2 starts a unit only after pass 1
+has written the unit's last vector, and releases its granules when it has read
 the unit's last vector.
 
-Four regions instead of two halves let pass 1 run ahead by several small
-units. With two halves, the repeated HEVC 4:2:0 sequence (Y 32 x 32, Cb
-16 x 16, Cr 16 x 16) serializes. Cr waits for Y to leave pass 2, and the next
-Y waits for Cb. At about 1,230 cycles for each 32 x 32 pass and about 160 for
-each 16 x 16 pass, the sequence then repeats every 1,230 + 1,230 + 160 = 2,620
-cycles, or 1,706 cycles per 1,000 samples. With four regions all three units
-fit at once, and the sequence repeats at the longer of the two passes' sums,
-about 1,230 + 2 x 160 = 1,550 cycles for 1,536 samples, or 1,009 cycles per
-1,000 samples.
-
-Pass 1 can still run at most four units ahead of pass 2, however small the
-units between are. Coding units of two sizes in turn therefore serialize the
-passes of the larger ones, and most of the pairs that ``cycles_per_kilosample``
-covers take more than 1,423 cycles per 1,000 samples. The block does not
-carry 4K60 10-bit 4:2:0 on content that mixes coding-unit sizes.
+Allocation by words lets pass 1 run ahead by any number of small units, so
+coding units of two sizes in turn (for example HEVC Y 32 x 32, Cb and Cr
+16 x 16, Y 8 x 8, Cb and Cr 4 x 4) keep the passes of the large units
+overlapped. The slowest pair that ``cycles_per_kilosample`` covers is AV1 Y
+64 x 64 with Y 8 x 8, whose next 64 x 64 unit waits for the words of the
+previous one.
 
 
 Throughput
@@ -770,7 +768,7 @@ A gate's clock arrives one or two tree levels ahead of its flops' clock, and
 the ICGx1 cell's enable setup is 66 to 79 ps at SS, so a gated flop's enable
 has 145 to 185 ps less time than an ungated flop's data input. Enables are
 therefore taken from flops through shallow logic. For the same reason the
-transpose buffer works out the region need of each coefficient-buffer slot when
+transpose buffer works out the granule need of each coefficient-buffer slot when
 the unpacker opens the slot, rather than on the allocation path.
 
 Each engine has 171 gates of its own below its unit gate.
@@ -840,7 +838,7 @@ an engine) have no load enable and no gate.
      - Load
      - Flops
    * - transpose buffer
-     - region descriptors, write address and mask, each bank's write data
+     - unit descriptors, pass-2 head descriptor, write address and mask, each bank's write data
        (loaded only for the four banks that a vector writes), pass-2 unit,
        read cursor, issued reads, gathered words
      - 1
@@ -1073,24 +1071,18 @@ the core registers (``u_core_regs.u_revision_bit_<k>``, k = 0 to 7), so that a
 revision made in metal only can be read back. Each bit cell holds a tie-high
 cell (``u_high``, ``TIEHIx1``) and a tie-low cell (``u_low``, ``TIELOx1``) side
 by side. The bit's net is on the output of exactly one of them, H for a 1 and
-L for a 0, and the other output is left open. The base layout reads 0x01, so
-ID reads 0x49545801. A metal revision moves the connection of every bit that
-changes to the other cell and increments the byte, so the first one reads
-0x02 (ID 0x49545802). The spare cells that such a revision uses are described
-in the floorplan note (`Floorplan note <floorplan.rst>`_, section Spare cells).
+L for a 0, and the other output is left open. The layout of release 1.4
+reads 0x03, so ID reads 0x49545803. A metal revision moves the connection of
+every bit that changes to the other cell and increments the byte. The spare
+cells that such a revision uses are described in the floorplan note
+(`Floorplan note <floorplan.rst>`_, section Spare cells).
 
-Revision 0x02 is the first: revision bits 0 and 1 change, and STATUS bit 3,
-ERROR_ANY, is added (`Interface <interface.rst>`_, section Registers). Its
-register is the spare flop of spare group 023, clocked by the ungated ``clk``
-leaf that clocks the error flags, with its next value ``core_rst_n & (ERROR
-!= 0)`` built from four logic spares of the same group; a sixth spare gates
-the data term of read data bit 3 so that a STATUS read returns it. Every net
-of the base that it joins is found in the base layout by its connections, not
-by a generated name. The revision is kept as a metal-only change of release
-1.2's routed database in the ``eco/rev_b`` folder: its RTL patch, its bench
-patch, which may only add checks, and the mapping onto the spares. ``make
-signoff`` makes it on the same build and signs it off under its own
-configuration.
+Revision 0x02 was the metal revision of release 1.2's layout that added
+STATUS.ERROR_ANY from six spares of group 023. Release 1.4 has the register in
+the RTL (``u_core_regs.error_any``). The mapping, the patches and the
+configuration of revision 0x02 stay in ``eco/rev_b``, and the metal-only stage
+in ``flow/eco`` and ``scripts/eco_*.py``. They run at release 1.3's commit,
+since they apply to release 1.2's RTL and layout.
 
 
 Power
