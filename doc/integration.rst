@@ -40,15 +40,16 @@ tree to them.
      - TT
      - FF
    * - ``clk``
-     - 333 ps
-     - 247 ps
-     - 199 ps
+     - 328 ps
+     - 243 ps
+     - 196 ps
    * - ``hclk``
-     - 119 ps
-     - 87 ps
-     - 68 ps
+     - 121 ps
+     - 88 ps
+     - 70 ps
 
-These are release 1.2's, from its sign-off run. Release 1.1 put most
+These are release 1.4's, from its sign-off run (release 1.2 gave 333, 247 and
+199 ps on ``clk`` and 119, 87 and 68 ps on ``hclk``). Release 1.1 put most
 registers behind gates of their own, one gate and its subtree below the unit
 gates, so both insertion delays grew from release 1.0 (283, 212 and 172 ps on
 ``clk``, 68, 50 and 40 ps on ``hclk``); release 1.1 gave 346, 258 and 209 ps
@@ -186,10 +187,10 @@ shift and capture are given in `Scan access <scan_access.rst>`_.
 Power and IR drop
 -----------------
 
-Sign-off gives 124.7 mW at TT on the sustained workload at 941 ps, of which
-the 16 macros take 94.8 mW, the standard cells 29.9 mW and leakage 2.4 mW. The
+Sign-off gives 124.8 mW at TT on the sustained workload at 941 ps, of which
+the 16 macros take 94.8 mW, the standard cells 30.0 mW and leakage 2.4 mW. The
 macro share rests on their typical-only views, so the total is an estimate.
-The static drop from the block's M9 pins is 1.69% (11.8 mV) on the worse rail,
+The static drop from the block's M9 pins is 1.56% (11.0 mV) on the worse rail,
 with 1.5 mW for each macro. Both figures come from the sign-off run named in
 the README. Release 1.0 drew 136.3 mW, 41.5 mW of it in the standard cells;
 the clock gates of release 1.1 account for the difference (124.3 mW in release
@@ -210,26 +211,15 @@ block's own checks accept exactly those pins, which the spare table lists,
 and the parent may do the same. The spare flops are on no scan chain.
 
 The revision byte of the ID register (bits 7:0) comes from eight bit cells,
-each a tie-high and a tie-low cell side by side, and reads 0x01 in this
-layout (ID 0x49545801). A metal revision sets it without a change below the
-metal layers (`Piacenza-ITX <itx.rst>`_, Metal revisions), so software can
+each a tie-high and a tie-low cell side by side, and reads 0x03 in release
+1.4's layout (ID 0x49545803). A metal revision sets it without a change below
+the metal layers (`Piacenza-ITX <itx.rst>`_, Metal revisions), so software can
 tell a revised die from the first.
 
-Revision 0x02 (release 1.3) is the first: ID 0x49545802, and STATUS bit 3,
-ERROR_ANY. It changes the masks M1 to M4 and V1 to V3 only; the outline, the
-pins, the cells and every other layer are release 1.2's, and its LEF abstract
-equals release 1.2's byte for byte. It uses six spares of group 023, among
-them the spare flop of that group, which is then clocked from ``clk``: a
-timing session of revision 0x02's netlist reports 109 spare flop clock pins
-as unclocked, not 110, and the block's checks accept exactly those of the
-unused spares (the revision's list of used spares is
-``build/flow/6_final_used_spares.tsv`` in its copy). Its timing models
-(``eco/rev_b/views``) differ from release 1.2's only in the arcs of
-``rst_n``, by at most 1.6 ps at SS and 0.9 ps at FF, since the core reset
-reaches two more gates; its insertion delays, power (124.7 mW) and IR drop (1.69%) are
-release 1.2's. ``make handoff`` writes the views of both revisions, release
-1.2's into ``build/handoff/`` and revision 0x02's into
-``build/eco/rev_b/project/build/handoff/``.
+Release 1.4 is a new layout from synthesis, not a metal revision, so every
+layer is drawn again. Its pins, outline and LEF abstract are release 1.2's,
+and STATUS.ERROR_ANY behaves as in revision 0x02 (release 1.3, ID
+0x49545802), the metal-only revision of release 1.2 that added it.
 
 
 Hand-off views

@@ -842,8 +842,8 @@ an engine) have no load enable and no gate.
        (loaded only for the four banks that a vector writes), pass-2 unit,
        read cursor, issued reads, gathered words
      - 1
-     - 16
-     - 961
+     - 45
+     - 1,459
    * - coefficient buffer
      - slot descriptors, unit, read cursor, issued reads, engine input beat,
        both halves of the column hold register, bank addresses of each slot,

@@ -262,6 +262,24 @@ its synthesized size.
      - 0 (16 nets rerouted)
      - 0
      - 51,470
+   * - `mixed_cu <mixed_cu.rst>`_
+     - release 1.2's RTL (``8ce5f3a``), then the transpose buffer allocated by words (``592d28a``)
+     - bench only: coding units of two sizes in turn, 1,853 and then 1,306 cycles per 1,000 samples
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `full_run_1_4 <full_run_1_4.rst>`_
+     - 109,887 cells and 1,347 spares, ``062934e``
+     - GDS, sign-off (record written)
+     - +17.5 (routed); sign-off +21.2
+     - 0
+     - 6.7; sign-off +8.0
+     - 1 track over the adjusted capacity, with free tracks
+     - 0
+     - 51,470 (52.8%)
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
@@ -269,7 +287,7 @@ The multiplier count and the scan plan were set by `multipliers_and_scan
 The constraints were settled by sign-off's early checks (`constraints_early_checks
 <constraints_early_checks.rst>`_), and every check of the CI flow was seen to fail on a bad input
 (`checks_on_bad_input <checks_on_bad_input.rst>`_). The pictures ``itx_placed.png`` and ``itx_routed.png`` show the
-placed and routed layout of release 1.2 (commit ``b48cef9``, with its spares), both without the supply mesh,
+placed and routed layout of release 1.4 (the record run of commit ``062934e``, with its spares), both without the supply mesh,
 ``itx_spares.png`` its spare groups and revision bits, ``rev_b_change.png`` the wires and vias that
 revision 0x02 adds and removes, and ``congestion_before.png`` and ``congestion_after.png`` the
 global router's overflow over the placed cells, before and after the closure of release 1.0.

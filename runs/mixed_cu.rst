@@ -92,17 +92,81 @@ and the next 32x32 unit waits for Cr 16x16. Its first pass then never overlaps t
 unit's second pass, and the group takes about two 32x32 passes. A fix needs a change of the
 transpose buffer's allocation and a new layout from synthesis.
 
-Sign-off
---------
+Sign-off of release 1.3's RTL
+-----------------------------
 
-The goal fails on this RTL, and the row ``itx:goals:bench_max_cycles_per_kilosample`` in
-``signoff/pending`` holds it with its figure and cause. CI's run of the goals on the placed
-design ends SIGNOFF OPEN with that row, and ``make signoff SIGNOFF_ARGS=--release`` cannot pass
-while it stands.
+The goal failed on that RTL, and a row in ``signoff/pending`` held it with its figure and cause.
+CI's run of the goals on the placed design ended SIGNOFF OPEN with that row (``fail
+bench_max_cycles_per_kilosample: 1853 (at most 1423)``), and ``make signoff SIGNOFF_ARGS=--release``
+could not pass while it stood.
 
 A case with one pair left out fails the ``review`` run (``case mixed_cu: 8 repeated coding-unit
-pairs, not 9``).
+pairs, not 9``). The ``review`` run does not fail on the figure itself, so that its other checks
+still judge the design while the goal is missed.
 
-Not run: the gate-level runs of the new case (sign-off's ``gatesim``, part of ``make signoff``)
-and the figure on the final netlist. The ``review`` run does not fail on the figure itself, so
-that its other checks still judge the design while the goal is missed.
+The fix
+-------
+
+The transpose buffer is allocated by words at commit ``464e87c``, in granules of four words with
+one descriptor entry a granule. Granules alone left AV1 Y 64x64 with Y 8x8 at 1,438, because the
+two 32x32 chroma units and the 64x64 unit fill the buffer and the next 64x64 unit waited for 64
+free words. A unit is therefore taken while one granule is free, and each pass-1 write waits
+until the words that it reaches are released. Granules of one and two words gave the same
+figures with about 1,000 and 2,000 more flops, which the scan chains' limit of 900 flops would
+not hold. The coefficient buffer never held up pass 1 in these pairs. The reorder buffer holds
+a 64x64 unit's two halves until it has drained, and freeing its first half early gained 10 cycles
+per 1,000 samples, so it was left as it was.
+
+``make bench`` at commit ``592d28a`` (the new transpose buffer and ERROR_ANY), every run passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codec
+     - Coding units in turn (luma)
+     - Before (``8ce5f3a``)
+     - After (``592d28a``)
+   * - HEVC
+     - 32x32, 16x16
+     - 1,576
+     - 1,185
+   * - HEVC
+     - 32x32, 8x8
+     - 1,853
+     - 1,284
+   * - HEVC
+     - 16x16, 8x8
+     - 1,092
+     - 1,038
+   * - VP9
+     - 32x32, 16x16
+     - 1,549
+     - 1,070
+   * - VP9
+     - 32x32, 8x8
+     - 1,717
+     - 1,152
+   * - AV1
+     - 32x32, 16x16
+     - 1,432
+     - 1,070
+   * - AV1
+     - 32x32, 8x8
+     - 1,684
+     - 1,152
+   * - AV1
+     - 64x64, 16x16
+     - 1,581
+     - 1,275
+   * - AV1
+     - 64x64, 8x8
+     - 1,626
+     - **1,306**
+
+Units of one size still give 1,370 at worst, the HEVC 4:2:0 sequence 1,148 and the 4x4 latency 30
+cycles, so ``bench_max_cycles_per_kilosample`` is 1,370 again and the pending row is gone. The
+figures on the final netlist come from sign-off's ``gatesim`` in the runs of release 1.4
+(`release_1_4 <release_1_4.rst>`_).
+
+The write hold rests on pass 1 writing a unit's vectors in order, which the engine does and the
+bench's vectors confirm, but no assertion in the RTL checks it.
