@@ -721,8 +721,9 @@ in the RTL with ``scan_out`` tied low and are connected at insertion.
 The plan counted about 10,000 flops, about 670 a chain. The synthesized
 design holds about 17,950, and 16 chains of 900 hold 14,400. The two engine
 register files (2,688 flops each, written and read only through the engine's
-datapath) therefore stay plain flops off the chains. The other 12,581 flops
-make 15 core chains of 835 and the ``hclk`` chain of 66. Faults in the
+datapath) therefore stay plain flops off the chains. In release 1.4 the other
+12,984 core flops make 15 core chains of at most 866, beside the ``hclk``
+chain of 66. Faults in the
 register-file flops themselves are reached by functional patterns only.
 
 Because those flops have no reset and are not loaded by shift, a tester would
@@ -1243,4 +1244,7 @@ write data in test (F2). A later change needs a reason from a report, a
 review or a failing test, and is listed with it. Release 1.1 adds the clock
 gates of section Clock gating, with the function unchanged, because the power
 report of release 1.0 put the standard cells at 41.5 mW on the workload run
-against a target of 33.2 mW.
+against a target of 33.2 mW. Release 1.4 allocates the transpose buffer by
+words, because 4:2:0 coding units of two sizes in turn missed 1,423 cycles per
+1,000 samples with four regions (T1 of the review), and adds STATUS.ERROR_ANY
+to the core registers.

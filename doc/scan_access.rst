@@ -98,150 +98,12 @@ Chains
 ------
 
 The clock domains are kept apart, so ``hclk``'s 66 scan flops make chain 15
-and the 12,513 ``clk`` scan flops are split over the other 15 chains. At
-ceil(12,513 / 15) = 835 flops a chain, fourteen chains are full and chain 9
-holds the remaining 823. The longest load is 835 cycles, 4.175 us at 5 ns.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 9 7 7 7 29 29 7
-
-   * - Chain
-     - Clock
-     - Length
-     - Buffers
-     - Parity to ``scan_out``
-     - First flop (position 0)
-     - Last flop
-     - Parity to last flop
-   * - 0
-     - ``clk``
-     - 835
-     - 17
-     - 1
-     - ``u_pass1.accumulate_minus[32]$_DFFE_PP_``
-     - ``u_pass1.g_unit[1].u_d2u.sum[6]$_DFF_P_``
-     - 0
-   * - 1
-     - ``clk``
-     - 835
-     - 87
-     - 1
-     - ``u_pass1.x_digits_a[58]$_DFF_P_``
-     - ``u_pass1.f1_sine[14]$_DFF_P_``
-     - 0
-   * - 2
-     - ``clk``
-     - 835
-     - 125
-     - 1
-     - ``u_reg_bridge.response_read_data[31]$_DFFE_PP_``
-     - ``u_reg_bridge.response_read_data[21]$_DFFE_PP_``
-     - 0
-   * - 3
-     - ``clk``
-     - 835
-     - 23
-     - 1
-     - ``u_pass2.x_digits_b[136]$_DFF_P_``
-     - ``u_pass2.x_digits_a[214]$_DFF_P_``
-     - 0
-   * - 4
-     - ``clk``
-     - 835
-     - 108
-     - 1
-     - ``u_pass2.x_digits_a[39]$_DFF_P_``
-     - ``u_pass2.x_digits_a[13]$_DFF_P_``
-     - 0
-   * - 5
-     - ``clk``
-     - 835
-     - 50
-     - 1
-     - ``u_pass2.x_digits_a[11]$_DFF_P_``
-     - ``u_pass2.x_digits_a[31]$_DFF_P_``
-     - 0
-   * - 6
-     - ``clk``
-     - 835
-     - 80
-     - 1
-     - ``u_pass2.x_digits_a[0]$_DFF_P_``
-     - ``u_pass2.g_unit[0].u_d2u.sum[5]$_DFF_P_``
-     - 0
-   * - 7
-     - ``clk``
-     - 835
-     - 129
-     - 1
-     - ``u_pass2.accumulate_minus[26]$_DFFE_PP_``
-     - ``u_pass2.accumulate_minus[17]$_DFFE_PP_``
-     - 0
-   * - 8
-     - ``clk``
-     - 835
-     - 50
-     - 1
-     - ``u_pass2.accumulate_minus[13]$_DFFE_PP_``
-     - ``u_pass2.accumulate_minus[5]$_DFFE_PP_``
-     - 0
-   * - 9
-     - ``clk``
-     - 823
-     - 95
-     - 1
-     - ``u_pass2.o_store[0][10]$_DFFE_PP_``
-     - ``u_pass2.o_store[0][1]$_DFFE_PP_``
-     - 0
-   * - 10
-     - ``clk``
-     - 835
-     - 26
-     - 1
-     - ``u_pass1.x_digits_a[79]$_DFF_P_``
-     - ``u_pass1.x_digits_a[103]$_DFF_P_``
-     - 0
-   * - 11
-     - ``clk``
-     - 835
-     - 105
-     - 1
-     - ``u_pass1.x_digits_a[127]$_DFF_P_``
-     - ``u_pass1.x_digits_a[88]$_DFF_P_``
-     - 0
-   * - 12
-     - ``clk``
-     - 835
-     - 95
-     - 1
-     - ``u_pass1.x_digits_b[356]$_DFF_P_``
-     - ``u_pass1.g_unit[3].u_d2u.carry[26]$_DFF_P_``
-     - 0
-   * - 13
-     - ``clk``
-     - 835
-     - 54
-     - 1
-     - ``u_pass1.g_unit[3].u_d2u.carry[28]$_DFF_P_``
-     - ``u_pass1.x_digits_b[286]$_DFF_P_``
-     - 0
-   * - 14
-     - ``clk``
-     - 835
-     - 73
-     - 1
-     - ``u_pass1.x_digits_a[69]$_DFF_P_``
-     - ``u_pass1.x_digits_a[63]$_DFF_P_``
-     - 0
-   * - 15
-     - ``hclk``
-     - 66
-     - 3
-     - 0
-     - ``u_ahb_slave.ahb_hreadyout$_SDFF_PP1_``
-     - ``u_reg_bridge.u_core_reset_sync_2ff.stage$_DFF_P_``
-     - 1
+and the 12,984 ``clk`` scan flops of release 1.4 are split over the other 15
+chains. At ceil(12,984 / 15) = 866 flops a chain, fourteen chains are full and
+chain 9 holds the remaining 860. The longest load is 866 cycles, 4.33 us at
+5 ns. The chain order file ``doc/scan_chains.txt``, written by ``make
+scan-chains`` from the final DEF, lists every chain's flops in shift order
+with the buffers between them and the parity of each.
 
 Chain i always runs from ``scan_in[i]`` to ``scan_out[i]``. The first flop of
 every chain has parity 0. Instance names are those of the final netlist.
@@ -277,8 +139,8 @@ the chains, and their outputs are not used while ``test_mode`` is 1. See
 Flops off the chains
 --------------------
 
-The block holds 17,959 flops. The 12,579 scan flops are all on the chains,
-and the 5,380 other flops fall in four groups.
+Release 1.4 holds 18,430 flops besides the 110 spare flops. The 13,050 scan
+flops are all on the chains, and the 5,380 other flops fall in four groups.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +167,7 @@ and the 5,380 other flops fall in four groups.
      - 2
      - asynchronous reset flop with no scan twin, bypassed in test
 
-All 17,959 flops would need 16 chains of 1,123, against the limit of 900 (16
+All 18,430 flops would need 16 chains of 1,152, against the limit of 900 (16
 chains hold 14,400). The 5,376 register-file flops are storage written and
 read only through the engines' datapaths. They have no reset and are not
 loaded by shift, so their contents are unknown in capture. With
