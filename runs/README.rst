@@ -280,6 +280,15 @@ its synthesized size.
      - 1 track over the adjusted capacity, with free tracks
      - 0
      - 51,470 (52.8%)
+   * - `release_1_4 <release_1_4.rst>`_
+     - 109,887 cells and 1,347 spares, the record run's RTL and flow, clean checkout of ``9fb14e3``
+     - GDS, sign-off (release bars), hand-off
+     - +17.5 (routed); sign-off +21.2
+     - 0
+     - 6.7; sign-off +8.0
+     - 1 track over the adjusted capacity, with free tracks
+     - 0
+     - 51,470 (52.8%)
 
 The multiplier count and the scan plan were set by `multipliers_and_scan
 <multipliers_and_scan.rst>`_.
