@@ -28,6 +28,14 @@ Clocks
      - 5 ns (200 MHz)
      - 75 ps, 8 ps
 
+In functional and MBIST operation the ``clk`` period must be shorter than
+three quarters of the ``hclk`` period (941 ps against 2.5 ns is 0.38). With
+a slower ``clk``, the register bridge can miss the end of a core reset and
+then never completes an access. ``hclk`` may be stopped while no AHB transfer
+is in progress; the datapath and the registers need only ``clk``. If
+``rst_n`` was low while ``hclk`` was stopped, transfers in the first six
+``hclk`` edges after it starts can get ERROR, as after a core reset.
+
 The block's own trees give these insertion delays, the mean arrival at the
 registers from the clock pin on the routed layout. The parent balances its
 tree to them.
@@ -71,8 +79,9 @@ length, and its release is synchronized inside in both domains. ``hresetn``
 resets the AHB slave only and must be asserted and released synchronously
 to ``hclk``, as AMBA requires. It is timed as an ``hclk`` input. The two resets
 are independent and may come in any order. After ``rst_n`` rises, register
-accesses get ERROR for up to six ``hclk`` cycles, and ``coef_ready`` stays low
-for at least four ``clk`` cycles.
+accesses get ERROR for up to six ``hclk`` cycles, and ``coef_ready`` rises
+at the fifth rising ``clk`` edge, or the sixth when ``rst_n`` rises within a
+setup time of an edge.
 
 
 Port timing

@@ -338,12 +338,18 @@ of the ERROR register.
      - The unit consumes its beats like any other unit and sends a unit of
        zero residuals of its declared size. An illegal size code (5 to 7 in
        either dimension) makes the unit 4 x 4, both for beat counting
-       (at most 4 beats) and for its output.
+       (at most 4 beats) and for its output. Its zeros can leave before its
+       last beat is taken.
      - ILLEGAL
 
 A truncating beat that itself starts an illegal unit sets both TRUNCATED and
 ILLEGAL. Because a unit starts only on ``first`` = 1, the stream realigns at
 the next first beat after a lost last beat or a core reset.
+
+A unit is counted in UNITS_IN, and a beat's stream event sets its ERROR bit,
+when the unpacker takes the beat from the two-entry input skid buffer. A beat
+waits there while the coefficient buffer has no free half or the unpacker
+zero-fills the end of a unit, with BUSY at 1.
 
 ``coef_ready`` is low while the core is in reset, while CTRL.ENABLE is 0,
 while CTRL.BIST_SEL is 1, and while the unpacker has no free half of the
@@ -515,8 +521,10 @@ reset by the core reset only.
        software the rule reads as ENABLE already 0 before the write.
    * - STATUS.BUSY
      - 1 from the acceptance of a unit's first beat until its last residual
-       beat is sent, for any unit. A unit held open by a cleared ENABLE
-       keeps BUSY at 1.
+       beat is sent, for any unit. An illegal unit keeps BUSY at 1 until its
+       last beat is taken and the engines have passed over its beats, even
+       when its zeros have left. A unit held open by a cleared ENABLE keeps
+       BUSY at 1.
    * - STATUS.MBIST_BUSY
      - 1 while an MBIST run is in progress.
    * - STATUS.MBIST_DONE
@@ -533,11 +541,13 @@ reset by the core reset only.
        STATUS after a read or write of ERROR agrees with the ERROR value that
        that access saw or left.
    * - ERROR.STRAY, TRUNCATED, ILLEGAL
-     - Set by the stream events above and held until a write of 1 to the
-       bit. A write of 0 leaves the bit unchanged.
+     - Set by the stream events above, when the unpacker takes the beat,
+       and held until a write of 1 to the bit. A write of 0 leaves the bit
+       unchanged.
    * - UNITS_IN
-     - Counts units as they start, legal, illegal and truncated alike.
-       Stray beats are not counted.
+     - Counts units as the unpacker takes their first beats from the input
+       skid buffer, legal, illegal and truncated alike. Stray beats are not
+       counted.
    * - UNITS_OUT
      - Counts units as their last residual beat is sent.
    * - MBIST_CTRL.START
@@ -551,7 +561,12 @@ reset by the core reset only.
        It keeps the previous value while a run is in progress.
 
 A read returns the register's value at the start of the core cycle in which
-the bridge performs it.
+the bridge performs it. BUSY rises at the ``clk`` edge after a first beat is
+accepted. UNITS_IN and the ERROR bits change at the edge at which the unpacker
+takes the beat, which is the edge after its acceptance unless beats wait in
+the skid buffer. UNITS_OUT counts a unit at the edge after its last residual
+beat is taken, and BUSY falls there when no other unit is in the block.
+ERROR_ANY follows one edge later.
 
 The ID register's revision byte tells the revisions of the block apart.
 
@@ -634,6 +649,14 @@ never performed twice across a reset.
 The front half's handshake, address and data flops are reset by the core
 reset (synchronized to ``hclk``), never by ``hresetn``.
 
+The core half starts serving requests only in a core cycle in which it is
+out of reset and still sees the front half's reset indication, which ends at
+the fourth rising ``hclk`` edge after ``rst_n`` rises and reaches the core
+half through a two-flop synchronizer. In functional and MBIST operation the
+``clk`` period must therefore be shorter than three quarters of the ``hclk``
+period (941 ps against 2.5 ns is 0.38). With a slower ``clk``, the register
+bridge can miss the end of a core reset and then never completes an access.
+
 
 Resets
 ------
@@ -660,7 +683,8 @@ in reset. With ``test_mode`` = 1 the reset synchronizers are bypassed.
        takes its reset value, and a running MBIST run is aborted. The AHB
        slave keeps answering and gives ERROR to every NONSEQ or SEQ
        transfer. The bridge drops its pending request, so a transfer waiting
-       on it completes with ERROR.
+       on it completes with ERROR unless it completes by the third rising
+       ``hclk`` edge after ``rst_n`` falls.
    * - ``hresetn`` alone
      - The AHB slave's protocol state is reset and ``ahb_hreadyout`` is high.
        The datapath, the registers and a running MBIST run are untouched. A
@@ -674,14 +698,18 @@ in reset. With ``test_mode`` = 1 the reset synchronizers are bypassed.
 Timing of the core reset as seen at the ports:
 
 * ``coef_ready`` and ``res_valid`` are low from the third rising ``clk`` edge
-  after ``rst_n`` falls. They stay low until at least the fourth rising
-  ``clk`` edge after ``rst_n`` rises, and ``coef_ready`` then rises when
-  ENABLE is 1 and a buffer half is free.
+  after ``rst_n`` falls. A residual beat taken at the first or second rising
+  ``clk`` edge after ``rst_n`` falls belongs to a unit that the reset
+  discards.
+* ``coef_ready`` and ``res_valid`` stay low until at least the fifth rising
+  ``clk`` edge after ``rst_n`` rises, and ``coef_ready`` then rises, by the
+  sixth edge, when ENABLE is 1. The sixth can come when ``rst_n`` rises
+  within a setup time of an edge.
 * ERROR responses start at the latest with an address phase at the third
   rising ``hclk`` edge after ``rst_n`` falls. A transfer whose address phase
   comes six or more rising ``hclk`` edges after ``rst_n`` rises is performed
-  normally. In between either response can occur, and an ERROR transfer has
-  no effect.
+  normally, with the clocks in the ratio that Register bridge gives. In
+  between either response can occur, and an ERROR transfer has no effect.
 * ``res_ready`` is ignored while the core is in reset.
 
 The slave takes a transfer whose address phase is at the first rising
@@ -771,8 +799,9 @@ Concurrent requests
    * - A transfer while the previous handshake drains
      - Wait states until the drain completes, then the access.
    * - ``rst_n`` during a pending register access
-     - The transfer completes with ERROR. A write that the core had already
-       performed is undone by the register reset.
+     - The transfer completes with ERROR, or with OKAY if it completes by the
+       third rising ``hclk`` edge after ``rst_n`` falls. A write that the core
+       had already performed is undone by the register reset.
    * - ``hresetn`` during a pending register access
      - The access is performed once or not at all. Its response is lost.
 

@@ -128,7 +128,7 @@ its last rounding shift.
      - staged transform with its clamps, r = Sat12(Round2(x, 4))
    * - AV1 lossless
      - WHT with shift 2, no clamps
-     - 16 bits
+     - Sat16
      - WHT with shift 0, r = Sat12(x)
 
 H.264
@@ -221,11 +221,14 @@ output permutation and negation. The identity is Round2(x x 5793,
 
 Lossless units (WHT, WHT) use the WHT with a shift of 2 on rows and 0 on
 columns, with no rowShift, colShift or clamps, and r = Sat12 of the result.
+Their first-pass values are saturated to 16 bits for storage (Sat16); only
+non-conformant streams exceed 16 bits there.
 
 Intermediate storage
 ~~~~~~~~~~~~~~~~~~~~
 
-HEVC and AV1 intermediates are 16 bits after their clamps and are stored as
+HEVC and AV1 intermediates are 16 bits after their clamps (Sat16 for AV1
+lossless units) and are stored as
 four 16-bit lanes a 64-bit transpose word. H.264 and VP9 intermediates are not
 clamped by their standards and need up to 18 bits at 10-bit depth (an H.264
 4 x 4 DC of 40,000 gives a first-pass value of 40,000, and a VP9 32 x 32 flat
@@ -675,6 +678,11 @@ slave can then take a transfer in the first cycle after it ends. The
 ``reset_sync`` flops are the only flops with an asynchronous reset. They stay
 off the scan chains, and ``test_mode`` bypasses them.
 
+``hclk`` may be stopped while no AHB transfer is in progress; the datapath and
+the registers need only ``clk``. If ``rst_n`` was low while ``hclk`` was
+stopped, transfers in the first six ``hclk`` edges after it starts can get
+ERROR, as after a core reset.
+
 Every clock gate's enable is ORed with every synchronous clear of the flops
 behind it, so that those flops see the clear even while their load enable is
 low. The clear is not always the domain's own reset. The register bridge's
@@ -1106,7 +1114,7 @@ Static IR drop must stay within 2.5% of the supply on each rail, 17.5 mV at
 0.7 V. The 16 macros draw 1.5 mW each at full access, 24 mW or about 34 mA in
 all. The cells' share comes from the activity of the workload run. The budget
 is split about equally between the M1 and M2 rails with their vias and the
-straps and mesh above them. The macros sit in three groups, so the M5 straps
+straps and mesh above them. The macros sit in three groups, so the M7 straps
 run denser over the bank columns than over the logic between them. The drop
 is measured from the block's own M9 pins. In the SoC the drop of the parent
 grid adds to it and is budgeted by the parent.
