@@ -698,8 +698,8 @@ in reset. With ``test_mode`` = 1 the reset synchronizers are bypassed.
 Timing of the core reset as seen at the ports:
 
 * ``coef_ready`` and ``res_valid`` are low from the third rising ``clk`` edge
-  after ``rst_n`` falls. A residual beat taken at the first or second rising
-  ``clk`` edge after ``rst_n`` falls belongs to a unit that the reset
+  after ``rst_n`` falls. A residual beat taken at one of the first three
+  rising ``clk`` edges after ``rst_n`` falls belongs to a unit that the reset
   discards.
 * ``coef_ready`` and ``res_valid`` stay low until at least the fifth rising
   ``clk`` edge after ``rst_n`` rises, and ``coef_ready`` then rises, by the
