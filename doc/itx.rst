@@ -644,8 +644,8 @@ the collar drives the write port for ``bist_write`` and the read port for
 depends on because no unit reads a word that it did not write.
 
 The testbench prints ``mbist_cycles`` for a full run on RTL and on the final
-netlist, and shows that a fault planted in one macro's model sets exactly
-that macro's fail bit.
+netlist, requires exactly 5,636 of every complete run, and shows that a fault
+planted in one macro's model sets exactly that macro's fail bit.
 
 
 Clocks, resets and modes

@@ -389,7 +389,7 @@ fail flag is final, and at the end of that cycle MBIST_FAIL and MBIST_CYCLES
 are loaded, MBIST_BUSY falls and MBIST_DONE rises. MBIST_CYCLES counts the
 busy cycles, so it reads 5,636, which is the figure that the testbench
 measures. The sequence does not depend on data or on faults, so every
-complete run takes the same count.
+complete run takes the same count, and the testbench requires 5,636 of each.
 
 
 Not tested

@@ -470,3 +470,29 @@ The GDS comparison (``scripts/compare_gds.py``, ``make revision-masks``), each a
 Without ``--layer-name 31/0=PLACEMENT_BLK`` the comparison of release 1.2 with itself fails, since
 the DEF reader puts the placement blockages on 31/0, which the kit's layer map leaves unnamed; make
 passes the name.
+
+MBIST checks of the bench
+-------------------------
+
+The ``mbist`` run's checks of the collar select's core reset and of the exact MBIST_CYCLES, and the
+``ahb`` run's exact MBIST_CYCLES, were run on two copies of the RTL of commit ade7e9a, each with
+one line changed, through ``make bench`` (Verilator), and with ``make sim TEST=mbist`` (the
+four-state simulator). The bench of commit ade7e9a passes both copies (16 of 16 runs).
+
+``rtl/core_regs.sv``, the core reset of ``ctrl_bist_sel`` removed; ``make bench`` fails in its bench item::
+
+    FAIL cycle 41384: CTRL after a core reset with BIST_SEL 1: CTRL reads 0x00000003, expected 0x00000001 (mask 0xffffffff)
+    FAIL cycle 41554: START after a core reset: STATUS reads 0x00000002, expected 0x00000000 (mask 0xffffffff)
+    FAIL cycle 71597: units after a core reset that follows MBIST: case r9_early_end stalled at unit 0, residual beat 0 of 512, coefficient beat 0 of 267
+    BENCH FAIL: 3 errors in test mbist
+
+In the four-state simulator the same copy also fails from power-up, since the select is unknown
+until the first CTRL write (``coef_ready or res_valid unknown``, 18 cycles; 21 errors in all).
+
+``rtl/mbist_ctrl.sv``, ``step`` loaded with 1 instead of 0 at START; ``make bench`` fails in its bench item::
+
+    fail run/test=ahb: BENCH FAIL: 1 errors in test ahb, after: FAIL cycle 7120: MBIST_CYCLES 5639 after a second START, not 5636
+    fail run/test=mbist: BENCH FAIL: 6 errors in test mbist, after: FAIL cycle 5812: MBIST_CYCLES 5639, not 5636
+
+The fail bits of every run were unchanged: the first address of the first element is written four
+times instead of once, so only the count shows the change.

@@ -16,6 +16,8 @@ module itx_tb;
   localparam int UNIT4_LATENCY_LIMIT = 32;
   localparam int MBIST_CYCLE_LIMIT = 20000;
   localparam int MBIST_MIN_CYCLES = 5120;
+  // the plan's count for a complete run (Piacenza-ITX, Memory BIST, Cycle count)
+  localparam int MBIST_RUN_CYCLES = 5636;
   localparam int RACE_FIRST_OFFSET = 4;
   localparam int RACE_LAST_OFFSET = 12;
   localparam int RACE_ROUNDS = 4;
@@ -1291,8 +1293,8 @@ module itx_tb;
     reg_expect(REG_STATUS, '1, STATUS_MBIST_BUSY, "STATUS during MBIST");
     wait_status(STATUS_MBIST_DONE, STATUS_MBIST_DONE, 4 * MBIST_CYCLE_LIMIT, "MBIST run");
     reg_read(REG_MBIST_CYCLES, data);
-    if (data < MBIST_MIN_CYCLES || data >= MBIST_CYCLE_LIMIT) begin
-      fail($sformatf("MBIST_CYCLES %0d after a second START", data));
+    if (data != MBIST_RUN_CYCLES) begin
+      fail($sformatf("MBIST_CYCLES %0d after a second START, not %0d", data, MBIST_RUN_CYCLES));
     end
     reg_expect(REG_MBIST_FAIL, '1, 32'h0, "MBIST_FAIL after a run");
     reg_write(REG_CTRL, CTRL_ENABLE);
@@ -1562,13 +1564,14 @@ module itx_tb;
   endfunction
 
   // the run starts before the START write completes and is still busy when the last unfinished STATUS read is
-  // issued, which bounds MBIST_CYCLES from both sides
+  // issued, which bounds MBIST_CYCLES from both sides; a complete run takes exactly the plan's count
   task automatic check_mbist_cycles(logic [31:0] cycles, longint started, longint written);
     if (cycles >= MBIST_CYCLE_LIMIT) fail($sformatf("MBIST took %0d cycles", cycles));
     if (cycles < MBIST_MIN_CYCLES || cycles > cycle - started || cycles < status_miss_cycle - written) begin
       fail($sformatf("MBIST_CYCLES %0d outside %0d to %0d seen by the bench", cycles,
                      status_miss_cycle - written, cycle - started));
     end
+    if (cycles != MBIST_RUN_CYCLES) fail($sformatf("MBIST_CYCLES %0d, not %0d", cycles, MBIST_RUN_CYCLES));
   endtask
 
   task automatic mbist_run(input int fault_macro, output logic [31:0] fails, output logic [31:0] cycles);
@@ -1646,6 +1649,32 @@ module itx_tb;
     finish_stream("unit after MBIST");
     reg_expect(REG_UNITS_IN, '1, 32'd1, "UNITS_IN after MBIST");
     play_case(CASE_EARLY_END);
+    discard_open_unit();
+
+    // a core reset after a complete run, with BIST_SEL still 1, returns CTRL, STATUS and the results to their
+    // reset values: START is then ignored and units are taken without a CTRL write
+    reg_write(REG_CTRL, 32'h0);
+    wait_status(STATUS_BUSY, 32'h0, 10000, "idle before the last MBIST run");
+    reg_write(REG_CTRL, CTRL_BIST_SEL);
+    reg_expect(REG_CTRL, '1, CTRL_BIST_SEL, "CTRL for the last MBIST run");
+    mbist_window = 1'b1;
+    mbist_run(-1, fails, cycles);
+    reg_expect(REG_CTRL, '1, CTRL_BIST_SEL, "CTRL before the core reset");
+    reg_expect(REG_STATUS, '1, STATUS_MBIST_DONE, "STATUS before the core reset");
+    core_reset_assert();
+    settle(8);
+    mbist_window = 1'b0;
+    core_reset_release();
+    settle(16);
+    reg_expect(REG_CTRL, '1, CTRL_ENABLE, "CTRL after a core reset with BIST_SEL 1");
+    reg_expect(REG_STATUS, '1, 32'h0, "STATUS after a core reset that follows MBIST");
+    reg_expect(REG_MBIST_FAIL, '1, 32'h0, "MBIST_FAIL after a core reset");
+    reg_expect(REG_MBIST_CYCLES, '1, 32'h0, "MBIST_CYCLES after a core reset");
+    reg_write(REG_MBIST_CTRL, 32'h1);
+    settle(64);
+    reg_expect(REG_STATUS, '1, 32'h0, "START after a core reset");
+    load_case(CASE_EARLY_END);
+    play_case("units after a core reset that follows MBIST");
   endtask
 
   task automatic run_review();
